@@ -498,6 +498,10 @@ Requests that meet
        READY or VERIFYING slot is written at once; a codeword in flight on that
        slot may see old or new words (free), and every later record of that use
        carries fill error.
+   * - a codeword's first beat within 16 cycles of its slot's last fill beat
+       or release transfer
+     - The slot may be seen in either state, and the outcome follows that
+       state.
    * - a repeated read of one pair
      - The first valid codeword sets the pair; later ones get repeated read.
        Two lanes reading one pair at once: the lane whose record is formed first
@@ -608,8 +612,12 @@ Both resets are taken in through two ordinary register stages on the ungated
 clock of their own domain, so they are asserted and released at clock edges.
 The internal core reset of a partition is asserted four ``clk`` cycles after
 ``rst_n`` falls at the top and released four cycles after it rises; the top's
-own logic is two cycles behind ``rst_n``. A transfer may be presented in the
-first cycle after a reset; it is accepted as soon as the ready output is 1.
+own logic is two cycles behind ``rst_n``. ``rd_ready`` follows the internal
+reset of its partition, and every other ready output follows the top's. The
+top's fill tree and configuration bus take more than two cycles from the ports
+to the partitions, so nothing reaches a partition before its own release. A
+transfer may be presented in the first cycle after a reset; it is accepted as
+soon as the ready output is 1.
 
 Test mode
 ---------

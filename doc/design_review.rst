@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed by working concrete cases through it. The first review
+found rows 1 to 12 and a second review of the revised plan found rows 13 to 16.
+Each fault was fixed in the plan, and each row names the testbench run, model
+test or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - After idle, ``rd_valid`` arrives 330 ps after the 595 ps mean arrival.
+       The root gate near the partition's ``clk`` pin needs its enable by
+       about 975 ps, which leaves 50 to 75 ps for the port buffer, the enable
+       logic and about 130 um of wire. Beat 0 is lost and the codeword is
+       compared one beat off.
+     - serious
+     - The input registers of ``rd_*``, ``fill_*`` and ``cfg_*`` and the ready
+       outputs are on an ungated branch at the same arrival. The root and lane
+       gates open from the registered valids and from pending work.
+     - ``gated``, clock-gating check on the root gate at SS in
+       ``signoff run`` timing
+   * - 2
+     - A core reset in a cycle with no slot event leaves the slot table's gate
+       closed, so a VERIFYING slot keeps a stale mask. ``rd_ready``, still 1 at
+       the first reset edge, accepts a beat that the reset then drops. A
+       four-state simulation hides this, since 0 to X counts as an edge.
+     - serious
+     - The synchronized reset opens every gate and forces every ready output
+       low from its assertion. The synchronizers run on the ungated clock.
+     - ``resets`` (reset with no slot event, random start state, transfer in
+       the first cycle after each reset), four-state reset simulation
+   * - 3
+     - A core reset just after the bridge has raised its acknowledge makes the
+       ``pclk`` side return the hold register's reset value as read data
+       without PSLVERR. A reset shorter than about 8 ns repeats the access and
+       changes PRDATA 0.5 ns before it is captured.
+     - serious
+     - The hold registers have no reset, an access ends with PSLVERR once the
+       reset status is seen, and after reset the ``clk`` side serves a request
+       only after seeing it low. ``rst_n`` lasts at least three ``pclk``
+       periods.
+     - ``resets`` (core reset at its minimum length in each ``pclk`` cycle of
+       a read and of a write), ``apb``
+   * - 4
+     - ``act_ready`` is low for 300 cycles and slot 3 completes with
+       reprogram. Its release leaves, the write buffer refills slot 3 within
+       200 cycles, and the late action then names the new wordline.
+     - serious
+     - A slot's action and release travel as one entry, and the release is
+       presented only after the action is taken. Row 13 completes the fix.
+     - ``actstall``
+   * - 5
+     - A fill packet of 191 beats leaves upper word 63 stale, which gives about
+       64 false flips and a reprogram with clean records. If the slot stayed
+       FREE instead, it would never complete, and eight such packets would
+       block the shared fill stream.
+     - serious
+     - The slot becomes READY, beats past 191 are dropped with their credits
+       returned, every record of the slot carries the fill-error flag, and the
+       slot verdict is relocate.
+     - ``hazards``, ``vectors`` (case ``hazards``), ``make model``
+   * - 6
+     - With the macros banked by slot half, lane 0 on slot 1, lane 1 on slot 2
+       and fill into slot 3 all use macro 0 of each bank. The lanes take two
+       cycles of four, a packet of 192 beats needs 384 cycles, and the fill
+       stream stalls every partition.
+     - serious
+     - Each page is interleaved across the pair by ``word[0]``, so no macro is
+       more than three quarters busy. The fill sink has a queue per macro
+       sized to the credit round trip.
+     - ``workload`` (fill at one beat per cycle with both lanes in the bank
+       being filled)
+   * - 7
+     - Sixteen busy lanes use 16 slots per 1,536 cycles, which needs two fill
+       beats per cycle against one. READY slots run out after about 9,200
+       cycles, and the power ratios and the IR load would rest on half the
+       activity.
+     - serious
+     - Full load is a window of at least two slot times after preloading,
+       bounded by figures that the workload run prints, and the power figures
+       are taken over it.
+     - ``workload`` (``slot_cycles`` and window), power and IR in
+       ``signoff run`` from that window
+   * - 8
+     - Each of the 656 ``rd_*`` ports lies over a partition, so its buffer can
+       only go in a 10 um channel or the strip. Reached over M7 from about
+       130 um away, it adds about 100 ps to a 330 ps budget.
+     - serious
+     - Standard-cell rows with taps lie between the die's south edge and the
+       partitions, and the partitions' ``rd_*`` pins face the ports. The
+       partition budgets include the buffer.
+     - ``signoff run`` timing and electrical at the top, floorplan check
+   * - 9
+     - The SRAMs alone draw about 1.3 W/mm\ :sup:`2` over the macro rows. A
+       bump-fed M8 and M9 mesh at 50 um reads 1.3 to 2.7% at 1.6 W/mm\ :sup:`2`,
+       more than the top's share of 1.6%, while a block's own drop is about
+       0.2%.
+     - minor
+     - The 2.4% is split as 0.5% for the partition and 1.9% for the top, with
+       feed points across each bump's pad.
+     - ``signoff run`` ir at both levels
+   * - 10
+     - An idle lane waits about two cycles for the first words of a codeword,
+       and its compare trails the input by that much, so the record comes two
+       or three cycles later than the stages of the plan allow.
+     - minor
+     - The specification itemizes the partition's 10 cycles with the wait
+       included.
+     - ``latency`` (``record_latency``)
+   * - 11
+     - A fill into a VERIFYING slot is seen only by the partition's slot table.
+       No partition output carries it, so the status count stays at zero.
+     - minor
+     - The partition pulses ``evt_fill_error``, which the top counts per
+       partition in ``FILL_ERR_COUNT``.
+     - ``hazards`` (fill into a busy slot), ``apb`` (counter read and clear)
+   * - 12
+     - The plan took the locked cell settings as ceilings of twice the
+       estimate, while sign-off allows 1.5 times the setting. Mapped for
+       delay, a 26,000-cell estimate can reach about 40,000.
+     - minor
+     - Counts are taken at a first synthesis with the block's timing-driven
+       settings, ``RB_DEPTH`` is set from them, and the specification states
+       what the locked settings mean.
+     - first synthesis of each level (cell counts in runs), sign-off size
+       check
+   * - 13
+     - In partition 2, slot 5 completes with relocate while ``act_ready`` is
+       low. With separate action and release queues, the release leaves first
+       and the slot is refilled while the relocate still waits.
+     - serious
+     - The partition has one completion output (``rel_*``, carrying the
+       verdict). The top keeps one merged queue and completes the action
+       transfer before it presents the release.
+     - ``actstall``, ``random``
+   * - 14
+     - A codeword that is cut short, or whose slot was not ready, can complete
+       a slot, which is then released as pass without six valid reads.
+     - serious
+     - Only a codeword of 256 beats whose slot stayed in the same READY or
+       VERIFYING use from its first beat to its record sets its completion bit
+       and counts toward the slot verdict. Firmware reads any other again.
+     - ``hazards``, ``vectors`` (case ``hazards``), ``make model``
+   * - 15
+     - An asynchronous reset assertion reaches the ready outputs and the
+       clock-gate enables between clock edges, where no timing check covers
+       them.
+     - serious
+     - Both edges of each reset pass two ordinary ungated register stages, so
+       assertion and release are synchronous. The synchronizer delay is added
+       to the minimum reset length.
+     - ``resets``, four-state reset simulation
+   * - 16
+     - The power grid assumed a 50 um bump grid for each rail, which is twice
+       the bumps that one array of 50 um pitch holds. With each rail on half
+       the bumps, the drop roughly doubles.
+     - serious
+     - VDD and VSS bumps alternate on one 50 um array, only those positions are
+       feed points at sign-off, and the M7 to M9 grid is sized for 1.9% with
+       them.
+     - the top's power-grid script, ``signoff run`` ir at the top
+
+Sign-off ir has not been run at the top yet, so rows 9 and 16 have no result
+there.

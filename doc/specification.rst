@@ -1,0 +1,780 @@
+Specification
+=============
+
+Jeannette-PVC checks the wordlines that a 16-channel SSD controller has just
+programmed. For each verify slot it compares six read-back codewords with the
+write data that it retained, counts bit flips by written Vt state, and gives
+each codeword and each slot a verdict of pass, reprogram or relocate. The block
+is built in ASAP7 for a 1.2 GHz core clock as one partition, ``pvc_part``,
+placed eight times as ``u_part0`` to ``u_part7``, and a top level,
+``pvc_top``, that holds the shared logic. Ports, registers and the rules seen
+at them are defined in Interface.
+
+Function
+--------
+
+Partition ``p`` serves channels ``2p`` (lane 0) and ``2p+1`` (lane 1) and has
+eight verify slots. After a wordline is programmed, the write buffer sends its
+three pages (lower, middle and upper, 1 KB each) as one fill packet into a free
+slot, and firmware reads back one codeword of each page twice, at the default
+read reference and at the offset reference. The six codewords of a slot return
+whole on either channel of the partition, in any order and mixed with codewords
+of other slots.
+
+The lane that receives a codeword compares it beat by beat with the retained
+words. For every cell it forms the written Vt state from the three written
+bits, XORs the read bit with the written bit of the page that was read, and
+counts the flips per state and per direction. At the last beat the counts are
+checked against the thresholds of the codeword's read reference, which gives
+the codeword verdict. Every codeword produces one record on ``rec_*``.
+
+A slot is complete when all six (page, reference) pairs have been read by valid
+codewords. Its verdict is then the worst of the six, and the partition queues a
+completion entry for it. The top merges the entries of all partitions into one
+queue and turns each into an action for the command scheduler followed by a
+release to the write buffer, or into a release alone when the verdict is pass.
+The slot takes the next wordline only after its release.
+
+The Vt state map, the verdict rule, the slot states and completion rule, the
+record layout and the order of entries are defined in Interface, sections
+"Slots, pages and cells" to "Records".
+
+Units
+-----
+
+.. list-table:: Partition ``pvc_part``
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - unit
+     - instances
+     - content
+   * - ``pvc_lane``
+     - 2
+     - ungated input register of the lane's ``rd_*`` pins, read-return buffer
+       of ``RB_DEPTH`` beats, word fetch with one codeword of look-ahead,
+       current and next holding registers per bank, codeword tracking,
+       accumulators
+   * - ``pvc_compare``
+     - 1 per lane
+     - beat select, XOR, state classification, population counts per state
+       and per direction
+   * - ``pvc_bank``
+     - 3
+     - two macros of one page type (bank 0 lower, 1 middle, 2 upper) and an
+       arbiter per macro
+   * - ``pvc_fill_sink``
+     - 1
+     - ungated fill input register, fill buffer of 16 beats in per-macro
+       queues, credit return, fill events to the slot table
+   * - ``pvc_verdict``
+     - 1
+     - threshold and check-mask copy written over ``cfg_*`` from an ungated
+       input register, codeword verdict
+   * - ``pvc_slot_table``
+     - 1
+     - slot states, use bits, completion masks, worst verdicts, fill-error
+       flags, queue of completion entries on ``rel_*``
+   * - ``pvc_rec_out``
+     - 1
+     - record formation and record buffer
+
+.. list-table:: Top ``pvc_top``
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - content
+   * - ``pvc_fill_dist``
+     - skid buffer at the fill port, registered tree along the north strip to
+       the eight partitions, credit counter per partition, registered
+       ``fill_tready``
+   * - ``pvc_rec_merge``
+     - registered tree of round-robin 2:1 nodes (``pvc_merge_node``) with skid
+       buffers, root at the strip centre driving ``rec_*``, partition index
+       inserted into each record
+   * - ``pvc_act_queue``
+     - round-robin merge of the partitions' completion entries into one queue
+       of 16, served as action then release
+   * - ``pvc_apb``
+     - APB3 slave in the ``pclk`` domain and a four-phase request and
+       acknowledge bridge into the ``clk`` domain
+   * - ``pvc_regs``
+     - register file in the ``clk`` domain, configuration bus to the
+       partitions, status counters
+
+Both levels use the same wrappers: ``pvc_sram_256x128`` around the macro
+``fakeram_256x128``, ``pvc_clk_gate`` around ``ICGx2_ASAP7_75t_R``,
+``pvc_sync`` (two-stage synchronizer) and ``pvc_rst_sync``. The partition has
+no parameter that differs between copies, so one hardened view serves all
+eight, and the top inserts the partition index into everything that leaves a
+partition.
+
+Pipeline and latency
+--------------------
+
+The record latency is counted from the clock edge at which the last beat of a
+codeword is transferred at the top's ``rd_*`` port to the edge at which its
+record is first valid at ``rec_*``, with no contention. The ``rd_*`` ports reach
+the partition pins through port buffers only, so the partition's share starts
+at the same edge. An idle lane waits for the first words of a codeword before
+its compare can start, and the compare trails the input by that wait until the
+last beat, so the wait is counted in the partition's budget.
+
+The partition rows are filled from the RTL. Entries marked TBD are not yet
+known.
+
+.. list-table:: Record latency budget
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - stage
+     - unit
+     - cycles
+   * - input register
+     - ``pvc_lane``
+     - TBD
+   * - buffer write
+     - ``pvc_lane``
+     - TBD
+   * - fetch wait of an idle lane
+     - ``pvc_lane``, ``pvc_bank``
+     - TBD
+   * - compare stages
+     - ``pvc_compare``
+     - TBD
+   * - accumulate
+     - ``pvc_lane``
+     - TBD
+   * - verdict
+     - ``pvc_verdict``
+     - TBD
+   * - slot table and record formation
+     - ``pvc_slot_table``, ``pvc_rec_out``
+     - TBD
+   * - record buffer
+     - ``pvc_rec_out``
+     - TBD
+   * - output
+     - ``pvc_rec_out``
+     - TBD
+   * - partition, pin to pin
+     -
+     - 10 at most
+   * - top, merge tree to ``rec_*``
+     - ``pvc_rec_merge``
+     - 5 at most
+   * - spare
+     -
+     - 1
+   * - total
+     -
+     - 16
+
+Throughput
+----------
+
+A slot is read as six codewords of 256 beats. A lane takes one beat per cycle,
+so the six reads of a slot take 1,536 cycles on one lane, and the lanes keep
+that rate while fill runs at one beat per cycle into the same partition. The
+memory plan allows this in any combination of slots and banks:
+
+* A beat covers 32 cells and a word 128, so a lane needs one word from each
+  bank every four beats. Consecutive words lie in alternate macros, so one lane
+  uses each macro in one cycle of eight, and the two lanes in one of four.
+* Fill writes one word per cycle into the bank of the page that it is filling,
+  alternating between the two macros, and uses each of them in one cycle of
+  two.
+* A macro of the bank being filled is therefore busy in at most three cycles of
+  four, and a macro of another bank in at most one of four.
+
+Lanes have priority at a macro, and fill waits in the fill sink. The sink keeps
+one queue per macro, and the queues share 16 entries, which match the top's 16
+credits per partition. Sixteen credits cover the round trip of about ten cycles
+from the top's credit counter through the fill tree into the partition and
+back, so credits do not hold fill back at one beat per cycle.
+
+The read-return buffer of each lane (``RB_DEPTH`` beats, planned at 16)
+absorbs the cycles in which the compare waits for its words. ``rd_ready`` is
+registered and falls only while the buffer has fewer free entries than the
+beats that may already be in flight. At a depth of 8, bank stalls of up to 5%
+of the cycles are accepted.
+
+Fill at one beat per cycle brings the block one slot every 192 cycles, which
+is eight slots per 1,536 cycles, while sixteen busy lanes use sixteen slots in
+that time. Full load is therefore a window that the workload run opens after
+preloading slots. It lasts at least two slot times (3,072 cycles) with every
+lane at one beat per cycle and fill at one beat per cycle into free slots, and
+the power figures are taken over it.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - value
+   * - macro
+     - ``fakeram_256x128``, single port, 256 words of 128 bits, 16.72 um by
+       84 um
+   * - macros per partition
+     - 6, two per bank
+   * - macro holding page word ``w``
+     - ``w[0]``
+   * - address
+     - ``{slot[2:0], w[5:1]}``
+   * - requesters per macro
+     - lane 0 read, lane 1 read, fill write
+
+A page type needs 8 slots of 64 words, which is 512 words in two macros of
+256. Each macro has an arbiter in the channel of its pair. Requests are
+registered and held until granted. The arbiter serves the lanes first,
+alternating between them when both ask, and fill when neither lane asks.
+Grant, chip enable, write enable and address are driven from the registered
+requests in the cycle of the request, so a grant costs no cycle.
+Read data is valid in the cycle after the grant and goes to both lanes, and
+each lane takes the word that it asked for into its current or next holding
+register for that bank. The path from the request registers through the
+arbiter to the macro pins, and the read data into both lanes, are the critical
+paths of the partition.
+
+Chip enables are held low while ``scan_en`` is 1.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - relation
+   * - ``clk``
+     - 833.333 ps
+     - 10 ns
+     - asynchronous to ``pclk``
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - asynchronous to ``clk``, top only
+
+Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for
+hold, with 25 ps of setup uncertainty, 8 ps of hold uncertainty and 5% OCV on
+cells and nets. The macros have a typical view only and take a 10% derate, so
+figures that depend on them are estimates. The only crossings are the APB
+bridge and the reset-status synchronizers. Each crossing path and each
+asynchronous input has a ``set_max_delay`` of at most one ``clk`` period and no
+hold check.
+
+Clock gating
+~~~~~~~~~~~~
+
+The partition has three levels of gates. A root gate near the ``clk`` pin
+drives all of its logic except an ungated branch. A gate for each lane sits
+below the root, and register-group gates, inferred by synthesis from register
+enables, sit below those. The top has a gate for the logic of its strip, with
+register-group gates below it. At each level at least 92% of the flops must
+sit behind a gate.
+
+The ungated branch holds the input registers of the partition interfaces
+(``rd_*``, ``fill_*``, ``cfg_*``), the registers of the ready outputs and the
+reset synchronizer. It is balanced to the same arrival as the gated leaves. A
+port cannot enable the root gate directly, because the port budget leaves no
+time for the enable to reach a gate near the root before the edge. The root and
+lane gates open instead from the registered valids of the input registers and
+from pending work, which costs no cycle because a beat spends its first cycle
+in the input register. The enable path still starts at a leaf and ends at a
+gate near the root, so it loses most of the tree's insertion delay from its
+cycle. It is checked at SS as a clock-gating check.
+
+The synchronized reset opens all gates, and so does ``test_mode`` through the
+test pin of each gate.
+
+Clock tree
+~~~~~~~~~~
+
+The tree of ``clk`` is built to match the channel controllers and the write
+buffer, which see the same clock 595 ps after its root.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - target at SS
+     - insertion
+     - skew
+   * - partition, from its ``clk`` pin to its registers
+     - 350 ps at most
+     - 80 ps at most
+   * - top trunk, from the ``clk`` port to the partition pins
+     - about 245 ps
+     -
+   * - hierarchy, from the ``clk`` port to every register
+     - 595 ps
+     - 100 ps at most
+   * - SRAM clock pins, relative to the partition's registers
+     - TBD
+     -
+
+The trunk takes what the partitions leave of 595 ps, so a partition built
+below 350 ps lengthens the trunk. The registers of the top are brought to
+595 ps through their gate level. The SRAM clock pins are connected to the
+root-gated clock after the register tree is built. The macros need about
+50 ps of hold at their inputs, and any offset given to their clock pins for
+this is entered in the table above with its cost in setup on the read path.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asynchronous at the ports and active low. Each
+level takes ``rst_n`` through a two-stage ``pvc_rst_sync`` on the ungated
+clock. The top drives the partitions' ``rst_n`` pins from its
+synchronized reset register, so a partition's internal reset follows ``rst_n``
+by four ``clk`` cycles and the top's by two. ``presetn`` passes a two-stage
+synchronizer in the ``pclk`` domain. Both edges of each reset are taken at
+clock edges, so ready outputs, gate enables and synchronous resets change only
+at edges. Apart from the synchronizers, every register that needs a reset
+takes it synchronously, since the ASAP7 scan flops have no asynchronous reset.
+
+The edge that asserts a level's internal reset drops its ready outputs and
+raises its gate enables, and the next edge resets the registers behind the
+gates.
+
+The minimum lengths given in Interface, section "Resets", are derived below.
+``rst_n`` must keep the core's reset status asserted for three ``pclk``
+periods, so that the ``pclk`` side of the APB bridge sees it through its
+synchronizer in any phase of a handshake. The synchronizer stages and the two
+cycles needed to reset the gated registers are added to that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - ``rst_n``
+     - ``clk`` cycles
+   * - three ``pclk`` periods (30 ns)
+     - 36
+   * - two synchronizer stages
+     - 2
+   * - gates opened, then gated registers reset
+     - 2
+   * - minimum length
+     - 40
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - ``presetn``
+     - ``pclk`` cycles
+   * - asynchronous edge taken at the next ``pclk`` edge
+     - 1
+   * - two synchronizer stages
+     - 2
+   * - APB slave registers reset
+     - 1
+   * - minimum length
+     - 4
+
+A core reset alone leaves the ``pclk`` side running. The bridge sees the
+core's reset status through its synchronizer, and an access that is in
+progress or starts while the status is set ends with ``apb_pslverr``. The hold
+registers of the bridge have no reset. After the reset, the ``clk`` side serves
+a request only once it has seen the request low, so a reset inside a handshake
+never returns reset values as read data and never repeats an access.
+
+``presetn`` alone returns the APB slave to idle and leaves the ``clk`` domain
+and all traffic unchanged. The ``clk`` side completes a request that it has
+already taken and holds its acknowledge until the request falls, and the
+``pclk`` side starts no new request until it sees the acknowledge low. A write
+in progress may therefore take effect without being acknowledged.
+
+Scan
+----
+
+The flops are replaced by scan flops after the floorplan, and the chains are
+stitched by location after the first global placement. Each partition has four
+chains, ``scan_in[3:0]`` to ``scan_out[3:0]``. The top has four further chains
+and brings out the 32 chains of the partitions, with chain ``4+4p+i`` at the
+top ports being chain ``i`` of partition ``p``.
+
+No chain mixes clocks, so the ``pclk`` registers of the top form a separate
+chain. No chain ends on the first stage of a synchronizer, so a scan output is
+never driven by a flop that samples another domain.
+
+In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
+10 ns. The clock gates are open, the reset synchronizers are bypassed so that
+``rst_n`` and ``presetn`` act directly, and the SRAM chip enables are held low
+so that shifting neither reads nor writes a macro.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The six macros stand in one row across the middle of the partition as three
+facing pairs, bank 0 (lower page) at the west, bank 1 in the middle and bank 2
+(upper page) at the east. The signal pins of ``fakeram_256x128`` lie on M4
+along one 84 um edge. In each pair the west macro is mirrored (MY) and the
+east one is placed R0, so both pin edges face a channel between them, which
+holds the bank's arbiters and its address and data multiplexers. The lanes lie
+in a band below the macros, lane 0 at the west and lane 1 at the east, under
+their ``rd_*`` pins on the south edge. Fill, verdict, slot table and record
+logic lie in a band above the macros, under the north-edge pins.
+
+Signals are routed on M1 to M6. The south edge carries the 82 ``rd_*`` pins,
+and the north edge the remaining 310.
+
+The size is derived as follows and fixed at RTL freeze:
+
+#. The core area is the cell area of the synthesized netlist with scan flops
+   plus the six macros (8,427 um\ :sup:`2`), divided by 0.53.
+#. The width is set by the macro row: six macro widths (16.72 um each), three
+   pair channels wide enough for the bank logic and the access to 534 macro
+   pins, two gaps between pairs, and the margins at the east and west edges.
+   It must also hold the 310 north pins at the pitch of their layers.
+#. The height is the core area divided by the width. After the macro height
+   (84 um) and its halos, the remainder is split between the lane band and the
+   north band in proportion to their cell area.
+#. A row beside a macro is either 14 um wide or more, so that it gets taps, or
+   empty and blocked, and every cell lies within 30 um of a tap.
+
+.. list-table:: Partition sizes (from the first synthesis)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - value
+   * - cell area with scan flops
+     - TBD
+   * - core width by height
+     - TBD
+   * - pair channel width
+     - TBD
+   * - gap between pairs
+     - TBD
+   * - macro halo
+     - TBD
+   * - lane band height
+     - TBD
+   * - north band height
+     - TBD
+   * - utilization
+     - 53%
+
+Top
+~~~
+
+``pvc_top`` is one long block. The eight partitions stand in one row along the
+south edge, ``u_part0`` at the west, facing the NAND PHYs, with plain channels
+of 10 um at most between them. These channels are kept free of cells, since
+rows that narrow beside a macro get no taps. Between the die's south edge and
+the partitions a few standard-cell rows with taps hold the buffers of the 656
+``rd_*`` ports, and each channel's ports lie directly below the ``rd_*`` pins
+of its partition. The shared logic lies in a strip along the north edge. The
+fill ingress, the root of the record merge, the action queue and the clock
+entry sit at the strip's centre with the ``fill_*``, ``rec_*``, ``act_*``,
+``rel_*``, ``clk`` and ``rst_n`` ports. The first level of merge and fill tree
+nodes sits over the boundary between the two partitions of each pair and the
+second at the quarter points of the block, so no wire between two registers
+spans more than a quarter of the block. The APB and test ports enter on the
+west edge.
+
+Top signals use M1 to M7, and only M7 over the partitions.
+
+The size follows from the partition's outline:
+
+#. The width is eight partition widths, seven channels, and the margins at the
+   west edge (APB and test ports and their buffers) and east edge.
+#. The height is the south port rows, the partition height, the strip and the
+   margins.
+#. The south port rows hold the 656 port buffers with their taps along the
+   width of the partitions.
+#. The strip height is the larger of two needs: the top's cell area over the
+   strip length at the strip's utilization, and the tracks of the fill and
+   record buses and the clock trunk that run along it. The block is about
+   eight times wider than it is tall, so the buses and the trunk usually set
+   it.
+
+.. list-table:: Top sizes (from the partition's outline)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - value
+   * - die width by height
+     - TBD
+   * - channel between partitions
+     - TBD, 10 um at most
+   * - south port rows, height
+     - TBD
+   * - strip height
+     - TBD
+   * - west and east margins
+     - TBD
+
+Power
+-----
+
+The static drop may be 3% per rail at 1.25 times full-load power, which is
+2.4% at full-load power. The drops of the two levels add, so the 2.4% is split
+between them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - level
+     - measured from
+     - share
+     - at 0.63 V
+   * - ``pvc_part``
+     - its M6 supply pins
+     - 0.5%
+     - 3.2 mV
+   * - ``pvc_top``
+     - the bumps to the partition pins
+     - 1.9%
+     - 12.0 mV
+
+The top takes the larger share because its M8 and M9 mesh carries the current
+of the macro rows. Each macro is counted at 1.8 mW, which is about
+1.3 W/mm\ :sup:`2` over its area and 10.8 mW per partition. Full-load power is
+the power over the workload window at SS.
+
+A partition has rails on M1 and M2, straps on M5 and M6 over the macros' M4
+supply pins, and supply pins on M6. The top has straps on M7 over the
+partitions, joining their M6 pins, and a mesh on M8 and M9 fed from bumps.
+VDD and VSS bumps alternate on one array of 50 um pitch, so each rail has one
+bump per 5,000 um\ :sup:`2`. Only these bump positions are feed points at
+sign-off, as points on the M9 straps across each bump's pad. A script in the
+top's flow writes the list of feed points from the die size.
+
+.. list-table:: Power grid (from the layouts)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - value
+   * - partition straps on M5 and M6, width and pitch
+     - TBD
+   * - top straps on M7, width and pitch
+     - TBD
+   * - mesh on M8 and M9, width and pitch
+     - TBD
+   * - bumps per rail
+     - TBD
+
+Interface budgets
+-----------------
+
+Top ports
+~~~~~~~~~
+
+Budgets count from the mean clock arrival at the registers at SS. Minimum
+delays are 0, and each interface's budget applies to its inputs and outputs
+alike. Each input is driven by ``BUFx4_ASAP7_75t_R`` and each output is
+loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 20 25
+
+   * - ports
+     - clock
+     - ``func``
+     - ``shift``
+   * - ``rd_*``
+     - ``clk``
+     - 330 ps
+     - 3 ns
+   * - ``fill_*``
+     - ``clk``
+     - 450 ps
+     - 3 ns
+   * - ``rec_*``
+     - ``clk``
+     - 420 ps
+     - 3 ns
+   * - ``act_*``, ``rel_*``
+     - ``clk``
+     - 380 ps
+     - 3 ns
+   * - ``apb_*``
+     - ``pclk``
+     - 4 ns
+     - 3 ns
+
+An input budget of 330 ps leaves about 478 ps of the period, less the setup
+time, for the port buffer, the wire and the first register.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+The partition's budgets are derived from those of the top, and count from the
+mean arrival of the partition's registers, which is the same as that of the
+top's registers. ``rst_n`` is asynchronous at the partition and goes straight
+to its synchronizer.
+
+.. list-table:: Partition budgets (from the top's placement)
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - pins
+     - derived from
+     - input delay
+     - output delay
+   * - ``rd_*``
+     - the top's 330 ps plus the port buffer and the wire from the south port
+       rows, for ``rd_ready`` as for the inputs
+     - TBD
+     - TBD
+   * - ``fill_*``
+     - clock-to-output of the top's fill-tree register plus the wire to the
+       north pin, and for ``fill_credit`` the wire to the credit counter plus
+       its setup time
+     - TBD
+     - TBD
+   * - ``cfg_*``
+     - clock-to-output of the top's configuration register plus the wire
+     - TBD
+     -
+   * - ``rec_*``, ``rel_*``
+     - the wire to the top's merge or queue register plus its setup time, and
+       for the ready inputs the clock-to-output of those registers plus the
+       wire
+     - TBD
+     - TBD
+   * - ``evt_fill_error``
+     - the wire to the top's counter plus its setup time
+     -
+     - TBD
+
+Size
+----
+
+The estimates are 26,000 cells for each partition with its six macros and
+16,000 for the logic of the top, which gives about 42,000 cells of unique logic
+and 224,000 cells with 48 macros for the hierarchy. The counts are taken at the
+first synthesis with the timing-driven settings that the block will use. The
+read-return buffer depth ``RB_DEPTH`` is then set within 8 to 24 to bring the
+partition nearest its estimate.
+
+The locked ``cells`` settings of sign-off are twice the estimates, and
+sign-off allows 1.5 times the setting, so a change of synthesis settings alone
+cannot fail the size check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - level
+     - estimate
+     - ``cells`` setting
+     - allowed
+     - first synthesis
+   * - ``pvc_part``
+     - 26,000
+     - 52,000
+     - 78,000
+     - TBD
+   * - ``pvc_top`` alone
+     - 16,000
+     - 32,000
+     - 48,000
+     - TBD
+
+The setting of ``RB_DEPTH`` chosen after the first synthesis is TBD.
+
+Verification
+------------
+
+The reference model is written in Python from Interface. It models a partition
+and the top's records, actions and releases, and its tests run with
+``make model``. It also writes the vector cases ``basic``, ``limits`` and
+``hazards`` under tests/cases (``make vectors``), which the testbench replays
+against the RTL.
+
+The self-checking testbench ``pvc_tb`` is written from this specification and
+Interface, not from the RTL. It instantiates ``pvc_top`` as ``dut``, keeps a
+scoreboard of written data, counts, flags, verdicts and slot completion,
+and checks all outputs, including the valid and ready rules and the order of
+records and entries. The partition's sign-off uses the same testbench with
+``dut.u_part0`` as its instance, so the workload exercises partition 0.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 14 64 22
+
+   * - run
+     - content
+     - figure
+   * - ``workload``
+     - slots preloaded, then a window of at least 3,072 cycles with every lane
+       at one beat per cycle and fill at one beat per cycle into free slots,
+       including fill and both lanes of a partition in one bank
+     - ``slot_cycles`` of 1,536, window start and end
+   * - ``partial``
+     - partition 0 and one other busy, six idle
+     - activity for power
+   * - ``idle``
+     - configuration, then a long stretch without traffic
+     - activity for power
+   * - ``latency``
+     - uncontended codewords
+     - ``record_latency``, 16 at most
+   * - ``random``
+     - random order of codewords over slots and channels, random gaps, random
+       backpressure on ``rec_tready``, ``act_ready`` and ``rel_ready``
+     -
+   * - ``hazards``
+     - fill packets of 191 and 193 beats, fill into a busy slot, read of a slot
+       that is not ready, repeated reads, codewords of 255 and 257 beats and
+       page 3, saturated counts, thresholds at 0, 1023 and the count plus or
+       minus one, check mask
+     -
+   * - ``vectors``
+     - the model's cases ``basic``, ``limits`` and ``hazards``
+     -
+   * - ``resets``
+     - each reset alone and both together in mid-traffic at their minimum
+       length from a random start state, a core reset in each ``pclk`` cycle
+       of an APB read and write, a core reset whose first cycle has no slot
+       event, a transfer in the first cycle after each reset
+     -
+   * - ``gated``
+     - a codeword arriving at a partition whose gates are all closed
+     -
+   * - ``actstall``
+     - ``act_ready`` held low for longer than a slot refill, order of actions,
+       releases and fills
+     -
+   * - ``apb``
+     - reset values, reads and writes, unmapped addresses, counters and their
+       clearing, write to ``ID``, accesses during a core reset
+     -
+
+Sign-off is the ``signoff`` command at each level, configured in
+signoff/pvc_part.toml and signoff/pvc_top.toml, each of which includes the
+locked limits of its level. ``make signoff`` rebuilds both levels from a clean
+checkout to GDS and runs it. Scripts of the project cover what the command does
+not measure:
+
+* A scan shift simulation through every chain.
+* A short four-state reset simulation, in which no control output is unknown
+  after reset.
+* Flat timing across the hierarchy, and clock insertion and skew from the
+  top's ``clk`` port.
+* Utilization, keep-outs, pin sides, macro orientation, chains and routing
+  layers against this floorplan (the floorplan check).
+* The share of gated flops, and the share of SLVT cells (35% of cells at most).
+* The power ratios at SS from the activity of the testbench (idle at most 15%
+  and ``partial`` at most 40% of full-load standard-cell power), and no SRAM
+  enable in an idle partition during ``partial``.
+
+Each miss that is still open stands in signoff/pending with its figure.
