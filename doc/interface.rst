@@ -454,8 +454,12 @@ One 128-bit record for every codeword, with ``rec_tlast`` at 1.
    * - 127:125
      - 0
 
-The repeated-read flag is only set for a codeword whose slot was in the same
-use throughout, so it never appears together with slot not ready.
+The verdict of every codeword, malformed or not, is formed from its counts. The
+repeated-read flag is set for any codeword, malformed or not, whose slot was in
+the same use throughout and whose pair was already done, so it never appears
+together with slot not ready. A codeword of a slot that was never filled is
+compared against whatever the macros hold. The fill-error flag of a slot is
+cleared only when a fill packet starts in it while it is FREE.
 
 Actions and releases
 --------------------

@@ -1,0 +1,11 @@
+MODEL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+MODEL_PYTHON ?= python3
+
+.PHONY: model vectors
+
+# double colon, so that other model checks can add their own recipe to the target
+model::
+	cd $(MODEL_ROOT) && $(MODEL_PYTHON) -B -m unittest discover -v -s model -t .
+
+vectors:
+	cd $(MODEL_ROOT) && $(MODEL_PYTHON) -B -m model.cases tests/cases
