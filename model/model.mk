@@ -3,8 +3,7 @@ MODEL_PYTHON ?= python3
 
 .PHONY: model vectors
 
-# double colon, so that other model checks can add their own recipe to the target
-model::
+model:
 	cd $(MODEL_ROOT) && $(MODEL_PYTHON) -B -m unittest discover -v -s model -t .
 
 vectors:
