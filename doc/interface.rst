@@ -621,7 +621,11 @@ reset of its partition, and every other ready output follows the top's. The
 top's fill tree and configuration bus take more than two cycles from the ports
 to the partitions, so nothing reaches a partition before its own release. A
 transfer may be presented in the first cycle after a reset; it is accepted as
-soon as the ready output is 1.
+soon as the ready output is 1. Valid outputs (``rec_tvalid``, ``act_valid``,
+``rel_valid``) fall at the first edge of the top's internal reset, so a
+transfer at that edge still completes and is the last before the reset.
+``presetn`` is taken to reset the APB master as well, so no access phase is
+in progress when it is released.
 
 Test mode
 ---------
