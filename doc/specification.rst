@@ -121,8 +121,9 @@ at the same edge. An idle lane waits for the first words of a codeword before
 its compare can start, and the compare trails the input by that wait until the
 last beat, so the wait is counted in the partition's budget.
 
-The partition rows are filled from the RTL. Entries marked TBD are not yet
-known.
+Cycles count from the edge at which the last beat is transferred. The input
+register takes the beat at that edge, and the record buffer's head entry drives
+the partition's ``rec_*`` pins, so neither adds a cycle.
 
 .. list-table:: Record latency budget
    :header-rows: 1
@@ -133,43 +134,44 @@ known.
      - cycles
    * - input register
      - ``pvc_lane``
-     - TBD
+     - 0
    * - buffer write
      - ``pvc_lane``
-     - TBD
-   * - fetch wait of an idle lane
+     - 1
+   * - fetch wait of an idle lane (request register, macro read, holding register)
      - ``pvc_lane``, ``pvc_bank``
-     - TBD
-   * - compare stages
+     - 2
+   * - select, XOR and classification; population counts
      - ``pvc_compare``
-     - TBD
+     - 2
    * - accumulate
      - ``pvc_lane``
-     - TBD
+     - 1
    * - verdict
      - ``pvc_verdict``
-     - TBD
-   * - slot table and record formation
+     - 1
+   * - slot table and record formation into the record buffer
      - ``pvc_slot_table``, ``pvc_rec_out``
-     - TBD
-   * - record buffer
-     - ``pvc_rec_out``
-     - TBD
-   * - output
-     - ``pvc_rec_out``
-     - TBD
-   * - partition, pin to pin
+     - 1
+   * - partition, pin to pin (uncontended lane)
+     -
+     - 8
+   * - partition, both lanes ending in one cycle on one bank pair
      -
      - 10 at most
    * - top, merge tree to ``rec_*``
      - ``pvc_rec_merge``
-     - 5 at most
+     - 3 (5 allowed)
    * - spare
      -
-     - 1
+     - 3
    * - total
      -
-     - 16
+     - 16 at most
+
+When both lanes of a partition end in the same cycle, a bank conflict costs one
+cycle and lane 1's record follows lane 0's by one more, so the partition takes
+up to 10 cycles. The latency run of the testbench measures the whole path.
 
 Throughput
 ----------
