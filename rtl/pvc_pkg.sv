@@ -1,7 +1,7 @@
 package pvc_pkg;
 
   // sizing: read-return buffer entries per lane (accepted range 8 to 24)
-  localparam int RB_DEPTH = 16;
+  localparam int RB_DEPTH = 24;
 
   // fill buffer entries per partition, equal to the top's credit count
   localparam int FILL_CREDITS = 16;

@@ -1,0 +1,23 @@
+source flow/pvc_part/setup.tcl
+source flow/common/scan.tcl
+
+load_stage $results/floorplan.odb $sdc
+wire_values
+
+# scan_en and test_mode are freed here so that their nets get buffer trees and the
+# shift paths get hold repair; sign-off holds them by case analysis in each mode
+unset_case_analysis [get_ports "$scan_enable $scan_test_mode"]
+set_input_delay -clock clk 0 [get_ports "$scan_enable $scan_test_mode"]
+
+# first placement, then chains stitched by location
+global_placement -timing_driven -density $place_density
+stitch_scan_chains $scan_chains $scan_in_port $scan_out_port $scan_buffer $sync_first_stage
+global_placement -timing_driven -incremental -density $place_density
+buffer_ports
+
+global_connect
+check_constraints $asynchronous_inputs
+source flow/common/place.tcl
+
+save_stage $results place
+write_verilog $results/place.v

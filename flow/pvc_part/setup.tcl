@@ -1,0 +1,42 @@
+source flow/common/setup.tcl
+
+set design pvc_part
+set results $::env(RESULTS_DIR)
+set sdc constraints/pvc_part/func.sdc
+set asynchronous_inputs {rst_n}
+
+# floorplan
+set site asap7sc7p5t
+set utilization [expr {[info exists ::env(UTILIZATION)] ? $::env(UTILIZATION) : 0.53}]
+set sram_master fakeram_256x128
+set channel_width 24.0
+set die_margin_x 1.08
+set die_margin_y 0.54
+set macro_halo 2.0
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layer M5
+
+# power grid
+set rail_width 0.018
+set strap_width(M5) 0.12
+set strap_pitch(M5) 5.4
+set strap_width(M6) 0.288
+set strap_pitch(M6) 5.4
+set pin_layer_power M6
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# scan
+set scan_chains 4
+set scan_enable scan_en
+set scan_test_mode test_mode
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_buffer BUFx2_ASAP7_75t_R
+set sync_first_stage {*u_sync.stage1*}
+
+# placement
+set place_density 0.40

@@ -1,0 +1,58 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slacks are in
+ps at the SS corner with the specification's uncertainty and derates. Until the
+clock tree is built they are taken with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - pvc_part-synth-1
+     - synthesis
+     - +1 (estimate)
+     - 0
+     - not timed
+     - none
+     - none
+     - 12,748 (cells and SRAMs)
+   * - pvc_part-floorplan-1
+     - floorplan, grid, pins, taps, scan swap
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 25,643 core, 53.3% used
+   * - pvc_part-place-1
+     - global placement, legalized
+     - +18.6
+     - 0
+     - +8.8
+     - not routed
+     - not routed
+     - 13,909 (54.4%)
+   * - pvc_top-floorplan-1
+     - synthesis, floorplan, grid, bumps, pins, taps
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - die 1,450 x 200, 15,137 own cells (2,368)
+   * - pvc_top-place-1
+     - global placement, legalized, partitions without timing views
+     - +13.3
+     - 0
+     - +6.1
+     - not routed
+     - not routed
+     - 3,330 own cells and taps
