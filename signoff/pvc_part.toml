@@ -17,7 +17,7 @@ sdc = ["constraints/pvc_part/shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
-# pin budgets derived from the top's port budgets (runs/pvc_part_budgets.rst)
+# pin budgets, derived from the top's port budgets in the specification (Interface budgets)
 [[timing.port]]
 name = "rd_*"
 modes = ["func"]

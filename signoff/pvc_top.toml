@@ -1,4 +1,4 @@
-include = "signoff/pvc_top.limits.toml"
+include = ["signoff/pvc_top.limits.toml", "flow/pvc_top/bumps.toml"]
 design = "designs/pvc_top.json"
 
 [files]

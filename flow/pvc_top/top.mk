@@ -71,4 +71,4 @@ top-ir: $(TOP_LAYOUT)/reports/ir_VDD.csv
 top-picture: $(TOP_LAYOUT)/place.png
 
 top-early: $(TOP_LAYOUT)/place.odb
-	signoff run signoff/pvc_top.toml --early $(TOP_LAYOUT)/place.def --out $(BUILD)/signoff/pvc_top-early
+	signoff run signoff/pvc_top.toml --early $(TOP_LAYOUT)/place.def --out $(BUILD)/signoff/pvc_top-early-placed
