@@ -97,7 +97,9 @@ test or flow run that covers it.
      - Standard-cell rows with taps lie between the die's south edge and the
        partitions, and the partitions' ``rd_*`` pins face the ports. The
        partition budgets include the buffer.
-     - ``signoff run`` timing and electrical at the top, floorplan check
+     - ``signoff run`` timing and electrical at the top, floorplan check.
+       All 656 buffers are placed in the port rows below their partitions
+       (pvc_top-place-1).
    * - 9
      - The SRAMs alone draw about 1.3 W/mm\ :sup:`2` over the macro rows. A
        bump-fed M8 and M9 mesh at 50 um reads 1.3 to 2.7% at 1.6 W/mm\ :sup:`2`,
@@ -106,7 +108,8 @@ test or flow run that covers it.
      - minor
      - The 2.4% is split as 0.5% for the partition and 1.9% for the top, with
        feed points across each bump's pad.
-     - ``signoff run`` ir at both levels
+     - ``signoff run`` ir at both levels. The estimated top drop with feed points
+       across each pad is 0.77% on VDD and 0.80% on VSS (pvc_top-floorplan-1).
    * - 10
      - An idle lane waits about two cycles for the first words of a codeword,
        and its compare trails the input by that much, so the record comes two
@@ -130,8 +133,9 @@ test or flow run that covers it.
      - Counts are taken at a first synthesis with the block's timing-driven
        settings, ``RB_DEPTH`` is set from them, and the specification states
        what the locked settings mean.
-     - first synthesis of each level (cell counts in runs), sign-off size
-       check
+     - first synthesis, which gave 24,673 cells in the partition at
+       ``RB_DEPTH`` 24 and 15,296 in the top (pvc_part-synth-1), and the
+       sign-off size check
    * - 13
      - In partition 2, slot 5 completes with relocate while ``act_ready`` is
        low. With separate action and release queues, the release leaves first
@@ -166,7 +170,11 @@ test or flow run that covers it.
      - VDD and VSS bumps alternate on one 50 um array, only those positions are
        feed points at sign-off, and the M7 to M9 grid is sized for 1.9% with
        them.
-     - the top's power-grid script, ``signoff run`` ir at the top
+     - the top's power-grid script (58 bumps per rail, pvc_top-floorplan-1),
+       ``signoff run`` ir at the top
 
-Sign-off ir has not been run at the top yet, so rows 9 and 16 have no result
-there.
+No row is closed by sign-off yet. Neither level is routed, so sign-off ``ir``
+and the final timing have not run, and the drop figures of rows 9 and 16 are
+estimates from the grid analysis of the placed top with the partitions at
+their planned load. The testbench runs named in the table have no recorded
+results yet. The floorplan check exists for the partition only.

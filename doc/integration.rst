@@ -13,11 +13,14 @@ Views
 -----
 
 Make builds the views from a clean checkout of the repository with the
-installed tools. Entries marked TBD are not yet known.
+installed tools. Neither level is routed yet, so only the netlists and the
+partition's abstract can be built so far. The table gives the target and file
+of each view that exists, and the file that the top's sign-off configuration
+expects for the others.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 20 20
+   :widths: 14 30 18 38
 
    * - view
      - content
@@ -25,32 +28,49 @@ installed tools. Entries marked TBD are not yet known.
      - output
    * - GDS
      - ``pvc_top`` with the partitions merged in, and ``pvc_part`` alone
-     - TBD
-     - TBD
+     - none yet (not routed)
+     - expected at build/pvc_part/final.gds and build/pvc_top/final.gds
    * - LEF
-     - abstract of ``pvc_top`` and of ``pvc_part``
-     - TBD
-     - TBD
+     - abstract of ``pvc_part``, from its placed database until it is routed
+     - ``views``
+     - build/pvc_part/views/pvc_part.lef
+   * - LEF
+     - abstract of ``pvc_top``
+     - none yet (not routed)
+     -
    * - Liberty
-     - timing views at SS, TT and FF, each corner written separately
-     - TBD
-     - TBD
+     - timing views of ``pvc_part`` at SS, TT and FF, each corner written
+       separately
+     - none yet (needs the routed and extracted partition)
+     - expected at build/pvc_part/views/pvc_part_SS.lib, pvc_part_TT.lib and
+       pvc_part_FF.lib
    * - netlist
-     - final Verilog of each level
-     - TBD
-     - TBD
+     - synthesized Verilog of each level
+     - ``synth``, ``top-synth``
+     - build/pvc_part/synth/pvc_part.v, build/pvc_top/synth/pvc_top.v
+   * - netlist
+     - placed Verilog with scan and port buffers (the final netlist follows
+       routing)
+     - ``place``, ``top-place``
+     - build/pvc_part/place.v, build/pvc_top/layout/place.v
    * - SPEF
      - extracted parasitics of each level and corner
-     - TBD
-     - TBD
+     - none yet (not routed)
+     -
    * - SDC
      - ``func`` and ``shift`` for each level
-     - TBD
-     - TBD
+     - none (kept as sources)
+     - constraints/pvc_part/func.sdc and shift.sdc, constraints/pvc_top/func.sdc
+       and shift.sdc
 
-The Liberty views are written from constraints without the driving cells of
-the ports, so that a port's driver is not counted into each arc. Flat timing
-across both levels is checked from the netlists and SPEF of both levels.
+The SDC files take their port delays from the mean clock arrival through a
+procedure of the sign-off command, so they can be read only together with that
+command's SDC procedures. A copy with the arrivals written out as numbers is
+not made yet, since the arrivals exist only once the clock tree is built.
+
+The Liberty views are to be written from constraints without the driving cells
+of the ports, so that a port's driver is not counted into each arc. Flat
+timing across both levels is checked from the netlists and SPEF of both levels.
 
 Clocks and resets
 -----------------
@@ -127,22 +147,17 @@ the right rail at each of these positions, and the list of positions is written
 by the top's flow. The static drop inside the block, from the bumps to the
 cells, is budgeted in the Specification, section "Power".
 
-.. list-table:: Power at SS (from sign-off)
-   :header-rows: 1
-   :widths: 50 25 25
+The bumps form 29 columns and 4 rows, with the first bump 25 um from the die's
+south and west edges and VDD where the column and row indices add up to an even
+number and VSS elsewhere. Each rail has 58 bumps.
 
-   * - load
-     - standard cells
-     - total with macros
-   * - full load (``workload`` window)
-     - TBD
-     - TBD
-   * - two partitions busy (``partial``)
-     - TBD
-     - TBD
-   * - idle
-     - TBD
-     - TBD
+The power of the block at SS will come from sign-off on the routed levels with
+the testbench's own activity: full load over the ``workload`` window, two
+partitions busy in ``partial``, and ``idle``. None of these is measured yet,
+because neither level is routed and no testbench run has yet given activity.
+The only power figure so far is the load assumed for the top's grid analysis,
+41.8 mW for each partition and 337 mW for the block (pvc_top-floorplan-1),
+which is an estimate from the planned power density and not a measurement.
 
 Test
 ----
@@ -164,14 +179,20 @@ Test
 
 Two modes are constrained. In ``func`` both test inputs are 0. In ``shift``
 both are 1, ``clk`` and ``pclk`` run at 10 ns, every port has 3 ns each way,
-``rst_n`` and ``presetn`` act directly, and the SRAM enables are held low. The
-chain lengths are TBD.
+``rst_n`` and ``presetn`` act directly, and the SRAM enables are held low.
+
+Each partition's four chains hold 2,293, 2,293, 2,293 and 2,291 flops
+(pvc_part-place-1). The top's own four chains are not stitched yet
+(pvc_top-place-1), so their lengths are not known, and until they are,
+``scan_out[3:0]`` is 0.
 
 Known limits
 ------------
 
 * The macro has a typical timing view only, so timing and power figures that
   involve the macros are estimates.
+* Neither level is routed and no clock tree is built yet, so every timing
+  figure so far is a placement estimate with ideal clocks.
 * The record latency of 16 cycles holds without contention only.
 * A codeword whose first beat arrives within 16 cycles of its slot's last fill
   beat or release may find the slot in either state (Interface, section

@@ -196,11 +196,12 @@ credits per partition. Sixteen credits cover the round trip of about ten cycles
 from the top's credit counter through the fill tree into the partition and
 back, so credits do not hold fill back at one beat per cycle.
 
-The read-return buffer of each lane (``RB_DEPTH`` beats, planned at 16)
-absorbs the cycles in which the compare waits for its words. ``rd_ready`` is
-registered and falls only while the buffer has fewer free entries than the
-beats that may already be in flight. At a depth of 8, bank stalls of up to 5%
-of the cycles are accepted.
+The read-return buffer of each lane (``RB_DEPTH`` beats) absorbs the cycles in
+which the compare waits for its words. ``rd_ready`` is registered and falls
+only while the buffer has fewer free entries than the beats that may already
+be in flight. The depth was set to 24 after the first synthesis (see Size).
+Bank stalls of up to 5% of the cycles would have been accepted only at a depth
+of 8, so at 24 a lane must keep one beat per cycle.
 
 Fill at one beat per cycle brings the block one slot every 192 cycles, which
 is eight slots per 1,536 cycles, while sixteen busy lanes use sixteen slots in
@@ -294,7 +295,13 @@ gate near the root, so it loses most of the tree's insertion delay from its
 cycle. It is checked at SS as a clock-gating check.
 
 The synchronized reset opens all gates, and so does ``test_mode`` through the
-test pin of each gate.
+test pin of each gate. Synthesis ties the test pins of the gates that it
+infers low, so the floorplan step connects them to ``test_mode``.
+
+In the partition, synthesis inferred 707 gates beside the three that the RTL
+instantiates, and 9,118 of the 9,170 flops (99.4%) sit behind a gate
+(pvc_part-synth-1). The placed partition keeps the same share
+(pvc_part-place-1). No run has measured the top's share yet.
 
 Clock tree
 ~~~~~~~~~~
@@ -319,8 +326,12 @@ buffer, which see the same clock 595 ps after its root.
      - 595 ps
      - 100 ps at most
    * - SRAM clock pins, relative to the partition's registers
-     - TBD
+     - no offset chosen yet
      -
+
+No clock tree has been built at either level yet. Insertion, skew and the
+offset of the SRAM clock pins are therefore not measured, and every slack in
+the run records is taken with ideal clocks.
 
 The trunk takes what the partitions leave of 595 ps, so a partition built
 below 350 ps lengthens the trunk. The registers of the top are brought to
@@ -408,6 +419,24 @@ No chain mixes clocks, so the ``pclk`` registers of the top form a separate
 chain. No chain ends on the first stage of a synchronizer, so a scan output is
 never driven by a flop that samples another domain.
 
+The partition's flops are sorted by x and cut into four strips of equal
+count. Each chain runs south through the west half of its strip and back north
+through the east half, so both of its ends lie near the north pins.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - level
+     - flops per chain
+     - run
+   * - ``pvc_part``
+     - 2,293, 2,293, 2,293 and 2,291 (9,170 in all)
+     - pvc_part-place-1
+   * - ``pvc_top``, own chains
+     - none yet, since the top's layout flow has no scan swap or stitch step so far
+     - pvc_top-place-1
+
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 10 ns. The clock gates are open, the reset synchronizers are bypassed so that
 ``rst_n`` and ``presetn`` act directly, and the SRAM chip enables are held low
@@ -419,106 +448,150 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The six macros stand in one row across the middle of the partition as three
-facing pairs, bank 0 (lower page) at the west, bank 1 in the middle and bank 2
-(upper page) at the east. The signal pins of ``fakeram_256x128`` lie on M4
-along one 84 um edge. In each pair the west macro is mirrored (MY) and the
+The six macros stand in one row between the lane band and the north band as
+three facing pairs, bank 0 (lower page) at the west, bank 1 in the middle and
+bank 2 (upper page) at the east. The signal pins of ``fakeram_256x128`` lie on
+M4 along one 84 um edge. In each pair the west macro is mirrored (MY) and the
 east one is placed R0, so both pin edges face a channel between them, which
-holds the bank's arbiters and its address and data multiplexers. The lanes lie
-in a band below the macros, lane 0 at the west and lane 1 at the east, under
-their ``rd_*`` pins on the south edge. Fill, verdict, slot table and record
-logic lie in a band above the macros, under the north-edge pins.
+holds the bank's arbiters and its address and data multiplexers. The pairs
+stand back to back with no gap, and the outer macros are flush with the west
+and east core edges, so no sliver of rows is left beside a macro. Every macro
+has a keep-out of 2 um. The lanes lie in a band below the macros, lane 0 at the
+west and lane 1 at the east, under their ``rd_*`` pins on the south edge. Fill,
+verdict, slot table and record logic lie in a band above the macros, under the
+north-edge pins.
 
-Signals are routed on M1 to M6. The south edge carries the 82 ``rd_*`` pins,
-and the north edge the remaining 310.
+Signals are routed on M1 to M6, and the signal pins are on M5. The south edge
+carries the 82 ``rd_*`` pins, each lane's under its own half, and the north
+edge the remaining 310, with ``clk`` within 5 um of its centre. The supply pins
+are the M6 straps. Taps are placed every 25 um in each row, inside the kit's
+30 um rule.
 
-The size is derived as follows and fixed at RTL freeze:
+The size is recomputed from the netlist at every run and fixed at RTL freeze:
 
-#. The core area is the cell area of the synthesized netlist with scan flops
-   plus the six macros (8,427 um\ :sup:`2`), divided by 0.53.
-#. The width is set by the macro row: six macro widths (16.72 um each), three
-   pair channels wide enough for the bank logic and the access to 534 macro
-   pins, two gaps between pairs, and the margins at the east and west edges.
-   It must also hold the 310 north pins at the pitch of their layers.
-#. The height is the core area divided by the width. After the macro height
-   (84 um) and its halos, the remainder is split between the lane band and the
-   north band in proportion to their cell area.
-#. A row beside a macro is either 14 um wide or more, so that it gets taps, or
-   empty and blocked, and every cell lies within 30 um of a tap.
+#. The pair channel is 24 um wide. After the keep-outs it leaves 20 um of rows,
+   above the 14 um below which a row gets no tap, and about 555 M3 and 416 M5
+   tracks for the roughly 530 signals (write and read data of two macros,
+   address and control) that leave it at its north and south ends.
+#. The core width is three pair widths (2 x 16.72 + 24 = 57.44 um) on the
+   0.054 um site grid. The 310 north pins take about 15 um of it at one pin per
+   0.048 um M5 track, so the pins do not set the width.
+#. The core area is the cell area of the synthesized netlist, with each flop
+   counted as its scan flop, plus the six macros, divided by 0.53. The height is
+   that area over the width, rounded up to whole rows of 0.27 um.
+#. The height beside the macros (core height less 84 um) is split between the
+   lane band and the north band in the proportion of the lane flops to all
+   flops, with the lane band rounded down to whole rows.
+#. The die adds 1.08 um at the west and east and 0.54 um at the north and
+   south, so that the M1 and M2 rails end inside it.
 
-.. list-table:: Partition sizes (from the first synthesis)
+.. list-table:: Partition sizes (pvc_part-floorplan-1, ``RB_DEPTH`` 24)
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 60
 
    * - item
      - value
    * - cell area with scan flops
-     - TBD
+     - 5,160.6 um\ :sup:`2`
+   * - macro area
+     - 8,426.9 um\ :sup:`2`
+   * - core area needed at 53%
+     - 25,637 um\ :sup:`2`
    * - core width by height
-     - TBD
+     - 172.37 x 148.77 um
+   * - die width by height
+     - 174.53 x 149.85 um
    * - pair channel width
-     - TBD
+     - 24.0 um, 20 um of it rows
    * - gap between pairs
-     - TBD
-   * - macro halo
-     - TBD
+     - none
+   * - macro keep-out
+     - 2.0 um
    * - lane band height
-     - TBD
+     - 37.26 um (5,306 of the 9,170 flops are in the lanes)
    * - north band height
-     - TBD
+     - 27.51 um
    * - utilization
-     - 53%
+     - 53% at the floorplan, 54.4% after placement (pvc_part-place-1)
+
+The floorplan check accepts a utilization of 52% to 54% of the core before
+placement and up to 58% after it, because port buffers and repair add cells.
 
 Top
 ~~~
 
 ``pvc_top`` is one long block. The eight partitions stand in one row along the
-south edge, ``u_part0`` at the west, facing the NAND PHYs, with plain channels
-of 10 um at most between them. These channels are kept free of cells, since
-rows that narrow beside a macro get no taps. Between the die's south edge and
-the partitions a few standard-cell rows with taps hold the buffers of the 656
-``rd_*`` ports, and each channel's ports lie directly below the ``rd_*`` pins
-of its partition. The shared logic lies in a strip along the north edge. The
-fill ingress, the root of the record merge, the action queue and the clock
-entry sit at the strip's centre with the ``fill_*``, ``rec_*``, ``act_*``,
-``rel_*``, ``clk`` and ``rst_n`` ports. The first level of merge and fill tree
-nodes sits over the boundary between the two partitions of each pair and the
-second at the quarter points of the block, so no wire between two registers
-spans more than a quarter of the block. The APB and test ports enter on the
-west edge.
+south edge, ``u_part0`` at the west, all placed R0 and facing the NAND PHYs.
+Read returns enter each partition from the port rows below it and everything
+else from the strip above, so the channels between partitions carry no top
+signal and hold no cells. They are kept at the 5 um that separates the
+partitions' edge pins and obstructions, which is 5.184 um on the placement
+grid. Between the die's south edge and the partitions, 24 standard-cell rows
+with taps hold the buffers of the 656 ``rd_*`` ports, and each channel's ports
+lie on M5 directly below the ``rd_*`` pins of its partition. These rows run the
+whole width of the die, because rows under 14 um long beside a macro get no
+taps.
+
+The shared logic lies in a strip along the north edge. The fill ingress, the
+root of the record merge, the action queue, the register file and the clock
+entry sit at the strip's centre. The fill ports lie from 60 um to 6 um west of
+the centre and the record ports from 6 um to 60 um east of it, with the
+``act_*``, ``rel_*``, ``clk`` and ``rst_n`` ports between them. The reset
+synchronizer sits between the fill and record ports, since the ready outputs
+are forced low straight from its output. The pair nodes of the merge and fill
+trees sit over the channel between partitions ``2k`` and ``2k+1``, and the half
+nodes over the channels between partitions 1 and 2 and between 5 and 6, near
+the quarter points of the block. No wire between two registers therefore spans
+more than a quarter of the block. The APB and test ports enter on M4 at the
+west edge beside the strip, and the ``pclk`` side of the APB bridge sits there.
+
+Placement holds the registers of each tree node in a region 40 um wide over its
+channel, and the centre logic in regions beside its ports, during global
+placement only. Regions kept through repair let the legalizer pull new buffers
+back into a node's region, far from the loads they were added for
+(pvc_top-place-1).
 
 Top signals use M1 to M7, and only M7 over the partitions.
 
 The size follows from the partition's outline:
 
-#. The width is eight partition widths, seven channels, and the margins at the
-   west edge (APB and test ports and their buffers) and east edge.
-#. The height is the south port rows, the partition height, the strip and the
-   margins.
-#. The south port rows hold the 656 port buffers with their taps along the
-   width of the partitions.
-#. The strip height is the larger of two needs: the top's cell area over the
-   strip length at the strip's utilization, and the tracks of the fill and
-   record buses and the clock trunk that run along it. The block is about
-   eight times wider than it is tall, so the buses and the trunk usually set
-   it.
+#. The partitions' origins lie on a 0.432 um grid in x and a 4.32 um grid in y,
+   the smallest steps on which the partition's sites, M5 pin tracks and M6
+   straps fall on those of the top. A channel of 5.184 um gives a partition
+   pitch of 179.712 um and a row 1,432.512 um long.
+#. The width is the row plus side margins of at least 5 um, 1,442.5 um, rounded
+   up to the 50 um bump pitch. The margins hold no rows.
+#. At its busiest cut, beside the centre, the strip carries about 350
+   horizontal wires: the fill beat to a half node (136), the record bus back
+   (130), the configuration bus (26), the queue, credit and fill-error lines
+   (about 20), the scan ports of four partitions (32), and the reset and clock
+   trunks. At half of the M4 and M6 tracks (36.5 tracks per um of height) they
+   need about 19 um, and 25 um is taken as the least strip height. The top's
+   cells (2,368 um\ :sup:`2` at synthesis) need far less.
+#. The port rows, the partitions with a 1.08 um halo below and above, the
+   least strip and the core margins need 185.65 um, which the bump pitch rounds up to
+   a die height of 200 um. The strip takes the remainder.
 
-.. list-table:: Top sizes (from the partition's outline)
+.. list-table:: Top sizes (pvc_top-floorplan-1)
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 60
 
    * - item
      - value
    * - die width by height
-     - TBD
+     - 1,450 x 200 um, core 1.08 um inside the die, 7.25 times wider than high
+   * - partitions
+     - 174.528 x 149.850 um at x = 9.072 + 179.712k um, y = 8.64 um
    * - channel between partitions
-     - TBD, 10 um at most
-   * - south port rows, height
-     - TBD
-   * - strip height
-     - TBD
+     - 5.184 um, no rows (10 um at most)
+   * - south port rows
+     - 24 rows, 6.48 um (y = 1.08 to 7.56 um)
+   * - strip
+     - 145 rows, 39.15 um (y = 159.57 to 198.72 um)
    * - west and east margins
-     - TBD
+     - 9.072 um and 8.416 um, no rows
+   * - taps
+     - every 25 um, 5,017 taps and 338 end caps
 
 Power
 -----
@@ -550,27 +623,75 @@ of the macro rows. Each macro is counted at 1.8 mW, which is about
 the power over the workload window at SS.
 
 A partition has rails on M1 and M2, straps on M5 and M6 over the macros' M4
-supply pins, and supply pins on M6. The top has straps on M7 over the
-partitions, joining their M6 pins, and a mesh on M8 and M9 fed from bumps.
-VDD and VSS bumps alternate on one array of 50 um pitch, so each rail has one
-bump per 5,000 um\ :sup:`2`. Only these bump positions are feed points at
-sign-off, as points on the M9 straps across each bump's pad. A script in the
-top's flow writes the list of feed points from the die size.
+supply pins, and supply pins on M6. The top has rails and M5 and M6 straps in
+its own rows, straps on M7 over the whole die joining the partitions' M6 pins,
+and a mesh on M8 and M9 fed from bumps. The vias between M6 and M7 and between
+M8 and M9 are spread to cut pitches of 0.078 um and 0.114 um, because the grid
+generator's default via arrays break the deck's cut spacing there.
 
-.. list-table:: Power grid (from the layouts)
+VDD and VSS bumps alternate as a checkerboard on one array of 50 um pitch, so
+each rail has one bump per 5,000 um\ :sup:`2`. The array has 29 columns and 4
+rows, starting half a pitch inside the die's south-west corner, with VDD where
+the column and row indices add up to an even number. Only these bump positions
+are feed points at sign-off. The top's flow finds the M9 straps of each bump's
+own net under its 20 um pad and puts a feed point at four heights on each of
+them. It writes them as the power sources of the top's sign-off configuration
+(``make top-bumps``), and it stops if a pad covers no strap of its net.
+
+.. list-table:: Power grid (pvc_part-floorplan-1, pvc_top-floorplan-1)
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 30 30
 
-   * - item
-     - value
-   * - partition straps on M5 and M6, width and pitch
-     - TBD
-   * - top straps on M7, width and pitch
-     - TBD
-   * - mesh on M8 and M9, width and pitch
-     - TBD
-   * - bumps per rail
-     - TBD
+   * - layer
+     - width
+     - pitch of a VDD and VSS pair
+   * - partition straps, M5
+     - 0.12 um
+     - 5.4 um
+   * - partition straps, M6 (supply pins)
+     - 0.288 um
+     - 5.4 um
+   * - top straps outside the partitions, M5
+     - 0.12 um
+     - 5.4 um
+   * - top straps outside the partitions, M6
+     - 0.288 um
+     - 4.32 um
+   * - top straps over the whole die, M7
+     - 0.544 um
+     - 10 um
+   * - mesh, M8 and M9
+     - 1.6 um
+     - 10 um
+   * - bumps
+     - 58 per rail, 464 feed points per rail
+     -
+
+The static drop has been estimated at the top only, with the grid analysis of
+the placed top (``make top-ir``). The figures are estimates, because each
+partition was loaded with 41.8 mW (1.6 W/mm\ :sup:`2` over its outline) rather
+than its own power, the top's cells ran at the default activity, for 337 mW in
+all at SS, and M8 and M9 took the resistances set for the analysis. The
+partition's own drop is not measured yet, since it has no power figure, and
+sign-off ``ir`` has not run at either level, since neither is routed.
+
+.. list-table:: Estimated static drop of the top (pvc_top-floorplan-1)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - feed points of each bump
+     - VDD
+     - VSS
+   * - one, on one strap at the pad's centre
+     - 1.76% (11.1 mV)
+     - 1.60% (10.1 mV)
+   * - four on each own-net M9 strap under the pad
+     - 0.77% (4.9 mV)
+     - 0.80% (5.1 mV)
+
+With the whole pad as the feed, the estimate is about half of the top's 1.9%
+share. The grid is kept at these widths until the partitions' full-load power
+is known.
 
 Interface budgets
 -----------------
@@ -619,43 +740,43 @@ Partition pins
 ~~~~~~~~~~~~~~
 
 The partition's budgets are derived from those of the top, and count from the
-mean arrival of the partition's registers, which is the same as that of the
-top's registers. ``rst_n`` is asynchronous at the partition and goes straight
-to its synchronizer.
+mean arrival at the partition's own registers. Both levels are built to the
+same mean arrival of 595 ps, and 25 ps of the read-return budget is kept for a
+difference between the two levels' means. ``rst_n`` is asynchronous at the
+partition and goes straight to its synchronizer.
 
-.. list-table:: Partition budgets (from the top's placement)
+.. list-table:: Partition budgets (pvc_part-floorplan-1)
    :header-rows: 1
-   :widths: 22 48 15 15
+   :widths: 30 52 18
 
    * - pins
      - derived from
-     - input delay
-     - output delay
-   * - ``rd_*``
-     - the top's 330 ps plus the port buffer and the wire from the south port
-       rows, for ``rd_ready`` as for the inputs
-     - TBD
-     - TBD
-   * - ``fill_*``
-     - clock-to-output of the top's fill-tree register plus the wire to the
-       north pin, and for ``fill_credit`` the wire to the credit counter plus
-       its setup time
-     - TBD
-     - TBD
-   * - ``cfg_*``
-     - clock-to-output of the top's configuration register plus the wire
-     - TBD
-     -
-   * - ``rec_*``, ``rel_*``
-     - the wire to the top's merge or queue register plus its setup time, and
-       for the ready inputs the clock-to-output of those registers plus the
-       wire
-     - TBD
-     - TBD
-   * - ``evt_fill_error``
-     - the wire to the top's counter plus its setup time
-     -
-     - TBD
+     - budget
+   * - ``rd_*``, inputs and ``rd_ready``
+     - the top's 330 ps, 20 ps for its port buffer (``BUFx4_ASAP7_75t_R`` at
+       SS), 5 ps for the short wire from the south port rows and 25 ps for the
+       difference in mean arrival
+     - 380 ps
+   * - ``fill_*``, ``cfg_*``, ``rec_ready``, ``rel_ready`` and ``scan_in``
+       inputs
+     - a strip register's clock-to-output (about 60 ps) and up to 150 um of
+       buffered wire (about 90 ps) need about 150 ps. The budget gives the top
+       three times that and leaves the partition 358 ps to its input
+       registers.
+     - 450 ps
+   * - ``rec_*``, ``rel_*``, ``fill_credit``, ``evt_fill_error`` and
+       ``scan_out`` outputs
+     - the same wire to the strip's merge, queue, credit and counter registers
+       plus their setup time
+     - 450 ps
+   * - every pin in ``shift``
+     - the top's shift budget
+     - 3 ns
+
+These budgets are those of the partition's constraints and of its sign-off
+configuration. They are not yet checked against the top's wires, because the
+partition has no timing view and the top's placement times no path through a
+partition pin (pvc_top-place-1).
 
 Size
 ----
@@ -684,14 +805,69 @@ cannot fail the size check.
      - 26,000
      - 52,000
      - 78,000
-     - TBD
+     - 24,673
    * - ``pvc_top`` alone
      - 16,000
      - 32,000
      - 48,000
-     - TBD
+     - 15,296
 
-The setting of ``RB_DEPTH`` chosen after the first synthesis is TBD.
+The partition was synthesized at each buffer depth with the same settings
+(pvc_part-synth-1). No depth reaches 26,000 cells, and 24 comes nearest, so
+``RB_DEPTH`` is 24 (``rtl/pvc_pkg.sv``). The top's count is that of its own
+logic with the partitions as black boxes, from the same run.
+
+.. list-table:: Partition cells against ``RB_DEPTH`` (pvc_part-synth-1)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``RB_DEPTH``
+     - cells
+     - registers
+     - area with SRAMs (um\ :sup:`2`)
+   * - 8
+     - 21,531
+     - 7,459
+     - 12,053.6
+   * - 16
+     - 23,334
+     - 8,351
+     - 12,423.5
+   * - 20
+     - 23,808
+     - 8,799
+     - 12,582.2
+   * - 24
+     - 24,673
+     - 9,239
+     - 12,752.7
+
+Later runs count the cells of the RTL as it then stood. Layout adds port
+buffers, the repeaters of the strip's long buses and design repair. The placed
+counts exclude taps and come before the clock tree and routing, so they are
+estimates of the final size.
+
+.. list-table:: Later cell counts
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - level
+     - synthesis
+     - placement, without taps
+   * - ``pvc_part``
+     - 24,914, 9,170 registers (pvc_part-synth-1)
+     - 27,709 (pvc_part-place-1)
+   * - ``pvc_top`` alone
+     - 15,137, 4,453 registers (pvc_top-floorplan-1)
+     - 24,114 (pvc_top-place-1)
+   * - hierarchy
+     - 214,449 with 48 macros
+     - 245,786 with 48 macros
+
+SLVT cells make up 2.6% of the partition at synthesis (pvc_part-synth-1),
+6.3% of the placed partition, whose port buffers repair took from SLVT
+(pvc_part-place-1), and 9.4% of the placed top (pvc_top-place-1). The limit is
+35%.
 
 Verification
 ------------
@@ -763,9 +939,10 @@ records and entries. The partition's sign-off uses the same testbench with
 
 Sign-off is the ``signoff`` command at each level, configured in
 signoff/pvc_part.toml and signoff/pvc_top.toml, each of which includes the
-locked limits of its level. ``make signoff`` rebuilds both levels from a clean
-checkout to GDS and runs it. Scripts of the project cover what the command does
-not measure:
+locked limits of its level. ``make signoff`` will rebuild both levels from a
+clean checkout to GDS and run the command. The Makefile has no such target
+yet, because neither level is routed. Scripts of the project cover what the command does not
+measure:
 
 * A scan shift simulation through every chain.
 * A short four-state reset simulation, in which no control output is unknown
@@ -779,4 +956,7 @@ not measure:
   and ``partial`` at most 40% of full-load standard-cell power), and no SRAM
   enable in an idle partition during ``partial``.
 
-Each miss that is still open stands in signoff/pending with its figure.
+So far only the floorplan check (``make check-floorplan``) and the shares of
+gated flops and SLVT cells (``make synth-stats``, ``make place-stats``) exist,
+and they run on the partition only. Each miss that is still open stands in
+signoff/pending with its figure.
