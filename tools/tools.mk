@@ -17,9 +17,9 @@ synthesize = mkdir -p $(2) && \
   SYNTH_SDC_DIR=$(SIGNOFF_HOME) \
   $(SYNTH) tools/synth.tcl 2>&1 | tee $(2)/synth.log
 
-# one layout step
+# one layout step, with the layout tool's own options in its hooks
 # $(call layout,SCRIPT,LOG)
-layout = $(PNR) -threads $(THREADS) -no_splash -exit $(1) 2>&1 | tee $(2)
+layout = LAYOUT_HOOKS=tools/layout_hooks.tcl $(PNR) -threads $(THREADS) -no_splash -exit $(1) 2>&1 | tee $(2)
 
 # equivalence of a layout netlist with the RTL, guided by the synthesis stages
 # $(call prove,TOP,RTL_FILES,NETLIST,HINTS_DIR,WORK_DIR,REMOVED_PORTS,HELD_PORTS)
