@@ -23,9 +23,10 @@ corner_libs = $(foreach vt,RVT LVT SLVT,\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 SLOW_LIBS := $(call corner_libs,SS)
+TYPICAL_LIBS := $(call corner_libs,TT)
 FAST_LIBS := $(call corner_libs,FF)
 MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
-export TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS
+export TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS
 
 # cells kept out of synthesis and repair
 # DFFHQx4 has no scan twin, and scan flops come in after the floorplan.
@@ -86,6 +87,65 @@ $(PART)/place.odb: $(PART)/place.stamp
 
 .PHONY: place
 place: $(PART)/place.odb
+
+$(PART)/cts.stamp: $(PART)/place.odb FORCE
+	@$(call stamp,$@,$< constraints/pvc_part/func.sdc flow/common/setup.tcl flow/common/scan.tcl flow/common/cts.tcl flow/common/report.tcl flow/pvc_part/setup.tcl flow/pvc_part/cts.tcl tools/layout_hooks.tcl,$(PNR_VERSION))
+
+$(PART)/cts.odb: $(PART)/cts.stamp
+	$(call part_layout,cts)
+
+.PHONY: cts
+cts: $(PART)/cts.odb
+
+# detailed routing is the long step, so it gets more threads
+$(PART)/route.stamp: $(PART)/cts.odb FORCE
+	@$(call stamp,$@,$< constraints/pvc_part/func.sdc flow/common/setup.tcl flow/common/report.tcl flow/pvc_part/setup.tcl flow/pvc_part/route.tcl,$(PNR_VERSION))
+
+$(PART)/route.odb: THREADS = 8
+$(PART)/route.odb: $(PART)/route.stamp
+	$(call part_layout,route)
+
+.PHONY: route
+route: $(PART)/route.odb
+
+$(PART)/eco.stamp: $(PART)/route.odb FORCE
+	@$(call stamp,$@,$< constraints/pvc_part/func.sdc flow/common/setup.tcl flow/common/report.tcl flow/common/eco.tcl flow/pvc_part/setup.tcl flow/pvc_part/eco.tcl,$(PNR_VERSION))
+
+$(PART)/eco.odb: THREADS = 8
+$(PART)/eco.odb: $(PART)/eco.stamp
+	$(call part_layout,eco)
+
+.PHONY: eco
+eco: $(PART)/eco.odb
+
+$(PART)/finish.stamp: $(PART)/eco.odb FORCE
+	@$(call stamp,$@,$< constraints/pvc_part/func.sdc flow/common/setup.tcl flow/common/report.tcl flow/pvc_part/setup.tcl flow/pvc_part/finish.tcl,$(PNR_VERSION))
+
+$(PART)/final.odb $(PART)/final.def $(PART)/final.v $(PART)/final.spef &: $(PART)/finish.stamp
+	$(call part_layout,finish)
+
+# GDS: the routed DEF with the kit's cell layouts; the SRAM has no layout in the kit
+CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PART)/final.gds: $(PART)/final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(PART)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(PART)
+	cd $(PART) && GDS_ALLOW_EMPTY=fakeram_256x128 klayout -zz -rd design_name=pvc_part -rd in_def=final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=klayout.lyt -rd out_file=final.gds \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee gds.log
+
+.PHONY: final gds
+final: $(PART)/final.odb
+gds: $(PART)/final.gds
+
+# picture of the routed partition
+$(PART)/final.png: $(PART)/final.def flow/pvc_part/picture.tcl scripts/shrink_png.py
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PART)/final.def PICTURE_PNG=$(PART)/final_full.png \
+	  openroad -no_splash -gui -exit flow/pvc_part/picture.tcl > $(PART)/final_picture.log 2>&1
+	python3 scripts/shrink_png.py $(PART)/final_full.png $@
+
+.PHONY: final-picture
+final-picture: $(PART)/final.png
 
 # equivalence of the placed netlist with the RTL
 $(PART)/equiv/passed: $(PART)/place.odb
@@ -166,9 +226,29 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# abstract for the top's floorplan, from the latest layout stage
-$(PART)/views/pvc_part.lef: $(PART)/place.odb flow/pvc_part/views.tcl
-	$(call part_layout,views)
+# views for the top, one session a corner, from constraints without the
+# input drivers (a timing model would count the clock driver into every arc)
+VIEW_CORNERS := SS TT FF
+PART_VIEWS := $(PART)/views/pvc_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART)/views/pvc_part_$(corner).lib)
+
+$(PART)/views/func_view.sdc: constraints/pvc_part/func.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(PART)/views/pvc_part_%.lib: $(PART)/final.odb $(PART)/final.spef $(PART)/views/func_view.sdc flow/pvc_part/views.tcl
+	VIEW_CORNER=$* VIEW_SDC=$(PART)/views/func_view.sdc RESULTS_DIR=$(PART) \
+	  $(call layout,flow/pvc_part/views.tcl,$(PART)/views_$*.log) && $(call check_layout_log,$(PART)/views_$*.log)
+
+$(PART)/views/pvc_part.lef: $(PART)/views/pvc_part_SS.lib
+	test -f $@
 
 .PHONY: views
-views: $(PART)/views/pvc_part.lef
+views: $(PART_VIEWS)
+
+# sign-off of the routed partition: whole, or its timing alone between layouts
+.PHONY: signoff-part signoff-part-timing
+signoff-part: $(PART)/final.def $(PART)/final.gds
+	signoff run signoff/pvc_part.toml --out $(BUILD)/signoff/pvc_part-full
+
+signoff-part-timing: $(PART)/final.def
+	signoff run signoff/pvc_part.toml --only slack,electrical,clocks --out $(BUILD)/signoff/pvc_part-timing

@@ -40,6 +40,30 @@ clock tree is built they are taken with ideal clocks.
      - not routed
      - not routed
      - 13,909 (54.4%)
+   * - pvc_part-cts-1
+     - clock tree, SRAM clocks, repair at SS and FF
+     - +21.6
+     - 0
+     - +19.9
+     - not routed
+     - not routed
+     - 14,462 (56.4%)
+   * - pvc_part-route-1
+     - routed, filled, extracted; sign-off timing
+     - +42.9
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 14,531 (56.7%)
+   * - pvc_part-signoff-1
+     - whole sign-off of route 1
+     - +42.9
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 14,531 (56.7%)
    * - pvc_top-floorplan-1
      - synthesis, floorplan, grid, bumps, pins, taps
      - not timed

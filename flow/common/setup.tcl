@@ -3,8 +3,20 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty $lib
+
+# A stage that times several corners names them in $corners before this file
+# is sourced. The SRAM view is typical only and serves every corner.
+if {[info exists corners]} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat $::env([dict get {SS SLOW_LIBS TT TYPICAL_LIBS FF FAST_LIBS} $corner]) $::env(MACRO_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
 }
 
 proc load_netlist {netlist top sdc} {
@@ -46,4 +58,24 @@ proc check_constraints {asynchronous} {
     error "[llength $unconstrained] unconstrained endpoints: [lrange $unconstrained 0 9]"
   }
   puts "constraints: every endpoint is timed"
+}
+
+# Scan enable and test mode are left free in layout, so that their nets get
+# buffer trees and shift paths get hold repair. Sign-off holds them by case
+# analysis in each mode. The reset acts directly in shift mode, where its hold
+# is checked against a minimum input delay of 0, so it gets that check here too.
+proc free_test_ports {ports reset} {
+  unset_case_analysis [get_ports $ports]
+  set_input_delay {*}[at_mean_arrival clk] 0 [get_ports $ports]
+  unset_path_exceptions -hold -from [get_ports $reset]
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports $reset]
+}
+
+# Options that only some layout tools have come from their hooks. Without
+# them the tree is built to the tool's own defaults.
+proc clock_tree_bounds {skew slew} {
+  return {}
+}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
 }

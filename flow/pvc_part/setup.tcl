@@ -40,3 +40,22 @@ set sync_first_stage {*u_sync.stage1*}
 
 # placement
 set place_density 0.40
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 60
+set clock_max_slew 55
+set sram_clock_pin clk
+set sram_clock_levels_up 2
+
+# repair, at both corners
+set setup_margin 5
+set hold_margin 20
+
+# routing
+set route_adjustment 0.25
+set route_top_layer M6
+set fill_cells {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
