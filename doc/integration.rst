@@ -171,7 +171,7 @@ Test
    * - ``scan_en``
      - 1 while shifting
    * - ``test_mode``
-     - 1 in test: clock gates open, reset synchronizers bypassed
+     - 1 in test: clock gates open
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - chains of the top
    * - ``scan_in[4+4p+i]``, ``scan_out[4+4p+i]``

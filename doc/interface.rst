@@ -168,7 +168,7 @@ Top-level ports
    * - ``test_mode``
      - in
      - 1
-     - test mode: clock gates open, reset synchronizers bypassed
+     - test mode: clock gates open
    * - ``scan_in``
      - in
      - 36
@@ -631,5 +631,6 @@ Test mode
 ---------
 
 In shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at 10 ns,
-the clock gates are open, the reset synchronizers are bypassed so that
-``rst_n`` and ``presetn`` act directly, and SRAM enables are held at 0.
+the clock gates are open and SRAM enables are held at 0. The reset
+synchronizers are scan flops with no bypass, so in capture the internal resets
+come from the chains.

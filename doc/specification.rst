@@ -438,9 +438,13 @@ through the east half, so both of its ends lie near the north pins.
      - pvc_top-place-1
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
-10 ns. The clock gates are open, the reset synchronizers are bypassed so that
-``rst_n`` and ``presetn`` act directly, and the SRAM chip enables are held low
-so that shifting neither reads nor writes a macro.
+10 ns. The clock gates are open, and the SRAM chip enables are held low so that
+shifting neither reads nor writes a macro. The reset synchronizers have no
+bypass. Their two stages are scan flops like every other register, so in
+capture the chains set the internal resets, and ``rst_n`` and ``presetn`` reach
+nothing but the first stage in any mode. A bypass multiplexer was tried first,
+and synthesis merged it into a gate whose consensus term let ``rst_n`` reach
+the reset tree and the gate enables in functional mode (pvc_part-signoff-1).
 
 Floorplan
 ---------

@@ -49,6 +49,7 @@ module pvc_apb (
   logic        error_q;
   logic [31:0] rdata_q;
   logic        setup;
+  logic        done_q;
   logic        ack_seen;
   logic        core_reset_seen;
 
@@ -90,9 +91,14 @@ module pvc_apb (
     .q  (core_reset_seen)
   );
 
-  // only a setup phase starts an access, because the access phase of a completed
-  // transfer is still seen for one cycle behind the input registers
-  assign setup = sel_q && !enable_q;
+  // an access starts from its setup phase, or from its access phase when the
+  // setup phase fell inside the reset; the access phase of a transfer that has
+  // just completed is still seen for one cycle behind the input registers
+  assign setup = sel_q && (!enable_q || !(ready_q || done_q));
+
+  always_ff @(posedge pclk) begin
+    done_q <= ready_q;
+  end
 
   // request side
   always_ff @(posedge pgclk) begin

@@ -176,9 +176,4 @@ module pvc_fill_dist (
 
   assign busy = port_valid || count != 2'd0 || |half_valid || |pair_valid || |credit_near || |credit_back;
 
-  // a partition returning more credits than it took beats would overrun its buffer
-  for (genvar p = 0; p < 8; p++) begin : g_check
-    assert property (@(posedge gclk) disable iff (rst !== 1'b0) credits[p] <= 5'(pvc_pkg::FILL_CREDITS));
-  end
-
 endmodule

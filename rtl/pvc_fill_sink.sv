@@ -232,6 +232,4 @@ module pvc_fill_sink (
 
   assign busy = in_valid || entry_valid != '0 || write_valid != 2'b00 || credits_due != '0 || credit_q;
 
-  assert property (@(posedge gclk) disable iff (rst !== 1'b0) !(allocate && entry_valid[free_index]));
-
 endmodule

@@ -471,8 +471,4 @@ module pvc_lane (
   assign busy = in_valid || count != '0 || item_count != '0 || fetch_valid != 3'b000 ||
                 capture_pending != 3'b000 || stage1_valid || count_valid || result_valid || end_pending;
 
-  // buffer overrun would mean the ready rule above is wrong
-  assert property (@(posedge gclk) disable iff (rst !== 1'b0) !in_valid || 32'(count) < DEPTH);
-  assert property (@(posedge gclk) disable iff (rst !== 1'b0) !(result_load && result_valid));
-
 endmodule

@@ -34,10 +34,9 @@ module pvc_part (
   logic rst;
 
   pvc_rst_sync u_rst_sync (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .test_mode(test_mode),
-    .rst      (rst)
+    .clk  (clk),
+    .rst_n(rst_n),
+    .rst  (rst)
   );
 
   // clock gates

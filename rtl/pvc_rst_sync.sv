@@ -1,9 +1,10 @@
 // both edges of the reset are taken at clock edges: ready outputs, gate
-// enables and synchronous resets must never change between edges
+// enables and synchronous resets must never change between edges. there is
+// no test bypass, because the two stages are scan flops like every other
+// register and the chains control the reset tree in capture
 module pvc_rst_sync (
   input  logic clk,
   input  logic rst_n,
-  input  logic test_mode,
   output logic rst
 );
 
@@ -15,7 +16,6 @@ module pvc_rst_sync (
     .q  (rst_n_sync)
   );
 
-  // shift and capture take the reset straight from the port
-  assign rst = test_mode ? !rst_n : !rst_n_sync;
+  assign rst = !rst_n_sync;
 
 endmodule

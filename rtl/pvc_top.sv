@@ -89,17 +89,15 @@ module pvc_top (
 
   // resets
   pvc_rst_sync u_rst_sync (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .test_mode(test_mode),
-    .rst      (rst)
+    .clk  (clk),
+    .rst_n(rst_n),
+    .rst  (rst)
   );
 
   pvc_rst_sync u_prst_sync (
-    .clk      (pclk),
-    .rst_n    (presetn),
-    .test_mode(test_mode),
-    .rst      (prst)
+    .clk  (pclk),
+    .rst_n(presetn),
+    .rst  (prst)
   );
 
   // the partitions synchronize this reset again, which puts them two cycles

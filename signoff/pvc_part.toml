@@ -102,7 +102,7 @@ reason = "the core reset is asynchronous at the pin and enters through pvc_rst_s
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "test mode bypasses the reset synchronizer, and rst_n is then timed as a data input"
+reason = "in shift mode the synchronizer stages are links of a scan chain, so the first stage also feeds the chain, which the synchroniser scheme does not describe"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -39,7 +39,7 @@ reason = "the APB reset is asynchronous at the port and enters through pvc_rst_s
 scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers, and both resets are then timed as data inputs"
+reason = "in shift mode the synchronizer stages are links of a scan chain, so the first stage also feeds the chain, which the synchroniser scheme does not describe"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
