@@ -1,0 +1,2 @@
+tb/pvc_tb_pkg.sv
+tb/pvc_tb.sv

@@ -1,0 +1,1229 @@
+`timescale 1ns/1ps
+
+module pvc_tb;
+  import pvc_tb_pkg::*;
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic [15:0]  rd_valid = '0;
+  logic [15:0]  rd_ready;
+  logic [511:0] rd_data = '0;
+  logic [47:0]  rd_slot = '0;
+  logic [31:0]  rd_page = '0;
+  logic [15:0]  rd_ref = '0;
+  logic [15:0]  rd_last = '0;
+  logic         fill_tvalid = 1'b0;
+  logic         fill_tready;
+  logic [127:0] fill_tdata = '0;
+  logic [2:0]   fill_tdest = '0;
+  logic [2:0]   fill_tuser = '0;
+  logic         fill_tlast = 1'b0;
+  logic         rec_tvalid;
+  logic         rec_tready = 1'b0;
+  logic [127:0] rec_tdata;
+  logic         rec_tlast;
+  logic         act_valid;
+  logic         act_ready = 1'b0;
+  logic [7:0]   act_data;
+  logic         rel_valid;
+  logic         rel_ready = 1'b0;
+  logic [7:0]   rel_data;
+  logic         pclk = 1'b0;
+  logic         presetn = 1'b0;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [11:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [35:0]  scan_in = '0;
+  logic [35:0]  scan_out;
+
+  pvc_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .rd_valid    (rd_valid),
+    .rd_ready    (rd_ready),
+    .rd_data     (rd_data),
+    .rd_slot     (rd_slot),
+    .rd_page     (rd_page),
+    .rd_ref      (rd_ref),
+    .rd_last     (rd_last),
+    .fill_tvalid (fill_tvalid),
+    .fill_tready (fill_tready),
+    .fill_tdata  (fill_tdata),
+    .fill_tdest  (fill_tdest),
+    .fill_tuser  (fill_tuser),
+    .fill_tlast  (fill_tlast),
+    .rec_tvalid  (rec_tvalid),
+    .rec_tready  (rec_tready),
+    .rec_tdata   (rec_tdata),
+    .rec_tlast   (rec_tlast),
+    .act_valid   (act_valid),
+    .act_ready   (act_ready),
+    .act_data    (act_data),
+    .rel_valid   (rel_valid),
+    .rel_ready   (rel_ready),
+    .rel_data    (rel_data),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  pvc_tb_env env = new();
+
+  // clocks
+  real period_ns;
+  int  clk_high_ps;
+  int  clk_low_ps;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.8333;
+    clk_high_ps = int'(period_ns * 1000.0) / 2;
+    clk_low_ps = int'(period_ns * 1000.0) - clk_high_ps;
+    forever begin
+      #(clk_low_ps * 1ps);
+      clk = 1'b1;
+      #(clk_high_ps * 1ps);
+      clk = 1'b0;
+    end
+  end
+
+  // pclk starts off the clk grid, since the two are asynchronous
+  initial begin
+    #1.3ns;
+    forever begin
+      #5ns;
+      pclk = ~pclk;
+    end
+  end
+
+  always @(posedge clk) begin
+    env.clock_edge(rst_n, rd_valid, rd_ready, rd_data, rd_slot, rd_page, rd_ref, rd_last, fill_tvalid,
+                   fill_tready, fill_tdata, fill_tdest, fill_tuser, fill_tlast, rec_tvalid, rec_tready,
+                   rec_tdata, rec_tlast, act_valid, act_ready, act_data, rel_valid, rel_ready, rel_data);
+    rd_valid <= env.drive_rd_valid;
+    rd_data <= env.drive_rd_data;
+    rd_slot <= env.drive_rd_slot;
+    rd_page <= env.drive_rd_page;
+    rd_ref <= env.drive_rd_ref;
+    rd_last <= env.drive_rd_last;
+    fill_tvalid <= env.drive_fill_tvalid;
+    fill_tdata <= env.drive_fill_tdata;
+    fill_tdest <= env.drive_fill_tdest;
+    fill_tuser <= env.drive_fill_tuser;
+    fill_tlast <= env.drive_fill_tlast;
+    rec_tready <= env.drive_rec_tready;
+    act_ready <= env.drive_act_ready;
+    rel_ready <= env.drive_rel_ready;
+  end
+
+  // apb master
+  // a waiting request starts its setup phase at the edge that completes the previous access
+  int apb_edges;
+
+  initial begin : apb_master
+    apb_request_t request;
+    apb_result_t  result;
+    int           waited;
+    forever begin
+      @(posedge pclk);
+      while (env.apb_requests.size() != 0 && presetn) begin
+        request = env.apb_requests[0];
+        apb_psel <= 1'b1;
+        apb_penable <= 1'b0;
+        apb_pwrite <= request.write;
+        apb_paddr <= request.address;
+        apb_pwdata <= request.write ? request.data : 32'($urandom());
+        @(posedge pclk);
+        apb_penable <= 1'b1;
+        result = '0;
+        waited = 0;
+        apb_edges = 1;
+        forever begin
+          @(posedge pclk);
+          apb_edges++;
+          if (!presetn)
+            break;
+          if ($isunknown(apb_pready)) begin
+            env.fail("apb_pready unknown during an access");
+            break;
+          end
+          if (apb_pready) begin
+            result.completed = 1'b1;
+            result.data = apb_prdata;
+            result.error = apb_pslverr;
+            break;
+          end
+          waited++;
+          if (waited > 200) begin
+            env.fail($sformatf("apb access to %h never completes", request.address));
+            break;
+          end
+        end
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+        void'(env.apb_requests.pop_front());
+        env.apb_results.push_back(result);
+      end
+    end
+  end
+
+  task automatic apb_wait(output apb_result_t result);
+    while (env.apb_results.size() == 0)
+      @(posedge pclk);
+    result = env.apb_results.pop_front();
+  endtask
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output apb_result_t result);
+    env.apb_requests.push_back({write, address, data});
+    apb_wait(result);
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    apb_result_t result;
+    apb_access(1'b1, address, data, result);
+    env.apb_write_done(address, data, result);
+  endtask
+
+  task automatic reg_check(logic [11:0] address);
+    apb_result_t result;
+    apb_access(1'b0, address, '0, result);
+    env.apb_read_done(address, result);
+  endtask
+
+  // every register, as back-to-back reads
+  task automatic check_registers();
+    logic [11:0] addresses [$];
+    addresses = '{12'(ADDR_ID), 12'(ADDR_CHECK_MASK), 12'(ADDR_REC_COUNT), 12'(ADDR_ACT_COUNT),
+                  12'(ADDR_REL_COUNT)};
+    for (int p = 0; p < PARTITIONS; p++)
+      addresses.push_back(12'(ADDR_FILL_ERR + 4 * p));
+    for (int r = 0; r < 2; r++)
+      for (int s = 0; s < STATES; s++)
+        addresses.push_back(thresh_addr(r, s));
+    foreach (addresses[i])
+      env.apb_requests.push_back({1'b0, addresses[i], 32'd0});
+    foreach (addresses[i]) begin
+      while (env.apb_results.size() == 0)
+        @(posedge pclk);
+      env.apb_read_done(addresses[i], env.apb_results.pop_front());
+    end
+  endtask
+
+  task automatic check_fill_errors();
+    for (int p = 0; p < PARTITIONS; p++)
+      env.apb_requests.push_back({1'b0, 12'(ADDR_FILL_ERR + 4 * p), 32'd0});
+    for (int p = 0; p < PARTITIONS; p++) begin
+      while (env.apb_results.size() == 0)
+        @(posedge pclk);
+      env.apb_read_done(12'(ADDR_FILL_ERR + 4 * p), env.apb_results.pop_front());
+    end
+  endtask
+
+  task automatic set_threshold(int reference, int state, int reprogram, int relocate);
+    reg_write(thresh_addr(reference, state), thresh_word(reprogram, relocate));
+  endtask
+
+  // waits
+  task automatic tick(int count = 1);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic config_settle();
+    tick(16);
+  endtask
+
+  task automatic wait_quiet(int limit = 20000);
+    longint start = env.cycle;
+    while (!(env.inputs_idle() && env.outputs_done())) begin
+      tick();
+      if (env.cycle - start > longint'(limit)) begin
+        env.fail($sformatf("traffic not drained after %0d cycles:%s", limit, env.outstanding()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_inputs(int limit = 20000);
+    longint start = env.cycle;
+    while (!env.inputs_idle()) begin
+      tick();
+      if (env.cycle - start > longint'(limit)) begin
+        env.fail($sformatf("inputs not accepted after %0d cycles:%s", limit, env.outstanding()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic settle(int extra = 24);
+    wait_quiet();
+    tick(extra);
+  endtask
+
+  task automatic filled(int extra = 30);
+    wait_inputs();
+    tick(extra);
+  endtask
+
+  // resets
+  task automatic core_reset(int length = 40);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (length) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset(int length = 4);
+    @(posedge pclk);
+    #2ns;
+    presetn = 1'b0;
+    repeat (length) @(posedge pclk);
+    #2ns;
+    presetn = 1'b1;
+  endtask
+
+  task automatic start_up();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    fork
+      repeat (48) @(posedge clk);
+      repeat (5) @(posedge pclk);
+    join
+    #2ns;
+    presetn = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    tick(48);
+  endtask
+
+  // traffic engine
+  task automatic engine_run(int cycles);
+    repeat (cycles) begin
+      env.engine_step();
+      tick();
+    end
+  endtask
+
+  task automatic engine_drain(int limit = 20000);
+    longint start = env.cycle;
+    env.engine_fill_on = 1'b0;
+    while (env.engine_busy()) begin
+      env.engine_step();
+      tick();
+      if (env.cycle - start > longint'(limit)) begin
+        env.fail($sformatf("traffic engine not drained:%s", env.outstanding()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_exact(int c, int slot, int page, int reference, int state, int flips);
+    env.queue_exact(c, slot, page, reference, state, flips);
+    settle(4);
+  endtask
+
+  // runs
+  task automatic test_workload(bit partial);
+    int busy [$];
+    longint slot_cycles;
+
+    if (partial)
+      busy = '{0, 5};
+    else
+      busy = '{0, 1, 2, 3, 4, 5, 6, 7};
+    env.watchdog_cycles = 20000;
+
+    // preload two slots per lane
+    for (int s = 0; s < 4; s++)
+      foreach (busy[i])
+        env.queue_fill(busy[i], s);
+    filled(40);
+
+    // every lane reads its two slots back to back while fill runs into the free slots
+    env.window_lanes = '0;
+    foreach (busy[i])
+      for (int lane = 0; lane < 2; lane++) begin
+        int c = 2 * busy[i] + lane;
+        env.window_lanes[c] = 1'b1;
+        for (int slot = lane; slot < 4; slot += 2)
+          for (int pair = 0; pair < 6; pair++)
+            env.queue_codeword(c, codeword(slot, pair / 2, pair % 2, FLIP_DENSITY, env.random_density()));
+      end
+    for (int round = 0; round < (partial ? 4 : 2); round++)
+      foreach (busy[i])
+        env.queue_fill(busy[i], 4 + round);
+    env.window_fill = !partial;
+    env.lane_order_check = 1'b1;
+    env.window_armed = 1'b1;
+    env.log_codewords = 1'b1;
+    while (!env.window_done && env.cycle < env.watchdog_cycles - 4000)
+      tick();
+    env.log_codewords = 1'b0;
+    settle();
+
+    slot_cycles = env.slot_cycles();
+    if (partial) begin
+      $display("FIGURE partial_start_ns %0d", longint'($ceil(env.window_start_time)));
+      $display("FIGURE partial_end_ns %0d", longint'($floor(env.window_end_time)));
+    end else begin
+      $display("FIGURE workload_start_ns %0d", longint'($ceil(env.window_start_time)));
+      $display("FIGURE workload_end_ns %0d", longint'($floor(env.window_end_time)));
+      $display("FIGURE slot_cycles %0d", slot_cycles);
+      if (env.same_bank_beats == 0)
+        env.fail("the window never had fill and both lanes of a partition in one bank");
+    end
+    $display("window of %0d cycles, %0d fill beats beside both lanes in the same bank",
+             env.window_end_cycle - env.window_start_cycle + 1, env.same_bank_beats);
+    if (slot_cycles != longint'(SLOT_BEATS))
+      env.fail($sformatf("slot time %0d cycles, expected %0d", slot_cycles, SLOT_BEATS));
+  endtask
+
+  task automatic test_idle();
+    realtime start_time;
+    env.watchdog_cycles = 8000;
+    set_threshold(0, 0, 40, 200);
+    reg_write(12'(ADDR_CHECK_MASK), 32'h0000_7F7F);
+    reg_check(12'(ADDR_CHECK_MASK));
+    tick(200);
+    start_time = $realtime;
+    tick(4096);
+    $display("FIGURE idle_start_ns %0d", longint'($ceil(start_time)));
+    $display("FIGURE idle_end_ns %0d", longint'($floor($realtime)));
+    if (env.rec_sent != 0 || env.act_sent != 0 || env.rel_sent != 0)
+      env.fail("outputs while idle");
+  endtask
+
+  task automatic test_latency();
+    int channels [$] = '{0, 1, 6, 7, 14, 15};
+    env.watchdog_cycles = 20000;
+    foreach (channels[i])
+      env.queue_fill(channels[i] / 2, channels[i] % 2);
+    filled(100);
+
+    // one codeword at a time, from idle lanes
+    env.latency_max = 0;
+    env.latency_count = 0;
+    env.latency_on = 1'b1;
+    foreach (channels[i]) begin
+      env.queue_codeword(channels[i], codeword(channels[i] % 2, 0, 0, FLIP_DENSITY, 4));
+      settle(40);
+    end
+    env.queue_codeword(1, codeword(1, 1, 1, FLIP_DENSITY, 3), 20);
+    settle(40);
+
+    // whole slots back to back on one lane
+    for (int pair = 1; pair < 6; pair++)
+      env.queue_codeword(7, codeword(1, pair / 2, pair % 2, FLIP_DENSITY, 2));
+    settle(40);
+    for (int pair = 1; pair < 6; pair++)
+      env.queue_codeword(0, codeword(0, pair / 2, pair % 2, FLIP_DENSITY, 5));
+    settle(40);
+    env.latency_on = 1'b0;
+
+    // both lanes of a partition end on the same edge
+    env.lane_order_check = 1'b1;
+    for (int pair = 1; pair < 4; pair++) begin
+      env.queue_codeword(14, codeword(0, pair / 2, pair % 2, FLIP_DENSITY, 3));
+      env.queue_codeword(15, codeword(1, pair / 2, pair % 2, FLIP_DENSITY, 4));
+      settle(40);
+    end
+
+    $display("FIGURE record_latency %0d", env.latency_max);
+    if (env.latency_count < 17)
+      env.fail($sformatf("only %0d latencies measured", env.latency_count));
+    if (env.latency_max > 16)
+      env.fail($sformatf("record latency %0d cycles, the limit is 16", env.latency_max));
+  endtask
+
+  int ready_phases [4][3] = '{'{70, 50, 60}, '{0, 100, 100}, '{100, 0, 30}, '{40, 80, 0}};
+
+  task automatic test_random();
+    env.watchdog_cycles = 40000;
+    for (int r = 0; r < 2; r++)
+      for (int s = 0; s < STATES; s++)
+        set_threshold(r, s, $urandom_range(120, 30), $urandom_range(700, 150));
+    reg_write(12'(ADDR_CHECK_MASK), 32'($urandom()) | 32'h0000_F7DE);
+    config_settle();
+    env.scramble_tags = 1'b1;
+    env.engine_setup(8'hFF);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      bit [15:0] slots = {8'd0, (p % 2 == 0) ? 8'h07 : 8'h0F} << $urandom_range(7);
+      env.engine_slots[p] = slots[7:0] | slots[15:8];
+    end
+    env.noise_per_mille = 15;
+    env.fill_gap_max = 6;
+    env.beat_gap_max = 4;
+    env.codeword_gap_max = 30;
+
+    // each sink in turn held low for a whole phase
+    for (int phase = 0; phase < 12; phase++) begin
+      env.rec_ready_percent = ready_phases[phase % 4][0];
+      env.act_ready_percent = ready_phases[phase % 4][1];
+      env.rel_ready_percent = ready_phases[phase % 4][2];
+      engine_run(1200);
+    end
+    engine_drain();
+    env.rec_ready_percent = 100;
+    env.act_ready_percent = 100;
+    env.rel_ready_percent = 100;
+    settle();
+    check_registers();
+    if (env.seen_actions == 0 || env.seen_verdict[0] == 0 || env.seen_verdict[1] == 0 || env.seen_verdict[2] == 0)
+      env.fail("random traffic did not reach every verdict");
+  endtask
+
+  task automatic test_actstall();
+    env.watchdog_cycles = 30000;
+    for (int s = 0; s < STATES; s++) begin
+      set_threshold(0, s, 20, 100);
+      set_threshold(1, s, 20, 100);
+    end
+    config_settle();
+    env.engine_setup(8'hFF);
+    env.density_bias = 2;
+    env.rel_ready_percent = 70;
+    for (int burst = 0; burst < 4; burst++) begin
+      env.act_ready_percent = 0;
+      engine_run(1500);
+      env.act_ready_percent = 100;
+      engine_run(300);
+    end
+    engine_drain();
+    env.rel_ready_percent = 100;
+    settle();
+
+    // records held back until every lane stalls
+    env.rec_ready_percent = 0;
+    for (int i = 0; i < 40; i++)
+      for (int c = 0; c < CHANNELS; c++)
+        env.queue_codeword(c, codeword($urandom_range(7), $urandom_range(3), $urandom_range(1), FLIP_DENSITY, 3,
+                                       $urandom_range(12, 1)));
+    tick(3000);
+    for (int c = 0; c < CHANNELS; c++)
+      if (env.rd_queue[c].size() == 0)
+        env.fail($sformatf("channel %0d took every beat while no record could leave", c));
+    env.rec_ready_percent = 100;
+    settle();
+    check_registers();
+    if (env.seen_actions < 8)
+      env.fail($sformatf("only %0d actions", env.seen_actions));
+  endtask
+
+  task automatic test_gated();
+    int idle [4] = '{60, 200, 600, 1500};
+    env.watchdog_cycles = 60000;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      env.queue_fill(p, 0);
+      env.queue_fill(p, 1);
+    end
+    filled(600);
+
+    // first beat into a gated partition
+    for (int c = 0; c < CHANNELS; c++) begin
+      tick(idle[c % 4]);
+      env.queue_codeword(c, codeword(c % 2, (c / 2) % 3, 0, FLIP_BEAT0));
+      settle(8);
+    end
+
+    // long gaps inside one codeword
+    tick(800);
+    env.queue_codeword(5, codeword(1, 2, 1, FLIP_DENSITY, 3));
+    env.set_read_gap(5, 1, 400);
+    env.set_read_gap(5, 128, 700);
+    env.set_read_gap(5, 255, 900);
+    settle(8);
+
+    // fill and configuration into gated partitions
+    tick(1500);
+    env.queue_fill(6, 3);
+    filled(1500);
+    set_threshold(1, 4, 0, 2);
+    config_settle();
+    run_exact(12, 3, 0, 1, 4, 3);
+
+    // isolated packets, each returning its credits to an idle top
+    for (int i = 0; i < 8; i++) begin
+      env.queue_fill(2, 2 + i % 6);
+      filled(150);
+    end
+
+    // finish a slot after long idles
+    for (int pair = 1; pair < 6; pair++) begin
+      tick(300 * pair);
+      env.queue_codeword(0, codeword(0, pair / 2, pair % 2, FLIP_BEAT0));
+    end
+    settle(1000);
+    check_registers();
+  endtask
+
+  task automatic test_hazards();
+    env.watchdog_cycles = 60000;
+    env.scramble_tags = 1'b1;
+
+    // short packet keeps the old upper word 63
+    env.queue_fill(1, 0);
+    filled();
+    env.queue_slot_reads(2, 0, FLIP_DENSITY, 5);
+    settle();
+    env.queue_fill(1, 0, DATA_RANDOM, PACKET_BEATS - 1);
+    env.queue_fill(1, 1);
+    filled();
+    env.queue_slot_reads(2, 0, FLIP_NONE);
+    env.queue_slot_reads(3, 1, FLIP_DENSITY, 6);
+    settle();
+
+    // long packet drops beat 192
+    env.queue_fill(1, 2, DATA_RANDOM, PACKET_BEATS + 1);
+    env.queue_fill(1, 3);
+    filled();
+    env.queue_slot_reads(3, 2, FLIP_NONE);
+    env.queue_slot_reads(2, 3, FLIP_NONE);
+    settle();
+
+    // fill into a READY and then a VERIFYING slot
+    env.queue_fill(2, 0);
+    filled();
+    env.queue_fill(2, 0);
+    filled();
+    for (int pair = 0; pair < 3; pair++)
+      env.queue_codeword(4, codeword(0, pair / 2, pair % 2));
+    settle();
+    env.queue_fill(2, 0);
+    filled();
+    for (int pair = 3; pair < 6; pair++)
+      env.queue_codeword(5, codeword(0, pair / 2, pair % 2));
+    settle();
+    reg_check(12'(ADDR_FILL_ERR + 8));
+    reg_check(12'(ADDR_FILL_ERR + 4));
+
+    // reads of slots that are FREE or FILLING
+    env.queue_codeword(6, codeword(5, 0, 0, FLIP_DENSITY, 2));
+    settle();
+    env.queue_codeword(3, codeword(0, 1, 0, FLIP_DENSITY, 3));
+    settle();
+    env.queue_fill(3, 4);
+    env.set_fill_gaps(1, 3);
+    tick(100);
+    env.queue_codeword(7, codeword(4, 2, 1));
+    settle(30);
+    env.queue_slot_reads(6, 4, FLIP_DENSITY, 4);
+    settle();
+
+    // repeated reads, then both lanes on one pair at once
+    env.queue_fill(4, 0);
+    filled();
+    env.queue_codeword(8, codeword(0, 0, 0));
+    env.queue_codeword(8, codeword(0, 0, 0, FLIP_DENSITY, 1));
+    settle();
+    env.queue_codeword(8, codeword(0, 1, 1, FLIP_DENSITY, 3));
+    env.queue_codeword(9, codeword(0, 1, 1, FLIP_DENSITY, 3));
+    env.copy_read_data(8, 9);
+    settle();
+    env.queue_codeword(9, codeword(0, 0, 1));
+    env.queue_codeword(9, codeword(0, 1, 0));
+    env.queue_codeword(8, codeword(0, 2, 0));
+    env.queue_codeword(8, codeword(0, 2, 1));
+    settle();
+
+    // malformed codewords do not count toward the slot
+    env.queue_fill(5, 0);
+    filled();
+    env.queue_codeword(10, codeword(0, 0, 0, FLIP_DENSITY, 1, CODEWORD_BEATS - 1));
+    env.queue_codeword(10, codeword(0, 1, 0, FLIP_DENSITY, 1, CODEWORD_BEATS + 1));
+    env.queue_codeword(11, codeword(0, 3, 0, FLIP_DENSITY, 1));
+    env.queue_codeword(11, codeword(0, 3, 1, FLIP_NONE));
+    env.queue_codeword(11, codeword(0, 2, 1, FLIP_DENSITY, 1, 1));
+    settle();
+    env.queue_slot_reads(10, 0, FLIP_NONE);
+    settle();
+
+    // short codewords on both lanes start a fetch every few cycles and crowd the fill out of the banks
+    env.queue_fill(7, 0);
+    filled();
+    for (int i = 0; i < 400; i++) begin
+      env.queue_codeword(14, codeword(0, $urandom_range(2), $urandom_range(1), FLIP_DENSITY, 2, $urandom_range(2, 1)));
+      env.queue_codeword(15, codeword(0, $urandom_range(2), $urandom_range(1), FLIP_DENSITY, 2, $urandom_range(2, 1)));
+    end
+    for (int s = 1; s < 5; s++)
+      env.queue_fill(7, s);
+    filled();
+    for (int s = 1; s < 5; s++)
+      for (int page = 0; page < 3; page++)
+        env.queue_codeword(14 + page % 2, codeword(s, page, s % 2, FLIP_DENSITY, 4));
+    settle();
+
+    // a verdict raises the worst verdict of its own slot only
+    for (int p = 0; p < PARTITIONS; p++) begin
+      env.queue_fill(p, 6);
+      env.queue_fill(p, 7);
+    end
+    filled();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      env.queue_codeword(2 * p, codeword(6, 0, 0, FLIP_DENSITY, 1));
+      env.queue_slot_reads(2 * p + 1, 7, FLIP_NONE);
+    end
+    settle();
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int pair = 1; pair < 6; pair++)
+        env.queue_codeword(2 * p, codeword(6, pair / 2, pair % 2));
+    settle();
+
+    // a new fill clears the worst verdict and the fill-error flag of the previous use
+    for (int p = 0; p < PARTITIONS; p++)
+      env.queue_fill(p, 6);
+    env.queue_fill(1, 0);
+    filled();
+    for (int p = 0; p < PARTITIONS; p++)
+      env.queue_slot_reads(2 * p + p % 2, 6, FLIP_NONE);
+    env.queue_slot_reads(2, 0, FLIP_DENSITY, 6);
+    settle();
+
+    // saturation and thresholds at their limits, on all-ones data (every cell ER)
+    env.queue_fill(6, 0, DATA_ONES);
+    env.queue_fill(6, 1);
+    filled();
+    set_threshold(0, 0, 1023, 1023);
+    config_settle();
+    run_exact(12, 0, 0, 0, 0, 1023);
+    run_exact(12, 0, 0, 0, 0, 1024);
+    env.queue_codeword(12, codeword(0, 1, 0, FLIP_ALL));
+    settle(4);
+    set_threshold(0, 0, 0, 1023);
+    config_settle();
+    run_exact(12, 0, 0, 0, 0, 0);
+    run_exact(12, 0, 0, 0, 0, 1);
+    set_threshold(0, 0, 100, 200);
+    config_settle();
+    run_exact(13, 0, 2, 0, 0, 100);
+    run_exact(13, 0, 2, 0, 0, 101);
+    run_exact(13, 0, 2, 0, 0, 200);
+    run_exact(13, 0, 2, 0, 0, 201);
+    set_threshold(0, 0, 500, 100);
+    config_settle();
+    run_exact(13, 0, 1, 0, 0, 150);
+
+    // every state at its thresholds and one above, at both references
+    for (int s = 0; s < STATES; s++) begin
+      set_threshold(0, s, 50 + 60 * s, 900 - 60 * s);
+      set_threshold(1, s, 10 + 30 * s, 40 + 30 * s);
+    end
+    config_settle();
+    for (int s = 0; s < STATES; s++) begin
+      run_exact(12, 1, 0, 0, s, 50 + 60 * s);
+      run_exact(13, 1, 1, 0, s, 51 + 60 * s);
+      run_exact(12, 1, 2, 0, s, 900 - 60 * s);
+      run_exact(13, 1, 0, 0, s, 901 - 60 * s);
+      run_exact(12, 1, 1, 1, s, 40 + 30 * s);
+      run_exact(13, 1, 2, 1, s, 41 + 30 * s);
+    end
+
+    // check mask
+    reg_write(12'(ADDR_CHECK_MASK), 32'h0000_F7FB);
+    config_settle();
+    run_exact(12, 1, 0, 0, 2, 900);
+    run_exact(12, 1, 0, 1, 3, 900);
+    run_exact(13, 1, 1, 0, 3, 900);
+    run_exact(13, 1, 1, 1, 2, 900);
+    reg_write(12'(ADDR_CHECK_MASK), 32'h0000_0000);
+    config_settle();
+    env.queue_codeword(12, codeword(1, 2, 0, FLIP_ALL));
+    settle(4);
+
+    check_registers();
+    for (int f = 0; f < 5; f++)
+      if (env.seen_flag[f] == 0)
+        env.fail($sformatf("no record carried flag bit %0d", 12 + f));
+  endtask
+
+  // a core reset starting in pclk cycle edge_index of one apb access
+  task automatic apb_sweep_case(bit write, int edge_index, realtime offset);
+    apb_result_t result;
+    apb_result_t after;
+    logic [31:0] previous = thresh_word(291, 801);
+    logic [31:0] written = thresh_word(77, 555);
+
+    reg_write(thresh_addr(0, 0), previous);
+    config_settle();
+    fork
+      apb_access(write, thresh_addr(0, 0), written, result);
+      begin
+        @(posedge pclk);
+        repeat (edge_index) @(posedge pclk);
+        #(offset);
+        rst_n = 1'b0;
+        repeat (40) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    tick(48);
+
+    if (!result.completed)
+      env.fail($sformatf("apb access lost around a core reset at edge %0d", edge_index));
+    else if (result.error && result.data !== '0)
+      env.fail($sformatf("apb access with pslverr returned %h", result.data));
+    else if (!write && !result.error && result.data !== previous)
+      env.fail($sformatf("apb read around a core reset at edge %0d returned %h without pslverr, expected %h",
+                         edge_index, result.data, previous));
+
+    apb_access(1'b0, thresh_addr(0, 0), '0, after);
+    if (after.error || (after.data !== THRESH_RESET && !(write && after.data === written)))
+      env.fail($sformatf("after a core reset at edge %0d of an apb %s: THRESH %h pslverr %b", edge_index,
+                         write ? "write" : "read", after.data, after.error));
+    env.register_written(thresh_addr(0, 0), after.data);
+    reg_check(12'(ADDR_ID));
+    reg_check(thresh_addr(1, 2));
+  endtask
+
+  // register reads beside the traffic
+  // an access that meets a core reset may end with pslverr
+  bit background_on;
+
+  task automatic apb_background();
+    apb_result_t result;
+    logic [31:0] wanted;
+    longint start;
+    int index = 0;
+    while (background_on) begin
+      logic [11:0] address = (index % 2 == 0) ? 12'(ADDR_ID) : thresh_addr(1, 3);
+      index++;
+      start = env.cycle;
+      void'(env.register_value(address, wanted));
+      apb_access(1'b0, address, '0, result);
+      if (!result.completed)
+        continue;
+      if (env.last_reset_cycle + 48 >= start) begin
+        if (result.error ? result.data !== '0 : result.data !== wanted)
+          env.fail($sformatf("apb read %h around a core reset: %h pslverr %b", address, result.data, result.error));
+      end else if (result.error || result.data !== wanted)
+        env.fail($sformatf("apb read %h: %h pslverr %b, expected %h", address, result.data, result.error, wanted));
+    end
+  endtask
+
+  // after a core reset the apb side may still report it for a few cycles
+  task automatic apb_first_access(logic [11:0] address, bit error_allowed);
+    apb_result_t result;
+    logic [31:0] wanted;
+    void'(env.register_value(address, wanted));
+    apb_access(1'b0, address, '0, result);
+    if (!result.completed || (result.error ? !error_allowed || result.data !== '0 : result.data !== wanted))
+      env.fail($sformatf("apb read %h in the first pclk cycle after a reset: completed %b pslverr %b data %h",
+                         address, result.completed, result.error, result.data));
+  endtask
+
+  task automatic test_resets();
+    int handshake;
+    env.watchdog_cycles = 60000;
+    env.engine_setup(8'hFF);
+    env.fill_gap_max = 3;
+    env.beat_gap_max = 2;
+    env.codeword_gap_max = 10;
+    env.rel_ready_percent = 80;
+    set_threshold(1, 3, 33, 99);
+    config_settle();
+
+    // core reset alone, mid-traffic, with transfers waiting for the first cycle after it
+    engine_run(1500 + $urandom_range(300));
+    fork
+      core_reset(40);
+      begin
+        tick(36);
+        env.queue_fill(2, 6);
+        env.plan[2][6] = 1;
+        env.queue_codeword(0, codeword(3, 1, 0, FLIP_DENSITY, 4));
+        env.queue_codeword(5, codeword(0, 0, 1, FLIP_DENSITY, 4));
+        env.queue_codeword(15, codeword(7, 2, 0, FLIP_DENSITY, 4));
+      end
+    join
+    tick(48);
+    set_threshold(1, 3, 33, 99);
+    engine_run(1500);
+
+    // apb reset alone, mid-traffic, during a stream of reads
+    background_on = 1'b1;
+    fork
+      apb_background();
+      begin
+        engine_run(300 + $urandom_range(100));
+        apb_reset(4);
+        engine_run(600);
+        background_on = 1'b0;
+      end
+    join
+    engine_drain();
+    settle();
+    check_registers();
+
+    // both resets together, mid-traffic
+    env.engine_setup(8'hFF);
+    engine_run(1200);
+    background_on = 1'b1;
+    fork
+      apb_background();
+      begin
+        engine_run(200 + $urandom_range(50));
+        fork
+          core_reset(40);
+          apb_reset(4);
+        join
+        engine_run(800);
+        background_on = 1'b0;
+      end
+    join
+    engine_drain();
+    settle();
+    check_registers();
+
+    // an apb access whose setup phase is in the first pclk cycle after each reset
+    fork
+      core_reset(40);
+      begin
+        @(posedge rst_n);
+        apb_first_access(12'(ADDR_ID), 1'b1);
+      end
+    join
+    tick(48);
+    set_threshold(1, 3, 33, 99);
+    fork
+      apb_reset(4);
+      begin
+        @(posedge presetn);
+        apb_first_access(thresh_addr(1, 3), 1'b0);
+      end
+    join
+    tick(48);
+    fork
+      core_reset(40);
+      apb_reset(4);
+      begin
+        @(posedge presetn);
+        apb_first_access(12'(ADDR_ID), 1'b1);
+      end
+    join
+    tick(48);
+
+    // a core reset in each pclk cycle of an apb read and of an apb write
+    reg_check(12'(ADDR_ID));
+    handshake = apb_edges;
+    for (int write = 0; write < 2; write++)
+      for (int edge_index = 0; edge_index <= handshake + 1; edge_index++) begin
+        apb_sweep_case(1'(write), edge_index, 1.7ns);
+        apb_sweep_case(1'(write), edge_index, 6.9ns);
+      end
+
+    // a core reset that meets no slot event, with slots READY, VERIFYING and done
+    env.act_ready_percent = 0;
+    env.rel_ready_percent = 100;
+    env.queue_fill(4, 0);
+    env.queue_fill(4, 1);
+    env.queue_fill(4, 2);
+    filled();
+    env.queue_slot_reads(8, 0, FLIP_DENSITY, 3);
+    for (int pair = 0; pair < 3; pair++)
+      env.queue_codeword(9, codeword(1, pair / 2, pair % 2));
+    wait_inputs();
+    tick(400);
+    if (env.expected_entries[4].size() != 1)
+      env.fail("p4 slot 0 did not complete before the quiet reset");
+    core_reset(40);
+    env.act_ready_percent = 100;
+    tick(10);
+    env.queue_codeword(8, codeword(2, 0, 0, FLIP_DENSITY, 4));
+    settle();
+    env.queue_fill(4, 1);
+    env.queue_fill(4, 0);
+    filled();
+    env.queue_slot_reads(9, 1, FLIP_DENSITY, 5);
+    env.queue_slot_reads(8, 0, FLIP_NONE);
+    settle();
+    check_registers();
+  endtask
+
+  task automatic test_apb();
+    apb_result_t result;
+    logic [11:0] unmapped [$] = '{12'h004, 12'h008, 12'h00C, 12'h014, 12'h01C, 12'h02C, 12'h030, 12'h03C,
+                                  12'h060, 12'h0FC, 12'h140, 12'h180, 12'h200, 12'h7FC, 12'h800, 12'hFFC};
+    env.watchdog_cycles = 90000;
+
+    // reset values, with address bits 1:0 ignored
+    check_registers();
+    reg_check(12'h003);
+    reg_check(12'h012);
+    reg_check(12'h13D);
+
+    // read and write
+    reg_write(12'(ADDR_CHECK_MASK), 32'h0000_A5C3);
+    reg_check(12'(ADDR_CHECK_MASK));
+    reg_write(12'(ADDR_CHECK_MASK), 32'hFFFF_5A3C);
+    reg_check(12'(ADDR_CHECK_MASK));
+    for (int r = 0; r < 2; r++)
+      for (int s = 0; s < STATES; s++)
+        set_threshold(r, s, 37 * (8 * r + s) + 5, 1000 - 41 * (8 * r + s));
+    check_registers();
+    for (int b = 0; b < 10; b++) begin
+      set_threshold(1, 5, 1 << b, 1 << (9 - b));
+      reg_check(thresh_addr(1, 5));
+    end
+    reg_write(thresh_addr(0, 2), 32'hFFFF_FFFF);
+    reg_check(thresh_addr(0, 2));
+
+    // back-to-back writes to one register, each served once and in order
+    for (int i = 0; i < 4; i++) begin
+      logic [11:0] address = thresh_addr(i % 2, 3 + i);
+      for (int n = 0; n < 3; n++)
+        env.apb_requests.push_back({1'b1, address, thresh_word(100 * n + i, 900 - 100 * n - i)});
+      env.apb_requests.push_back({1'b0, address, 32'd0});
+      env.apb_requests.push_back({1'b1, 12'(ADDR_CHECK_MASK), 32'(16'h1248 << i)});
+      env.apb_requests.push_back({1'b0, 12'(ADDR_CHECK_MASK), 32'd0});
+      for (int n = 0; n < 3; n++) begin
+        apb_wait(result);
+        env.apb_write_done(address, thresh_word(100 * n + i, 900 - 100 * n - i), result);
+      end
+      apb_wait(result);
+      env.apb_read_done(address, result);
+      apb_wait(result);
+      env.apb_write_done(12'(ADDR_CHECK_MASK), 32'(16'h1248 << i), result);
+      apb_wait(result);
+      env.apb_read_done(12'(ADDR_CHECK_MASK), result);
+    end
+    check_registers();
+
+    // ID ignores writes, unmapped addresses fail and change nothing
+    reg_write(12'(ADDR_ID), 32'h1234_5678);
+    reg_check(12'(ADDR_ID));
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_check(unmapped[i]);
+    end
+    check_registers();
+
+    // counters and write-clear
+    set_threshold(0, 1, 10, 60);
+    set_threshold(1, 1, 10, 60);
+    config_settle();
+    env.queue_fill(0, 0);
+    env.queue_fill(3, 1);
+    env.queue_fill(7, 2);
+    filled();
+    env.queue_fill(3, 1);
+    filled();
+    env.queue_slot_reads(0, 0, FLIP_DENSITY, 6);
+    env.queue_slot_reads(7, 1, FLIP_DENSITY, 3);
+    env.queue_slot_reads(14, 2, FLIP_DENSITY, 2);
+    env.queue_codeword(15, codeword(6, 1, 1));
+    settle();
+    check_registers();
+    reg_write(12'(ADDR_REC_COUNT), 32'hFFFF_FFFF);
+    reg_write(12'(ADDR_ACT_COUNT), 32'h0);
+    reg_write(12'(ADDR_REL_COUNT), 32'h1);
+    reg_write(12'(ADDR_FILL_ERR + 12), 32'h5);
+    check_registers();
+    env.queue_fill(5, 5);
+    filled();
+    env.queue_slot_reads(11, 5, FLIP_DENSITY, 3);
+    settle();
+    check_registers();
+
+    // fill-error counters of every partition, read twice and cleared one at a time
+    for (int p = 0; p < PARTITIONS; p++)
+      env.queue_fill(p, 4);
+    filled();
+    for (int n = 0; n < 3; n++)
+      for (int p = 0; p < PARTITIONS; p++)
+        if (n <= p % 3)
+          env.queue_fill(p, 4);
+    filled();
+    check_fill_errors();
+    check_fill_errors();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      reg_write(12'(ADDR_FILL_ERR + 4 * ((p * 3) % 8)), 32'($urandom()));
+      check_fill_errors();
+    end
+
+    // a new configuration reaches every partition
+    for (int s = 0; s < STATES; s++) begin
+      set_threshold(0, s, 3 + s, 30 + s);
+      set_threshold(1, s, 100 + s, 400 - s);
+    end
+    reg_write(12'(ADDR_CHECK_MASK), 32'h0000_BD7E);
+    config_settle();
+    for (int p = 0; p < PARTITIONS; p++)
+      env.queue_fill(p, 7);
+    filled();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      env.queue_codeword(2 * p, codeword(7, p % 3, 0, FLIP_DENSITY, 6));
+      env.queue_codeword(2 * p + 1, codeword(7, (p + 1) % 3, 1, FLIP_DENSITY, 3));
+    end
+    settle();
+
+    // accesses while the core is in reset
+    fork
+      core_reset(300);
+      begin
+        tick(8);
+        apb_access(1'b0, 12'(ADDR_ID), '0, result);
+        if (!result.completed || !result.error || result.data !== '0)
+          env.fail($sformatf("apb read in core reset: completed %b pslverr %b data %h", result.completed,
+                             result.error, result.data));
+        apb_access(1'b1, thresh_addr(0, 4), thresh_word(9, 19), result);
+        if (!result.completed || !result.error)
+          env.fail($sformatf("apb write in core reset: completed %b pslverr %b", result.completed, result.error));
+        apb_access(1'b0, 12'(ADDR_CHECK_MASK), '0, result);
+        if (!result.completed || !result.error || result.data !== '0)
+          env.fail($sformatf("apb read in core reset: completed %b pslverr %b data %h", result.completed,
+                             result.error, result.data));
+      end
+    join
+    tick(48);
+    apb_access(1'b0, thresh_addr(0, 4), '0, result);
+    if (result.error || (result.data !== THRESH_RESET && result.data !== thresh_word(9, 19)))
+      env.fail($sformatf("THRESH after a write in core reset: %h", result.data));
+    env.register_written(thresh_addr(0, 4), result.data);
+    check_registers();
+
+    // an apb reset inside a core reset, then reads while the core is still in reset
+    fork
+      core_reset(400);
+      begin
+        tick(8);
+        apb_reset(4);
+        tick(60);
+        apb_access(1'b0, 12'(ADDR_ID), '0, result);
+        if (!result.completed || !result.error || result.data !== '0)
+          env.fail($sformatf("apb read in core reset after an apb reset: completed %b pslverr %b data %h",
+                             result.completed, result.error, result.data));
+        apb_access(1'b0, thresh_addr(1, 1), '0, result);
+        if (!result.completed || !result.error || result.data !== '0)
+          env.fail($sformatf("apb read in core reset after an apb reset: completed %b pslverr %b data %h",
+                             result.completed, result.error, result.data));
+      end
+    join
+    tick(48);
+    apb_access(1'b0, thresh_addr(0, 4), '0, result);
+    if (result.error || (result.data !== THRESH_RESET && result.data !== thresh_word(9, 19)))
+      env.fail($sformatf("THRESH after a write in core reset: %h", result.data));
+    env.register_written(thresh_addr(0, 4), result.data);
+    check_registers();
+  endtask
+
+  // vector cases
+  logic [159:0] case_ops [0:65535];
+  logic [159:0] case_expected [0:8191];
+
+  task automatic run_case(string name);
+    int index = 0;
+    int items;
+    bit done = 1'b0;
+
+    foreach (case_ops[i])
+      case_ops[i] = '1;
+    foreach (case_expected[i])
+      case_expected[i] = '1;
+    $readmemh({"tests/cases/", name, "/ops.memh"}, case_ops);
+    $readmemh({"tests/cases/", name, "/expected.memh"}, case_expected);
+    if (case_ops[0][159:156] == 4'hF || case_expected[0][159:156] == 4'hF) begin
+      env.fail($sformatf("case %s: files missing or empty", name));
+      return;
+    end
+
+    fork
+      core_reset(40);
+      apb_reset(4);
+    join
+    tick(48);
+    items = env.load_expected(case_expected);
+    env.case_active = 1'b1;
+
+    // one segment per barrier, with its apb writes first
+    while (!done && index < 65536) begin
+      int first = index;
+      int opcode;
+      do begin
+        opcode = int'(case_ops[index][159:156]);
+        index++;
+      end while (opcode != 0 && opcode != 4 && index < 65536);
+      if (opcode == 0 || index >= 65536)
+        done = 1'b1;
+      for (int i = first; i < index; i++)
+        if (case_ops[i][159:156] == 4'd1)
+          reg_write(case_ops[i][43:32], case_ops[i][31:0]);
+        else if (case_ops[i][159:156] != 4'd2 && case_ops[i][159:156] != 4'd3 && case_ops[i][159:156] != 4'd4
+                 && case_ops[i][159:156] != 4'd0)
+          env.fail($sformatf("case %s: op %0d has opcode %0d", name, i, case_ops[i][159:156]));
+      config_settle();
+      for (int i = first; i < index; i++)
+        if (case_ops[i][159:156] == 4'd2 || case_ops[i][159:156] == 4'd3)
+          env.case_beat(case_ops[i]);
+      settle(64);
+    end
+
+    env.case_leftovers(name);
+    env.case_active = 1'b0;
+    $display("case %s: %0d expected items, %0d ops", name, items, index);
+  endtask
+
+  task automatic test_vectors();
+    env.watchdog_cycles = 90000;
+    run_case("basic");
+    run_case("limits");
+    run_case("hazards");
+  endtask
+
+  // run selection
+  initial begin : main
+    int seed;
+    if (!$value$plusargs("test=%s", env.test_name))
+      env.test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    start_up();
+
+    case (env.test_name)
+      "workload": test_workload(1'b0);
+      "partial": test_workload(1'b1);
+      "idle": test_idle();
+      "latency": test_latency();
+      "random": test_random();
+      "hazards": test_hazards();
+      "resets": test_resets();
+      "gated": test_gated();
+      "actstall": test_actstall();
+      "apb": test_apb();
+      "vectors": test_vectors();
+      default: env.fail($sformatf("no run named %s", env.test_name));
+    endcase
+
+    settle();
+    tick(50);
+    if (!env.outputs_done())
+      env.fail($sformatf("outputs still expected at the end:%s", env.outstanding()));
+    $display("checked %0d records, %0d actions, %0d releases", env.seen_verdict[0] + env.seen_verdict[1]
+             + env.seen_verdict[2] + env.seen_verdict[3], env.seen_actions, env.seen_releases);
+    $display("FIGURE cycles %0d", env.cycle);
+    if (env.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in run %s", env.errors, env.test_name);
+    $finish;
+  end
+
+endmodule
