@@ -196,14 +196,18 @@ early-top: $(BUILD)/pvc_top/synth/pvc_top.v
 	signoff run signoff/pvc_top.toml --early $< --out $(BUILD)/signoff/pvc_top-early
 
 # continuous integration
-CI_CHECKS := ci-model ci-part-design ci-top-design ci-place ci-equiv ci-early-part ci-early-top \
-  ci-check-floorplan ci-check-floorplan-bad ci-stats
+# the sign-off function checks build nothing, so they run beside the layout
+# chain, whose steps share build folders and so run one after another
+CI_BESIDE := ci-part-design ci-top-design ci-model
+CI_CHAIN := ci-place ci-equiv ci-early-part ci-early-top ci-check-floorplan ci-check-floorplan-bad ci-stats
+CI_CHECKS := $(CI_BESIDE) $(CI_CHAIN)
+CI_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: ci $(CI_CHECKS)
 ci-part-design:
-	signoff run signoff/pvc_part.toml --only lock,design,bench --out $(BUILD)/ci/part
+	signoff run signoff/pvc_part.toml --only $(CI_FUNCTION) --out $(BUILD)/ci/part
 ci-top-design:
-	signoff run signoff/pvc_top.toml --only lock,design,bench --out $(BUILD)/ci/top
+	signoff run signoff/pvc_top.toml --only $(CI_FUNCTION) --out $(BUILD)/ci/top
 ci-model: model
 ci-place: place
 ci-equiv: equiv
@@ -213,15 +217,22 @@ ci-check-floorplan: check-floorplan
 ci-check-floorplan-bad: check-floorplan-bad
 ci-stats: place-stats
 
+ci_one = start=$$(date +%s); \
+  if $(MAKE) --no-print-directory $(1) > $(BUILD)/ci/$(1).log 2>&1; then \
+    echo "PASS $(1) ($$(( $$(date +%s) - start )) s)" > $(BUILD)/ci/$(1).verdict; \
+  else \
+    echo "FAIL $(1) ($$(( $$(date +%s) - start )) s)" > $(BUILD)/ci/$(1).verdict; \
+  fi
+
 ci:
-	@mkdir -p $(BUILD)/ci; passed=0; failed=0; \
+	@mkdir -p $(BUILD)/ci; rm -f $(BUILD)/ci/*.verdict; \
+	$(foreach check,$(CI_BESIDE),( $(call ci_one,$(check)) ) & ) \
+	$(foreach check,$(CI_CHAIN),$(call ci_one,$(check)); ) \
+	wait; passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$check > $(BUILD)/ci/$$check.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "PASS $$check ($$(( $$(date +%s) - start )) s)"; \
-	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$check ($$(( $$(date +%s) - start )) s)"; tail -n 15 $(BUILD)/ci/$$check.log; \
-	  fi; \
+	  verdict=$$(cat $(BUILD)/ci/$$check.verdict 2>/dev/null || echo "FAIL $$check (no verdict)"); \
+	  echo "$$verdict"; \
+	  case "$$verdict" in PASS*) passed=$$((passed + 1)) ;; *) failed=$$((failed + 1)); tail -n 15 $(BUILD)/ci/$$check.log ;; esac; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -252,3 +263,197 @@ signoff-part: $(PART)/final.def $(PART)/final.gds
 
 signoff-part-timing: $(PART)/final.def
 	signoff run signoff/pvc_part.toml --only slack,electrical,clocks --out $(BUILD)/signoff/pvc_part-timing
+
+# own sign-off checks, on the layouts and extractions of both levels' sign-off runs
+OWN := $(BUILD)/own_checks
+PART_SIGNOFF := $(BUILD)/signoff/pvc_part-full
+TOP_SIGNOFF := $(BUILD)/signoff/pvc_top-full
+OWN_PART_NETLIST ?= $(PART_SIGNOFF)/layout/final.v
+OWN_TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
+OWN_PART_PARASITICS ?= $(PART_SIGNOFF)/parasitics
+OWN_TOP_PARASITICS ?= $(TOP_SIGNOFF)/parasitics
+OWN_TOP_DB ?= $(TOP)/final.odb
+
+OWN_CHECKS := check-flat-timing check-clock-tree check-scan-shift check-reset-x check-floorplan-final \
+  check-gating check-slvt check-power
+
+.PHONY: signoff $(OWN_CHECKS)
+signoff: $(PART)/final.def $(PART)/final.gds $(PART_VIEWS) $(TOP)/final.def $(TOP)/final.gds
+	@mkdir -p $(OWN); status=0; \
+	signoff run signoff/pvc_part.toml --out $(PART_SIGNOFF) || status=1; \
+	signoff run signoff/pvc_top.toml -j 4 --out $(TOP_SIGNOFF) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(OWN)/$$check.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL) $$check" $(OWN)/$$check.log | tail -1 || echo "FAIL $$check: no verdict"; \
+	done; \
+	exit $$status
+
+# flat timing: each corner and mode in a session of its own
+flat_inputs = FLAT_CORNER=$(1) FLAT_PART_NETLIST=$(OWN_PART_NETLIST) FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) \
+  FLAT_PART_SPEF=$(OWN_PART_PARASITICS)/$(1).spef FLAT_TOP_SPEF=$(OWN_TOP_PARASITICS)/$(1).spef
+
+check-flat-timing:
+	@rm -rf $(OWN)/flat && mkdir -p $(OWN)/flat
+	@for corner in SS FF; do for mode in func shift; do \
+	  $(call flat_inputs,$$corner) FLAT_MODE=$$mode FLAT_RESULT=$(OWN)/flat/$${corner}_$$mode.result \
+	    $(call layout,scripts/check_flat_timing.tcl,$(OWN)/flat/$${corner}_$$mode.log) > /dev/null || true; \
+	done; done
+	@python3 scripts/flat_timing_verdict.py $(OWN)/flat/*.result
+
+# a clock period cut to 400 ps must give negative slack
+check-flat-timing-bad:
+	@rm -rf $(OWN)/flat_bad && mkdir -p $(OWN)/flat_bad
+	sed 's/-name clk -period 833.3/-name clk -period 400/' constraints/pvc_top/func.sdc > $(OWN)/flat_bad/func.sdc
+	@$(call flat_inputs,SS) FLAT_MODE=func FLAT_SDC=$(OWN)/flat_bad/func.sdc FLAT_RESULT=$(OWN)/flat_bad/SS_func.result \
+	  $(call layout,scripts/check_flat_timing.tcl,$(OWN)/flat_bad/SS_func.log) > /dev/null
+	@if python3 scripts/flat_timing_verdict.py $(OWN)/flat_bad/SS_func.result; then \
+	  echo "the check passed a 400 ps clock"; exit 1; fi
+
+check-clock-tree:
+	@mkdir -p $(OWN)/clock
+	@$(call flat_inputs,SS) CLOCK_RESULT=$(OWN)/clock/clock.result \
+	  $(call layout,scripts/check_clock_tree.tcl,$(OWN)/clock/clock.log) | grep -E '^(PASS|FAIL|INFO)'
+
+# the top before its clock tree is built must fail
+check-clock-tree-bad:
+	@mkdir -p $(OWN)/clock_bad
+	@if $(MAKE) --no-print-directory check-clock-tree OWN=$(OWN)/clock_bad \
+	  OWN_TOP_NETLIST=$(BUILD)/pvc_top/layout/place.v; then echo "the check passed a top without a clock tree"; exit 1; fi
+
+# gate-level simulations: the kit's cell models are RVT only, so each
+# flavour gets a renamed copy
+OWN_MODELS := $(OWN)/models/stamp
+$(OWN_MODELS): $(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v)
+	rm -rf $(@D) && mkdir -p $(@D)
+	for vt in R L SL; do for model in $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v $(PLATFORM_DIR)/verilog/stdcell/empty.v; do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(@D)/$$(basename $$model .v)_$$vt.v; done; done
+	touch $@
+
+# the kit's SRAM model merges writes into old data, so the testbench's model stands in
+gate_files = ls $(OWN)/models/*.v; echo tb/models/fakeram_256x128.v
+
+# scan shift through every chain of one level
+# $(call scan_shift,DIR,NETLIST,CHAINS,PARTITION_NETLIST)
+scan_shift = rm -rf $(1) && mkdir -p $(1); traced=0; simulated=0; \
+  python3 scripts/scan_chains.py $(2) --chains $(3) $(if $(4),--partition $(4)) --svh $(1)/chains_pkg.sv \
+    > $(1)/chains.log || traced=$$?; \
+  { $(gate_files); echo $(4) $(2) $(1)/chains_pkg.sv scripts/scan_shift_tb.sv | tr ' ' '\n'; } > $(1)/files.f; \
+  $(call simulate_gates,$(1)/files.f,scan_shift_tb,1,) > $(1)/sim.log 2>&1 || simulated=$$?; \
+  shifted=$$(grep -c 'bits out after' $(1)/sim.log || true); \
+  echo "$(notdir $(1)): $$shifted of $(3) chains shift through"; grep -h FAIL $(1)/chains.log || true; \
+  test $$traced -eq 0 -a $$simulated -eq 0 -a $$shifted -eq $(3)
+
+check-scan-shift: $(OWN_MODELS)
+	@status=0; \
+	$(call scan_shift,$(OWN)/scan_partition,$(OWN_PART_NETLIST),4,) || status=1; \
+	$(call scan_shift,$(OWN)/scan_top,$(OWN_TOP_NETLIST),36,$(OWN_PART_NETLIST)) || status=1; \
+	longest=$$(awk '$$1 == "chain" && $$4 > max { max = $$4 } END { print max + 0 }' $(OWN)/scan_top/chains.log); \
+	echo "$$([ $$status -eq 0 ] && echo PASS || echo FAIL) check-scan-shift: 4 partition and 36 top chains, longest $$longest flops"; \
+	exit $$status
+
+# one scan flop without its scan enable must break its chain
+check-scan-shift-bad: $(OWN_MODELS)
+	@mkdir -p $(OWN)/bad
+	@python3 scripts/break_netlist.py scan-enable $(OWN_PART_NETLIST) $(OWN)/bad/scan_enable.v
+	@if $(call scan_shift,$(OWN)/scan_bad,$(OWN)/bad/scan_enable.v,4,); then \
+	  echo "the check passed a scan flop without scan enable"; exit 1; fi
+
+# reset in four states: RTL and routed netlists, top and partition
+# $(call reset_x,DIR,FILES,LEVEL_DEFINE,SIMULATE)
+reset_x = rm -rf $(1) && mkdir -p $(1); simulated=0; \
+  echo '$(3)' > $(1)/level.sv; \
+  { $(2); echo $(1)/level.sv scripts/reset_x_tb.sv | tr ' ' '\n'; } > $(1)/files.f; \
+  $(call $(4),$(1)/files.f,reset_x_tb,1,) > $(1)/sim.log 2>&1 || simulated=$$?; \
+  echo "$(notdir $(1)): $$(grep -h -E 'control outputs|error' $(1)/sim.log | head -3 || true)"; \
+  test $$simulated -eq 0
+
+RESET_RTL_FILES := echo $(TOP_RTL) tb/models/fakeram_256x128.v tb/models/ICGx2_ASAP7_75t_R.v | tr ' ' '\n'
+PARTITION_DEFINE := `define RESET_PARTITION
+
+check-reset-x: $(OWN_MODELS)
+	@status=0; \
+	$(call reset_x,$(OWN)/reset_top_rtl,$(RESET_RTL_FILES),,simulate) || status=1; \
+	$(call reset_x,$(OWN)/reset_top_gates,$(gate_files); echo $(OWN_PART_NETLIST) $(OWN_TOP_NETLIST),,simulate_gates) || status=1; \
+	$(call reset_x,$(OWN)/reset_partition_rtl,$(RESET_RTL_FILES),$(PARTITION_DEFINE),simulate) || status=1; \
+	$(call reset_x,$(OWN)/reset_partition_gates,$(gate_files); echo $(OWN_PART_NETLIST),$(PARTITION_DEFINE),simulate_gates) || status=1; \
+	echo "$$([ $$status -eq 0 ] && echo PASS || echo FAIL) check-reset-x: control outputs after reset on RTL and routed netlists of both levels"; \
+	exit $$status
+
+# a ready output whose driver reads an undriven net must be seen
+check-reset-x-bad: $(OWN_MODELS)
+	@mkdir -p $(OWN)/bad
+	@python3 scripts/break_netlist.py float-output $(OWN_PART_NETLIST) $(OWN)/bad/float_output.v --port 'rd_ready[0]'
+	@if $(call reset_x,$(OWN)/reset_bad,$(gate_files); echo $(OWN)/bad/float_output.v,$(PARTITION_DEFINE),simulate_gates); then \
+	  echo "the check passed an unknown rd_ready[0]"; exit 1; fi
+
+# floorplan rules on both routed levels
+check-floorplan-final:
+	@mkdir -p $(OWN)/floorplan; status=0; \
+	CHECK_DB=$(PART)/final.odb RESULTS_DIR=$(OWN)/floorplan \
+	  $(call layout,scripts/check_floorplan.tcl,$(OWN)/floorplan/partition.log) > /dev/null || status=1; \
+	CHECK_DB=$(OWN_TOP_DB) $(call layout,scripts/check_top_floorplan.tcl,$(OWN)/floorplan/top.log) > /dev/null || status=1; \
+	grep -h -E '^(PASS|FAIL|INFO)' $(OWN)/floorplan/partition.log $(OWN)/floorplan/top.log; \
+	failed=$$(cat $(OWN)/floorplan/partition.log $(OWN)/floorplan/top.log | grep -c '^FAIL'); \
+	echo "$$([ $$status -eq 0 ] && echo PASS || echo FAIL) check-floorplan-final: $$failed rules failed at the two levels"; \
+	exit $$status
+
+# a partition moved out of the row must be seen
+check-floorplan-final-bad:
+	@mkdir -p $(OWN)/bad
+	@CHECK_DB=$(BUILD)/pvc_top/layout/place.odb BAD_DB=$(OWN)/bad/top_moved.odb \
+	  $(call layout,tests/cases/own_checks/move_partition.tcl,$(OWN)/bad/move_partition.log) > /dev/null
+	@if CHECK_DB=$(OWN)/bad/top_moved.odb $(call layout,scripts/check_top_floorplan.tcl,$(OWN)/bad/top_moved.log) > /dev/null; then \
+	  echo "the check passed a partition out of its row"; exit 1; fi
+	@grep -E '^FAIL partition_row' $(OWN)/bad/top_moved.log
+
+check-gating:
+	@python3 scripts/check_shares.py gating $(OWN_PART_NETLIST) $(OWN_TOP_NETLIST)
+
+check-gating-bad:
+	@mkdir -p $(OWN)/bad
+	@python3 scripts/break_netlist.py open-gates $(OWN_PART_NETLIST) $(OWN)/bad/open_gates.v
+	@if python3 scripts/check_shares.py gating $(OWN)/bad/open_gates.v $(OWN_TOP_NETLIST); then \
+	  echo "the check passed clock gates that are always open"; exit 1; fi
+
+check-slvt:
+	@python3 scripts/check_shares.py slvt $(OWN_PART_NETLIST) $(OWN_TOP_NETLIST)
+
+check-slvt-bad:
+	@mkdir -p $(OWN)/bad
+	@python3 scripts/break_netlist.py slvt $(OWN_PART_NETLIST) $(OWN)/bad/slvt.v
+	@if python3 scripts/check_shares.py slvt $(OWN)/bad/slvt.v $(OWN_TOP_NETLIST); then \
+	  echo "the check passed an all-SLVT partition"; exit 1; fi
+
+# power ratios from the testbench's own runs on the routed netlists: a first
+# run finds the window and counts SRAM enables, a second dumps the window
+POWER_RUNS := idle partial workload
+# the partial run loads partitions 0 and 5
+POWER_BUSY := 0 5
+
+check-power: $(OWN_MODELS)
+	@rm -rf $(OWN)/power && mkdir -p $(OWN)/power
+	@python3 scripts/sram_enable_watch.py $(OWN_PART_NETLIST) $(OWN)/power/sram_enable_watch.sv
+	@{ $(gate_files); echo $(OWN_PART_NETLIST) $(OWN_TOP_NETLIST) $(BENCH_FILES) scripts/power_window.sv \
+	  $(OWN)/power/sram_enable_watch.sv | tr ' ' '\n'; } > $(OWN)/power/files.f
+	@for run in $(POWER_RUNS); do \
+	  $(call simulate_gates,$(OWN)/power/files.f,pvc_tb power_window sram_enable_watch,1,+test=$$run +period_ns=$(BENCH_PERIOD_NS)) \
+	    > $(OWN)/power/$$run.log 2>&1 || true; \
+	  start=$$(awk '$$1 == "FIGURE" && $$2 ~ /_start_ns$$/ { print $$3 }' $(OWN)/power/$$run.log); \
+	  end=$$(awk '$$1 == "FIGURE" && $$2 ~ /_end_ns$$/ { print $$3 }' $(OWN)/power/$$run.log); \
+	  echo "$$run: $$(grep -h '^BENCH' $(OWN)/power/$$run.log), window $$start to $$end ns"; \
+	  if [ -n "$$start" ] && [ -n "$$end" ]; then \
+	    $(call simulate_gates,$(OWN)/power/files.f,pvc_tb power_window sram_enable_watch,1,+test=$$run +period_ns=$(BENCH_PERIOD_NS) \
+	      +power_vcd=$(OWN)/power/$$run.vcd +window_start_ns=$$start +window_end_ns=$$end) > $(OWN)/power/$${run}_dump.log 2>&1 || true; \
+	    $(call flat_inputs,SS) POWER_RUN=$$run POWER_VCD=$(OWN)/power/$$run.vcd POWER_RESULT=$(OWN)/power/$$run.result \
+	      $(call layout,scripts/report_power.tcl,$(OWN)/power/$${run}_power.log) | grep -E '^(power|FAIL)' || true; \
+	    rm -f $(OWN)/power/$$run.vcd; \
+	  fi; \
+	done
+	@python3 scripts/power_ratios.py --idle $(OWN)/power/idle.result --partial $(OWN)/power/partial.result \
+	  --workload $(OWN)/power/workload.result --partial-log $(OWN)/power/partial.log --busy $(POWER_BUSY)
+
+# full-load activity given as the idle and partial runs must fail
+check-power-bad:
+	@if python3 scripts/power_ratios.py --idle $(OWN)/power/workload.result --partial $(OWN)/power/workload.result \
+	  --workload $(OWN)/power/workload.result --partial-log $(OWN)/power/workload.log --busy $(POWER_BUSY); then \
+	  echo "the check passed full-load activity as idle"; exit 1; fi
