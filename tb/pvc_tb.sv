@@ -492,12 +492,15 @@ module pvc_tb;
   endtask
 
   task automatic test_actstall();
-    env.watchdog_cycles = 30000;
+    env.watchdog_cycles = 90000;
     for (int s = 0; s < STATES; s++) begin
       set_threshold(0, s, 20, 100);
       set_threshold(1, s, 20, 100);
     end
     config_settle();
+    completion_backlog('{2, 3, 6, 7, 0, 1, 4, 5});
+    completion_backlog('{0, 1, 4, 5, 2, 3, 6, 7});
+
     env.engine_setup(8'hFF);
     env.density_bias = 2;
     env.rel_ready_percent = 70;
@@ -566,6 +569,17 @@ module pvc_tb;
       filled(150);
     end
 
+    // beats far apart, so that every credit returns to an idle top
+    env.queue_fill(0, 4);
+    env.set_fill_gaps(0, 12);
+    filled();
+    env.queue_fill(7, 4, DATA_RANDOM, PACKET_BEATS, 0, 40);
+    env.set_fill_gaps(env.fill_queue.size() - 40, 9);
+    filled();
+    env.queue_slot_reads(0, 4, FLIP_NONE);
+    env.queue_slot_reads(15, 4, FLIP_DENSITY, 5);
+    settle();
+
     // finish a slot after long idles
     for (int pair = 1; pair < 6; pair++) begin
       tick(300 * pair);
@@ -575,9 +589,123 @@ module pvc_tb;
     check_registers();
   endtask
 
+  // completion queues backed up in every partition, partition 0 last so that its own queue fills
+  task automatic completion_backlog(int order [SLOTS]);
+    env.act_ready_percent = 0;
+    env.rel_ready_percent = 0;
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int s = 0; s < SLOTS; s++)
+        env.queue_fill(p, s);
+    filled();
+
+    // two slots of a partition verify at once with different verdicts
+    for (int p = 1; p < PARTITIONS; p++)
+      for (int lane = 0; lane < 2; lane++)
+        for (int s = lane; s < SLOTS; s += 2)
+          for (int pair = 0; pair < 6; pair++)
+            env.queue_codeword(2 * p + lane, codeword(s, pair / 2, pair % 2, FLIP_DENSITY,
+                                                      (s % 4 == lane) ? 6 : env.random_density()));
+    wait_inputs(40000);
+    tick(200);
+
+    // both lanes share each slot of partition 0, so slots complete in the given order
+    for (int i = 0; i < SLOTS; i++)
+      for (int pair = 0; pair < 6; pair++)
+        env.queue_codeword(pair / 3, codeword(order[i], pair / 2, pair % 2, FLIP_DENSITY,
+                                              (i == 3) ? 1 : ((i % 3 == 1) ? 4 : 0)));
+    wait_inputs();
+    tick(400);
+    if (env.expected_entries[0].size() != SLOTS)
+      env.fail($sformatf("p0 has %0d completed slots, expected %0d", env.expected_entries[0].size(), SLOTS));
+
+    env.act_ready_percent = 60;
+    env.rel_ready_percent = 60;
+    settle();
+    env.act_ready_percent = 100;
+    env.rel_ready_percent = 100;
+  endtask
+
+  // fill at full rate into a partition whose lanes start a fetch of every bank every few cycles, then read back
+  task automatic fill_beside_fetches(int p, int first_slot);
+    for (int i = 0; i < 240; i++)
+      for (int lane = 0; lane < 2; lane++)
+        env.queue_codeword(2 * p + lane, codeword(first_slot + 2, $urandom_range(2), $urandom_range(1), FLIP_DENSITY,
+                                                  2, $urandom_range(8, 1)));
+    tick(60);
+    env.queue_fill(p, first_slot);
+    env.queue_fill(p, first_slot + 1);
+    filled();
+    settle();
+    for (int s = first_slot; s < first_slot + 2; s++)
+      for (int pair = 0; pair < 6; pair++)
+        env.queue_codeword(2 * p + pair % 2, codeword(s, pair / 2, pair % 2, (s == first_slot) ? FLIP_NONE : FLIP_DENSITY,
+                                                      5));
+    settle();
+  endtask
+
+  // counts of 256 to 511 around the thresholds, and codewords past 512 beats, on both lanes of partition 0
+  task automatic lane_limits();
+    reg_write(12'(ADDR_CHECK_MASK), 32'h0000_FFFF);
+    for (int s = 0; s < STATES; s++) begin
+      set_threshold(0, s, 299 + 20 * s, 300 + 20 * s);
+      set_threshold(1, s, 215 + 30 * s, 256 + 30 * s);
+    end
+    config_settle();
+    env.queue_fill(0, 4);
+    env.queue_fill(0, 5);
+    filled();
+    for (int s = 0; s < STATES; s++)
+      for (int offset = -1; offset <= 1; offset++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          env.queue_exact(lane, 4 + lane, lane + (s + offset + 1) % 2, 0, s, 300 + 20 * s + offset);
+          env.queue_exact(lane, 4 + lane, lane + (s + offset) % 2, 1, s, 256 + 30 * s + offset);
+        end
+        settle(4);
+      end
+
+    env.queue_codeword(1, codeword(5, 0, 0, FLIP_DENSITY, 3, 600));
+    env.queue_codeword(1, codeword(5, 1, 0, FLIP_DENSITY, 3, 257));
+    env.queue_codeword(1, codeword(5, 2, 1, FLIP_DENSITY, 3, 1100));
+    env.queue_codeword(1, codeword(5, 1, 1, FLIP_DENSITY, 3));
+    env.queue_codeword(0, codeword(4, 2, 0, FLIP_DENSITY, 3, 1100));
+    env.queue_codeword(0, codeword(4, 0, 1, FLIP_DENSITY, 3, 513));
+    env.queue_codeword(0, codeword(4, 1, 0, FLIP_DENSITY, 3, 300));
+    env.queue_codeword(0, codeword(4, 2, 1, FLIP_DENSITY, 3));
+    settle();
+  endtask
+
+  // fill into READY and VERIFYING slots of partition 0 while a codeword of the slot is in flight
+  task automatic refill_in_flight(int first, int second);
+    env.queue_fill(0, first);
+    env.queue_fill(0, second);
+    filled();
+    env.queue_codeword(0, codeword(first, 0, 0, FLIP_DENSITY, 4));
+    env.queue_codeword(1, codeword(second, 1, 1, FLIP_DENSITY, 4, CODEWORD_BEATS, 200));
+    tick(40);
+    env.queue_fill(0, first);
+    env.queue_fill(0, second);
+    settle();
+    env.queue_codeword(0, codeword(first, 0, 1, FLIP_NONE));
+    env.queue_codeword(1, codeword(second, 0, 0, FLIP_NONE));
+    tick(40);
+    env.queue_fill(0, second, DATA_RANDOM, PACKET_BEATS, 0, 30);
+    env.queue_fill(0, first);
+    settle();
+    reg_check(12'(ADDR_FILL_ERR));
+    for (int pair = 1; pair < 6; pair++) begin
+      env.queue_codeword(0, codeword(first, pair / 2, (pair + 1) % 2, FLIP_NONE));
+      if (pair != 3)
+        env.queue_codeword(1, codeword(second, pair / 2, pair % 2, FLIP_NONE));
+    end
+    settle();
+  endtask
+
   task automatic test_hazards();
-    env.watchdog_cycles = 60000;
+    env.watchdog_cycles = 150000;
     env.scramble_tags = 1'b1;
+
+    for (int p = 0; p < PARTITIONS; p++)
+      fill_beside_fetches(p, 5);
 
     // short packet keeps the old upper word 63
     env.queue_fill(1, 0);
@@ -747,6 +875,28 @@ module pvc_tb;
     config_settle();
     env.queue_codeword(12, codeword(1, 2, 0, FLIP_ALL));
     settle(4);
+
+    lane_limits();
+    for (int s = 0; s < SLOTS; s += 2)
+      refill_in_flight(s, s + 1);
+
+    // a short packet leaves the rest of the slot as it was
+    env.queue_fill(0, 6);
+    filled();
+    env.queue_fill(0, 6, DATA_RANDOM, 100);
+    filled();
+    env.queue_slot_reads(0, 6, FLIP_NONE);
+    settle();
+
+    // one-beat packet into a READY slot of an idle partition
+    env.queue_fill(0, 2);
+    filled();
+    tick(100);
+    env.queue_fill(0, 2, DATA_RANDOM, 1);
+    filled(100);
+    reg_check(12'(ADDR_FILL_ERR));
+    env.queue_slot_reads(1, 2, FLIP_NONE);
+    settle();
 
     check_registers();
     for (int f = 0; f < 5; f++)
