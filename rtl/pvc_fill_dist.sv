@@ -110,13 +110,20 @@ module pvc_fill_dist (
     taken[head.dest] = send;
   end
 
-  // credit return, staged like the forward tree
-  always_ff @(posedge gclk) begin
+  // credit return, staged like the forward tree. the first stage is ungated,
+  // because a credit pulse arrives while the top's gate may be closed
+  always_ff @(posedge clk) begin
     if (rst) begin
       credit_near <= 8'd0;
-      credit_back <= 8'd0;
     end else begin
       credit_near <= part_fill_credit;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      credit_back <= 8'd0;
+    end else begin
       credit_back <= credit_near;
     end
   end

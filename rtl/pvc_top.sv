@@ -64,14 +64,19 @@ module pvc_top (
   logic [7:0]        part_fill_credit;
   logic [7:0]        part_rec_valid;
   logic [7:0]        part_rec_ready;
+  logic [7:0]        merge_rec_ready;
+  logic [7:0]        rec_pending;
   logic [7:0][127:0] part_rec_data;
   logic [7:0]        part_rel_valid;
   logic [7:0]        part_rel_ready;
+  logic [7:0]        queue_rel_ready;
+  logic [7:0]        rel_pending;
   logic [7:0][4:0]   part_rel_data;
   logic [7:0]        part_cfg_valid;
   logic [7:0][4:0]   part_cfg_addr;
   logic [7:0][19:0]  part_cfg_data;
   logic [7:0]        part_fill_error;
+  logic [7:0]        fill_error_taken;
 
   logic              access_valid;
   logic              access_write;
@@ -104,11 +109,28 @@ module pvc_top (
   // behind the logic of the top
   assign part_rst_n = !rst;
 
-  // core gate, opened by partition valids and pulses in the cycle in which they
-  // rise, because they come straight from partition registers and must be taken
-  // at the next edge
+  // partition outputs into ungated registers. the core gate opens from these
+  // and never from the partition pins, whose registers are clocked about
+  // 450 ps after the gate. records and entries wait in their partition until
+  // the gate is open, and the pulses are kept here for a cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rec_pending <= 8'd0;
+      rel_pending <= 8'd0;
+      fill_error_taken <= 8'd0;
+    end else begin
+      rec_pending <= part_rec_valid;
+      rel_pending <= part_rel_valid;
+      fill_error_taken <= part_fill_error;
+    end
+  end
+
   assign core_enable = rst || fill_busy || rec_busy || queue_busy || regs_busy || bridge_busy
-                     || |part_rec_valid || |part_rel_valid || |part_fill_credit || |part_fill_error;
+                     || |rec_pending || |rel_pending || |fill_error_taken;
+
+  // a transfer from a partition only while the gate is open
+  assign part_rec_ready = merge_rec_ready & {8{core_enable}};
+  assign part_rel_ready = queue_rel_ready & {8{core_enable}};
 
   pvc_clk_gate u_core_gate (
     .clk      (clk),
@@ -151,7 +173,7 @@ module pvc_top (
     .rst           (rst),
     .part_rec_valid(part_rec_valid),
     .part_rec_data (part_rec_data),
-    .part_rec_ready(part_rec_ready),
+    .part_rec_ready(merge_rec_ready),
     .rec_tvalid    (rec_tvalid),
     .rec_tdata     (rec_tdata),
     .rec_tready    (rec_tready),
@@ -165,7 +187,7 @@ module pvc_top (
     .rst           (rst),
     .part_rel_valid(part_rel_valid),
     .part_rel_data (part_rel_data),
-    .part_rel_ready(part_rel_ready),
+    .part_rel_ready(queue_rel_ready),
     .act_valid     (act_valid),
     .act_data      (act_data),
     .act_ready     (act_ready),
@@ -213,7 +235,7 @@ module pvc_top (
     .rec_sent       (rec_tvalid && rec_tready),
     .act_sent       (act_valid && act_ready),
     .rel_sent       (rel_valid && rel_ready),
-    .part_fill_error(part_fill_error),
+    .part_fill_error(fill_error_taken),
     .part_cfg_valid (part_cfg_valid),
     .part_cfg_addr  (part_cfg_addr),
     .part_cfg_data  (part_cfg_data),
