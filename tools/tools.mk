@@ -32,3 +32,7 @@ simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3) $(4)
 # a layout log must show no constraint that matched nothing
 # $(call check_layout_log,LOG)
 check_layout_log = tools/check_log.sh $(1)
+
+# simulation of routed netlists with the kit's cell models, timing blocks off
+# $(call simulate_gates,FILE_LIST,TOPS,SEED,PLUSARGS)
+simulate_gates = $(SIM) sim -f $(1) $(addprefix --top ,$(2)) --seed $(3) -nospecify --threads $(THREADS) $(4)
