@@ -288,7 +288,7 @@ signoff: $(PART)/final.def $(PART)/final.gds $(PART_VIEWS) $(TOP)/final.def $(TO
 	done; \
 	exit $$status
 
-# flat timing: each corner and mode in a session of its own
+# flat timing, one session for each corner and mode
 flat_inputs = FLAT_CORNER=$(1) FLAT_PART_NETLIST=$(OWN_PART_NETLIST) FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) \
   FLAT_PART_SPEF=$(OWN_PART_PARASITICS)/$(1).spef FLAT_TOP_SPEF=$(OWN_TOP_PARASITICS)/$(1).spef
 
@@ -320,8 +320,7 @@ check-clock-tree-bad:
 	@if $(MAKE) --no-print-directory check-clock-tree OWN=$(OWN)/clock_bad \
 	  OWN_TOP_NETLIST=$(BUILD)/pvc_top/layout/place.v; then echo "the check passed a top without a clock tree"; exit 1; fi
 
-# gate-level simulations: the kit's cell models are RVT only, so each
-# flavour gets a renamed copy
+# The kit's cell models are RVT only, so each flavour gets a renamed copy.
 OWN_MODELS := $(OWN)/models/stamp
 $(OWN_MODELS): $(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v)
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -358,7 +357,7 @@ check-scan-shift-bad: $(OWN_MODELS)
 	@if $(call scan_shift,$(OWN)/scan_bad,$(OWN)/bad/scan_enable.v,4,); then \
 	  echo "the check passed a scan flop without scan enable"; exit 1; fi
 
-# reset in four states: RTL and routed netlists, top and partition
+# reset in four states, RTL and routed netlists of both levels
 # $(call reset_x,DIR,FILES,LEVEL_DEFINE,SIMULATE)
 reset_x = rm -rf $(1) && mkdir -p $(1); simulated=0; \
   echo '$(3)' > $(1)/level.sv; \
@@ -393,7 +392,7 @@ check-floorplan-final:
 	  $(call layout,scripts/check_floorplan.tcl,$(OWN)/floorplan/partition.log) > /dev/null || status=1; \
 	CHECK_DB=$(OWN_TOP_DB) $(call layout,scripts/check_top_floorplan.tcl,$(OWN)/floorplan/top.log) > /dev/null || status=1; \
 	grep -h -E '^(PASS|FAIL|INFO)' $(OWN)/floorplan/partition.log $(OWN)/floorplan/top.log; \
-	failed=$$(cat $(OWN)/floorplan/partition.log $(OWN)/floorplan/top.log | grep -c '^FAIL'); \
+	failed=$$(cat $(OWN)/floorplan/partition.log $(OWN)/floorplan/top.log | grep -c '^FAIL' || true); \
 	echo "$$([ $$status -eq 0 ] && echo PASS || echo FAIL) check-floorplan-final: $$failed rules failed at the two levels"; \
 	exit $$status
 
@@ -424,8 +423,9 @@ check-slvt-bad:
 	@if python3 scripts/check_shares.py slvt $(OWN)/bad/slvt.v $(OWN_TOP_NETLIST); then \
 	  echo "the check passed an all-SLVT partition"; exit 1; fi
 
-# power ratios from the testbench's own runs on the routed netlists: a first
-# run finds the window and counts SRAM enables, a second dumps the window
+# Power ratios come from the testbench's own runs on the routed netlists. A
+# first run finds the window and counts SRAM enables, and a second dumps the
+# window alone. A run that the testbench fails gives no figure.
 POWER_RUNS := idle partial workload
 # the partial run loads partitions 0 and 5
 POWER_BUSY := 0 5
@@ -441,7 +441,7 @@ check-power: $(OWN_MODELS)
 	  start=$$(awk '$$1 == "FIGURE" && $$2 ~ /_start_ns$$/ { print $$3 }' $(OWN)/power/$$run.log); \
 	  end=$$(awk '$$1 == "FIGURE" && $$2 ~ /_end_ns$$/ { print $$3 }' $(OWN)/power/$$run.log); \
 	  echo "$$run: $$(grep -h '^BENCH' $(OWN)/power/$$run.log), window $$start to $$end ns"; \
-	  if [ -n "$$start" ] && [ -n "$$end" ]; then \
+	  if grep -q '^BENCH PASS' $(OWN)/power/$$run.log && [ -n "$$start" ] && [ -n "$$end" ]; then \
 	    $(call simulate_gates,$(OWN)/power/files.f,pvc_tb power_window sram_enable_watch,1,+test=$$run +period_ns=$(BENCH_PERIOD_NS) \
 	      +power_vcd=$(OWN)/power/$$run.vcd +window_start_ns=$$start +window_end_ns=$$end) > $(OWN)/power/$${run}_dump.log 2>&1 || true; \
 	    $(call flat_inputs,SS) POWER_RUN=$$run POWER_VCD=$(OWN)/power/$$run.vcd POWER_RESULT=$(OWN)/power/$$run.result \

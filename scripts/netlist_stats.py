@@ -44,6 +44,35 @@ def is_repeater(cell):
     return cell.startswith(("BUF", "INV", "CKINV", "HB"))
 
 
+def count_gated_flops(instances):
+    drivers = {}
+    for cell, _, pins in instances:
+        for pin in ("Y", "GCLK", "H"):
+            if pin in pins:
+                drivers[pins[pin]] = (cell, pins)
+
+    # a gate whose enable is tied high gates nothing
+    def constant(net):
+        if re.fullmatch(r"1'b1|1'h1", net):
+            return True
+        return net in drivers and drivers[net][0].startswith("TIEHI")
+
+    def gated(net):
+        for _ in range(64):
+            if net not in drivers:
+                return False
+            cell, pins = drivers[net]
+            if is_clock_gate(cell):
+                return not constant(pins.get("ENA", ""))
+            if not is_repeater(cell) or "A" not in pins:
+                return False
+            net = pins["A"]
+        return False
+
+    flops = [pins for cell, _, pins in instances if is_flop(cell)]
+    return len(flops), sum(1 for pins in flops if gated(pins.get("CLK", "")))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -52,38 +81,19 @@ def main():
     args = parser.parse_args()
 
     instances = read_instances(args.netlist)
-    drivers = {}
-    for cell, name, pins in instances:
-        for pin in ("Y", "GCLK"):
-            if pin in pins:
-                drivers[pins[pin]] = (cell, pins)
-
-    def gated(net):
-        for _ in range(64):
-            if net not in drivers:
-                return False
-            cell, pins = drivers[net]
-            if is_clock_gate(cell):
-                return True
-            if not is_repeater(cell) or "A" not in pins:
-                return False
-            net = pins["A"]
-        return False
-
     cells = [cell for cell, _, _ in instances if "_ASAP7_" in cell and not cell.startswith(PHYSICAL)]
     flavours = Counter(cell.rsplit("_", 1)[1] for cell in cells)
-    flops = [pins for cell, _, pins in instances if is_flop(cell)]
-    gated_flops = sum(1 for pins in flops if gated(pins.get("CLK", "")))
+    flops, gated_flops = count_gated_flops(instances)
     gates = sum(1 for cell in cells if is_clock_gate(cell))
     macros = sum(1 for cell, _, _ in instances if "_ASAP7_" not in cell)
 
     slvt_pct = 100.0 * flavours["SL"] / max(len(cells), 1)
-    gated_pct = 100.0 * gated_flops / max(len(flops), 1)
+    gated_pct = 100.0 * gated_flops / max(flops, 1)
     print(f"cells {len(cells)}")
     print(f"macros {macros}")
     for flavour, name in (("R", "rvt"), ("L", "lvt"), ("SL", "slvt")):
         print(f"{name}_cells {flavours[flavour]} ({100.0 * flavours[flavour] / max(len(cells), 1):.1f}%)")
-    print(f"flops {len(flops)}")
+    print(f"flops {flops}")
     print(f"clock_gates {gates}")
     print(f"gated_flops {gated_flops} ({gated_pct:.1f}%)")
 

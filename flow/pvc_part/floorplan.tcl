@@ -51,9 +51,12 @@ set pair_width [expr {2 * $sram_width + $channel_width}]
 set core_width [expr {ceil([llength $banks] * $pair_width / $site_width) * $site_width}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+if {![info exists ::env(UTILIZATION)]} {
+  set core_height $frozen_core_height
+}
 set lane_band [expr {floor(($core_height - $sram_height) * $lane_flops / $flops / $row_height) * $row_height}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, lane band %.2f um" \
-  $cell_area $macro_area $core_width $core_height $lane_band]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, %.1f%% used, lane band %.2f um" \
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}] $lane_band]
 
 # the margin keeps the rails off the die edge, so that the only supply pins are the M6 straps
 set die_width [expr {$core_width + 2 * $die_margin_x}]

@@ -8,6 +8,10 @@ set asynchronous_inputs {rst_n}
 # floorplan
 set site asap7sc7p5t
 set utilization [expr {[info exists ::env(UTILIZATION)] ? $::env(UTILIZATION) : 0.53}]
+# core height fixed at RTL freeze: the synthesized cells with scan twins
+# (5,056.3 um2) and the six macros (8,426.9 um2) fill 53.0% of 172.368 x 147.69 um.
+# a run with UTILIZATION set sizes the core from the netlist instead
+set frozen_core_height 147.69
 set sram_master fakeram_256x128
 set channel_width 24.0
 set die_margin_x 1.08
