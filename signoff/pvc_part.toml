@@ -98,12 +98,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset is asynchronous at the pin and enters through pvc_rst_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift mode the synchronizer stages are links of a scan chain, so the first stage also feeds the chain, which the synchroniser scheme does not describe"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
