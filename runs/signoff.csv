@@ -1,0 +1,23 @@
+name,figure,value
+pvc_part,bench_cycles,9508
+pvc_part,bench_idle_end_ns,3844
+pvc_part,bench_idle_start_ns,433
+pvc_part,bench_partial_end_ns,3961
+pvc_part,bench_partial_start_ns,1404
+pvc_part,bench_record_latency,13
+pvc_part,bench_slot_cycles,1536
+pvc_part,bench_workload_end_ns,7799
+pvc_part,bench_workload_start_ns,5242
+pvc_part,cell_area_um2,5878.98
+pvc_part,core_area_um2,25457
+pvc_part,die_area_um2,25964.5
+pvc_part,excepted_endpoints,2
+pvc_part,exceptions,6
+pvc_part,hold_slack_ns,0.016388
+pvc_part,max_delays_ns,0.833
+pvc_part,period_ns,0.8333
+pvc_part,power_mw,23.7105
+pvc_part,setup_slack_ns,0.044682
+pvc_part,synth_cells,23480
+pvc_part,timed_endpoints,40282
+pvc_part,wire_length_um,322236
