@@ -80,3 +80,43 @@ clock tree is built they are taken with ideal clocks.
      - not routed
      - not routed
      - 3,330 own cells and taps
+   * - pvc_top-place-2
+     - placement with the partition's views, scan chains stitched
+     - -51.9
+     - -261
+     - +21.2
+     - not routed
+     - not routed
+     - 211,470 with partitions (74%)
+   * - pvc_top-cts-1
+     - clock trees, one pad buffer, repair at SS and FF
+     - -437.2 (core gate enable)
+     - -3,116
+     - +1.2
+     - not routed
+     - not routed
+     - 211,770 with partitions (74%)
+   * - pvc_top-route-1
+     - routed, filled, ECO round, extracted; GDS
+     - -285.9 (core gate enable)
+     - -320
+     - +11.6
+     - 0
+     - 0 (router)
+     - 212,182 with partitions (74%)
+   * - own-checks-1
+     - own sign-off checks on both routed levels
+     - -314.0 (flat, func)
+     - -2,554.4 (flat, func)
+     - +7.6 (flat, FF)
+     - not read
+     - not read
+     - not read
+   * - pvc_top-signoff-1
+     - whole sign-off of route 1
+     - -323.4 (core gate enable)
+     - -345
+     - +7.6 (FF)
+     - 0
+     - see record
+     - 212,182 with partitions (74%)

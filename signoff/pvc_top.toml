@@ -1,6 +1,9 @@
 include = ["signoff/pvc_top.limits.toml", "flow/pvc_top/bumps.toml"]
 design = "designs/pvc_top.json"
 
+# the decks read eight partitions in full beside the top
+patience = 3
+
 [files]
 synth = "build/pvc_top/synth/pvc_top.v"
 def = "build/pvc_top/final.def"
@@ -35,14 +38,49 @@ from = ["presetn"]
 modes = ["func"]
 reason = "the APB reset is asynchronous at the port and enters through pvc_rst_sync on pclk"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in shift mode the synchronizer stages are links of a scan chain, so the first stage also feeds the chain, which the synchroniser scheme does not describe"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement, and the clock gates that synthesis inferred from enables take test_mode on their test pins"
+
+# apb bridge: four-phase handshake with held data in both directions
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request*"]
+modes = ["func"]
+reason = "request of the four-phase bridge from pclk into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.acknowledge*"]
+modes = ["func"]
+reason = "acknowledge of the four-phase bridge from clk back into pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.reset_status*"]
+modes = ["func"]
+reason = "core reset status into pclk, so that an access that meets a core reset ends with an error"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_*"]
+modes = ["func"]
+reason = "write flag, address and data held by the pclk side from before the request rises until the acknowledge falls; the clk side takes them only when it serves the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.response_*"]
+modes = ["func"]
+reason = "read data and error held by the clk side from before the acknowledge rises; the pclk side takes them only on the synchronized acknowledge"
+
+[[allow]]
+what = "constant_output"
+names = ["rec_tlast"]
+reason = "every record is one beat, so the interface fixes rec_tlast at 1"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned, so address bits 1:0 are ignored, and no register has bits above 25"

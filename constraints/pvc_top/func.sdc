@@ -29,6 +29,12 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
+# The chains' outputs are false paths in this mode (above), but since scan was
+# stitched their last flops drive them, and every driven output must carry a
+# delay. They take the partition's own scan budget.
+set_output_delay {*}$core -max 450 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
 # clk and pclk cross only through the apb bridge and the reset-status
 # synchronizers; the bound keeps each crossing within one clk period, and hold
 # is meaningless between unrelated clocks

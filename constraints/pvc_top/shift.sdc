@@ -32,18 +32,31 @@ set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks p
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
+# The top's own pclk flops shift on a chain of their own, entered on
+# scan_in[3] and left on scan_out[3], so those two ports are timed on pclk and
+# every other chain port on clk.
+proc clk_chain_ports {pattern} {
+  set ports {}
+  foreach port [get_ports $pattern] {
+    if {![string match {*\[3\]} [get_full_name $port]]} {
+      lappend ports $port
+    }
+  }
+  return $ports
+}
+
 # clk domain ports, resets and chains included
-set core_in [get_ports {rst_n rd_valid* rd_data* rd_slot* rd_page* rd_ref* rd_last* fill_tvalid fill_tdata* fill_tdest* fill_tuser* fill_tlast rec_tready act_ready rel_ready scan_in*}]
+set core_in [concat [get_ports {rst_n rd_valid* rd_data* rd_slot* rd_page* rd_ref* rd_last* fill_tvalid fill_tdata* fill_tdest* fill_tuser* fill_tlast rec_tready act_ready rel_ready}] [clk_chain_ports scan_in*]]
 set_input_delay {*}$core -max 3000 $core_in
 set_input_delay {*}$core -min 0 $core_in
-set core_out [get_ports {rd_ready* fill_tready rec_tvalid rec_tdata* rec_tlast act_valid act_data* rel_valid rel_data* scan_out*}]
+set core_out [concat [get_ports {rd_ready* fill_tready rec_tvalid rec_tdata* rec_tlast act_valid act_data* rel_valid rel_data*}] [clk_chain_ports scan_out*]]
 set_output_delay {*}$core -max 3000 $core_out
 set_output_delay {*}$core -min 0 $core_out
 
 # pclk domain ports
-set apb_in [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_in [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[3]}]
 set_input_delay {*}$apb -max 3000 $apb_in
 set_input_delay {*}$apb -min 0 $apb_in
-set apb_out [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set apb_out [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[3]}]
 set_output_delay {*}$apb -max 3000 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out

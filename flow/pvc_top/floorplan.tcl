@@ -1,4 +1,5 @@
 source flow/pvc_top/setup.tcl
+source flow/common/scan.tcl
 
 read_verilog $::env(TOP_NETLIST)
 link_design pvc_top
@@ -99,6 +100,10 @@ set west_ports [get_ports {pclk presetn apb_* scan_* test_mode}]
 set_io_pin_constraint -pin_names $west_ports \
   -region [format "left:%.3f-%.3f" $strip_y [expr {$die_height - $core_margin}]]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
+
+# scan flops in, and the inferred clock gates opened in test mode
+swap_scan_flops $scan_enable
+open_clock_gates_in_test $scan_test_mode
 
 write_db $::env(TOP_OUT)/floorplan.odb
 write_def $::env(TOP_OUT)/floorplan.def

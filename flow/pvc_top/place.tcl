@@ -1,35 +1,37 @@
 source flow/pvc_top/setup.tcl
+source flow/common/scan.tcl
+source flow/pvc_top/scan.tcl
 
-read_db $::env(TOP_OUT)/pdn.odb
-read_sdc $::env(TOP_SDC)
-source $platform/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+load_stage $::env(TOP_OUT)/pdn.odb $sdc
+wire_values
+repair_to_limits_only
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Scan inputs are constant in func mode but shift in test, so they are freed
-# here to get their port buffers and repeaters.
-unset_case_analysis [get_ports scan_in*]
+# Test ports are constant in func mode but switch in shift, so they are freed
+# here to get their port buffers, buffer trees and hold repair.
+free_top_test_ports
 
 # a buffer on every port that switches
 buffer_ports
 
-# Inputs that reach nothing but partition pins (read returns and the
-# partitions' scan inputs) are passed over by buffer_ports while the partition
-# has no timing view, so they get their buffers here. The buffers are held
-# and put back at their ports after global placement, since a two-pin net
-# leaves them anywhere along the wire and repair then drives a long scan
-# input from an inverter at the port.
+# The buffers of the read-return and partition scan ports are held and put
+# back at their ports after global placement, since a two-pin net leaves them
+# anywhere along the wire. Inputs that buffer_ports passed over get theirs here.
 set block [ord::get_db_block]
 set port_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || ![regexp {^(rd|scan_in)} [$bterm getName] -> kind]} {
+  if {![regexp {^(rd|scan_in)} [$bterm getName] -> kind] || $net eq "NULL" || [llength [$net getITerms]] == 0} {
     continue
   }
-  set loads [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
-  if {[lsort -unique $loads] eq "pvc_part"} {
+  set cells [lmap iterm [$net getITerms] { $iterm getInst }]
+  if {[$bterm getIoType] eq "INPUT" && [lsort -unique [lmap cell $cells { [$cell getMaster] getName }]] eq "pvc_part"} {
     set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${kind}_input -net_name ${kind}_input]
-    set_dont_touch $buffer
-    lappend port_buffers [list $bterm [$block findInst [get_full_name $buffer]]]
+    set cells [list [$block findInst [get_full_name $buffer]]]
+  }
+  if {[llength $cells] == 1 && ![[[lindex $cells 0] getMaster] isBlock]} {
+    set_dont_touch [get_cells [[lindex $cells 0] getName]]
+    lappend port_buffers [list $bterm [lindex $cells 0]]
   }
 }
 
@@ -134,7 +136,7 @@ foreach name [lsort [array names group]] {
   puts "region $name: [llength [$group($name) getInsts]] registers"
 }
 
-global_placement -timing_driven -virtual_cts -density 0.6
+global_placement -timing_driven -routability_driven -virtual_cts -density 0.35
 
 # The regions only steer global placement: buffers that repair adds in a
 # group's net join that group, and legalization would drag them back into
@@ -145,6 +147,43 @@ foreach name [array names group] {
   odb::dbRegion_destroy $region
 }
 
+# Repair leaves long nets from partition outputs unbuffered, so each one
+# gets a buffer beside its pin, from which repair can go on.
+set count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "pvc_part"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] < 2} {
+      continue
+    }
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] < 50 * $dbu} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set name "part_out_buffer_$count"
+    set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx6f_ASAP7_75t_R -buffer_name $name -net_name $name]
+    set_dont_touch $buffer
+    set y [expr {[$pin yMax] > $strip_low ? $strip_low + round(1.08 * $dbu) : [$core yMin]}]
+    [$block findInst [get_full_name $buffer]] setLocation [$pin xCenter] $y
+    incr count
+  }
+}
+puts "place: $count partition outputs buffered beside their pins"
+
+# the top's own chains, by location, with buffers at their scan inputs
+stitch_top_chains 3 scan_in scan_out $scan_buffer $sync_first_stage
+for {set chain 0} {$chain < 4} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_R \
+    -buffer_name scan_in_buffer_$chain -net_name scan_in_buffer_$chain]
+  set_dont_touch $buffer
+  lappend port_buffers [list $bterm [$block findInst [get_full_name $buffer]]]
+}
+
 foreach pair $port_buffers {
   lassign $pair bterm buffer
   set pin [$bterm getBBox]
@@ -153,19 +192,31 @@ foreach pair $port_buffers {
   $buffer setLocation $x $y
 }
 
+# read-return buffers fixed at their ports
+detailed_placement
+foreach pair $port_buffers {
+  lassign $pair bterm buffer
+  if {[string match rd_* [$bterm getName]]} {
+    $buffer setPlacementStatus FIRM
+  }
+}
+clear_port_rows
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap -repair_tns 100
 detailed_placement
+clear_port_rows
 
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_design
 detailed_placement
+clear_port_rows
 check_placement
 
 # placed timing at the slow corner, ideal clocks
-set reports $::env(TOP_OUT)/reports
+set reports $results/reports
 file mkdir $reports
 check_setup -verbose > $reports/place_check_setup.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock -fields {fanout capacitance slew} > $reports/place_setup.rpt
@@ -176,6 +227,6 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_design_area
 
-write_db $::env(TOP_OUT)/place.odb
-write_def $::env(TOP_OUT)/place.def
-write_verilog $::env(TOP_OUT)/place.v
+global_connect
+save_stage $results place
+write_verilog $results/place.v

@@ -1,0 +1,74 @@
+set corners {SS FF}
+source flow/pvc_top/setup.tcl
+source flow/common/scan.tcl
+source flow/common/report.tcl
+
+load_stage $results/place.odb $sdc
+wire_values
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+free_top_test_ports
+repair_to_limits_only
+
+# Both trees in one call. The partitions are sinks with the insertion of
+# their own trees, which their timing views give.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  {*}[clock_tree_bounds $clock_max_skew $clock_max_slew]
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+estimate_parasitics -placement
+report_clock_arrivals "tree built"
+
+# The whole tree is padded at the port to bring the top's registers to the
+# plan's arrival, which is also that of the partition registers behind their
+# pins. The pad buffers stand beside the clk port and are kept from repair.
+set block [ord::get_db_block]
+set port [[$block findBTerm clk] getBBox]
+set pads 0
+set step 0
+while {$pads < 40} {
+  set before [mean_clock_arrival clk SS]
+  if {$before + $step / 2 >= $clock_target} {
+    break
+  }
+  set name clock_pad_$pads
+  set buffer [insert_buffer -net clk -buffer_cell $clock_pad_buffer -buffer_name $name -net_name $name]
+  set_dont_touch $buffer
+  set inst [$block findInst [get_full_name $buffer]]
+  $inst setLocation [$port xCenter] [expr {[$port yMin] - ($pads % 4 + 1) * 270}]
+  [[$inst findITerm Y] getNet] setSigType CLOCK
+  estimate_parasitics -placement
+  set step [expr {[mean_clock_arrival clk SS] - $before}]
+  incr pads
+}
+detailed_placement
+clear_port_rows
+estimate_parasitics -placement
+puts [format "clock: %d pad buffers of %s at the clk port" $pads $clock_pad_buffer]
+report_clock_arrivals "tree padded"
+
+# port budgets now count from the mean register arrival
+read_sdc $sdc
+free_top_test_ports
+
+estimate_parasitics -placement
+report_checks -path_delay min -group_path_count 5000 -format end > $results/reports/cts_hold_before.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# setup first, then hold at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+clear_port_rows
+global_connect
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage $results/reports cts
+report_clock_arrivals "repaired"
+report_checks -path_delay max -through [get_pins u_core_gate.u_icg/ENA] -format full_clock_expanded \
+  -digits 1 -fields {fanout capacitance slew} > $results/reports/cts_core_gate.rpt
+
+save_stage $results cts

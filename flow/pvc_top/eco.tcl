@@ -1,0 +1,45 @@
+set corners {SS FF}
+source flow/pvc_top/setup.tcl
+source flow/common/report.tcl
+source flow/common/eco.tcl
+
+set ::clock_tree_built 1
+load_stage $results/route.odb $sdc
+free_top_test_ports
+wire_values
+repair_to_limits_only
+set_wire_rc -clock -layer $clock_wire_layer
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+
+read_spef $results/route.spef
+report_stage $results/reports eco_before
+
+# one round of repair on the extracted layout, only where something fails
+if {[worst_slack_of max] < 0 || [worst_slack_of min] < 0 || [electrical_violations] > 0} {
+  set before [cell_snapshot]
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  clear_port_rows
+  unroute_changed $before
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $results/reports/eco_drc.rpt -top_routing_layer $route_top_layer
+  check_antennas -report_file $results/reports/eco_antenna.rpt
+} else {
+  puts "eco: nothing fails on the extracted layout"
+}
+
+save_stage $results eco
+
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $results/eco.spef
+read_spef $results/eco.spef
+report_stage $results/reports eco
