@@ -585,8 +585,9 @@ the ``clk`` domain has served it, some ``pclk`` cycles later. ``apb_prdata`` is
 valid in the cycle with ``apb_pready`` for a read.
 
 While the core is in reset, or when a core reset starts during an access, the
-access ends with ``apb_pslverr`` at 1 and read data 0, and a write may or may not
-have taken effect. An access is never served twice.
+access ends with ``apb_pslverr`` at 1 and read data 0. An access that meets a
+core reset is never performed after it, so after the reset every register holds
+its reset value until the next access. An access is never served twice.
 
 Resets
 ------

@@ -936,7 +936,7 @@ module pvc_tb;
                          edge_index, result.data, previous));
 
     apb_access(1'b0, thresh_addr(0, 0), '0, after);
-    if (after.error || (after.data !== THRESH_RESET && !(write && after.data === written)))
+    if (after.error || after.data !== THRESH_RESET)
       env.fail($sformatf("after a core reset at edge %0d of an apb %s: THRESH %h pslverr %b", edge_index,
                          write ? "write" : "read", after.data, after.error));
     env.register_written(thresh_addr(0, 0), after.data);
