@@ -128,9 +128,11 @@ module pvc_top (
   assign core_enable = rst || fill_busy || rec_busy || queue_busy || regs_busy || bridge_busy
                      || |rec_pending || |rel_pending || |fill_error_taken;
 
-  // a transfer from a partition only while the gate is open
-  assign part_rec_ready = merge_rec_ready & {8{core_enable}};
-  assign part_rel_ready = queue_rel_ready & {8{core_enable}};
+  // a transfer from a partition only once its valid has been registered here,
+  // which opens the gate, and both sides of the handshake see the same gating;
+  // the whole enable would cross the strip to every partition's ready pin
+  assign part_rec_ready = merge_rec_ready & rec_pending;
+  assign part_rel_ready = queue_rel_ready & rel_pending;
 
   pvc_clk_gate u_core_gate (
     .clk      (clk),
@@ -171,7 +173,7 @@ module pvc_top (
   pvc_rec_merge u_rec_merge (
     .clk           (gclk),
     .rst           (rst),
-    .part_rec_valid(part_rec_valid),
+    .part_rec_valid(part_rec_valid & rec_pending),
     .part_rec_data (part_rec_data),
     .part_rec_ready(merge_rec_ready),
     .rec_tvalid    (rec_tvalid),
@@ -185,7 +187,7 @@ module pvc_top (
   pvc_act_queue u_act_queue (
     .clk           (gclk),
     .rst           (rst),
-    .part_rel_valid(part_rel_valid),
+    .part_rel_valid(part_rel_valid & rel_pending),
     .part_rel_data (part_rel_data),
     .part_rel_ready(queue_rel_ready),
     .act_valid     (act_valid),

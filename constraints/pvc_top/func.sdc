@@ -12,8 +12,8 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# test ports held at 0, so the chains do not shift and the reset
-# synchronizers are in circuit
+# test ports held at 0, so the chains do not shift and the clock gates
+# follow their enables
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 # scan inputs are held low outside test, and the chains' outputs are not
@@ -31,9 +31,18 @@ set apb [at_mean_arrival pclk]
 
 # The chains' outputs are false paths in this mode (above), but since scan was
 # stitched their last flops drive them, and every driven output must carry a
-# delay. They take the partition's own scan budget.
-set_output_delay {*}$core -max 450 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# delay. They take the partition's own scan budget, each against the clock of
+# its chain: chain 3 of the top holds the pclk flops.
+set scan_core {}
+for {set chain 0} {$chain < 36} {incr chain} {
+  if {$chain != 3} {
+    lappend scan_core "scan_out\[$chain\]"
+  }
+}
+set_output_delay {*}$core -max 450 [get_ports $scan_core]
+set_output_delay {*}$core -min 0 [get_ports $scan_core]
+set_output_delay {*}$apb -max 450 [get_ports {scan_out[3]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[3]}]
 
 # clk and pclk cross only through the apb bridge and the reset-status
 # synchronizers; the bound keeps each crossing within one clk period, and hold
