@@ -521,6 +521,18 @@ The size is recomputed from the netlist at every run and fixed at RTL freeze:
 The floorplan check accepts a utilization of 52% to 54% of the core before
 placement and up to 58% after it, because port buffers and repair add cells.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that fixes the partition rectangle. The frozen
+netlist (``RB_DEPTH`` 24, 23,480 cells at synthesis) has 5,056.3 um\ :sup:`2` of
+standard cells counted with their scan flops, and with the six macros
+(8,426.9 um\ :sup:`2`) it fills 53.0% of the core. From then on the partition
+core is fixed at 172.368 x 147.69 um and the die at 174.528 x 148.77 um
+(25,964.5 um\ :sup:`2`). The top's die is given under Top below. Every later
+RTL change names, in its commit, the report, review finding or failing test
+that calls for it.
+
 Top
 ~~~
 

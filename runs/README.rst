@@ -120,3 +120,27 @@ clock tree is built they are taken with ideal clocks.
      - 0
      - see record
      - 212,182 with partitions (74%)
+   * - pvc_part-signoff-2
+     - whole sign-off of the frozen partition: SIGNOFF PASS
+     - +44.7
+     - 0
+     - +16.4 (FF)
+     - 0
+     - 0
+     - die 25,965, cells 5,879 (56.5%)
+   * - pvc_top-signoff-2
+     - top laid out again from the registered core gate enable; whole sign-off
+     - -77.7 (core gate enable)
+     - -904
+     - see record
+     - 0
+     - see record
+     - die 290,000
+   * - own-checks-2
+     - flat timing and clock tree on pvc_top-signoff-2 and pvc_part-signoff-2
+     - -80.1 (flat, func)
+     - not read
+     - +16.4 (flat)
+     - not read
+     - not read
+     - not read
