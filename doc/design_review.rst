@@ -173,8 +173,10 @@ test or flow run that covers it.
      - the top's power-grid script (58 bumps per rail, pvc_top-floorplan-1),
        ``signoff run`` ir at the top
 
-No row is closed by sign-off yet. Neither level is routed, so sign-off ``ir``
-and the final timing have not run, and the drop figures of rows 9 and 16 are
-estimates from the grid analysis of the placed top with the partitions at
-their planned load. The testbench runs named in the table have no recorded
-results yet. The floorplan check exists for the partition only.
+The partition is signed off (pvc_part-signoff-2), which closes its share of
+rows 9 and 16 at a drop of 0.21% against 0.5%. At the top, sign-off ``ir`` on
+the alternating bump array read 1.61% against 1.9% with 464 feed points per
+rail (pvc_top-signoff-1), but the top as a whole is not signed off yet. Every
+testbench run named in the table passes on the RTL and in the sign-off runs of
+both levels, and the four-state reset simulation passes on the RTL and the
+routed netlists (own-checks-1). The floorplan checks cover both levels.
