@@ -1,0 +1,54 @@
+pvc_top sign-off 2: the top laid out from the registered core gate enable
+=========================================================================
+
+Sign-off 1 and the flat timing check (own-checks-1) found the enable of the
+top's core clock gate fed straight from partition outputs, which launch about
+450 ps after the gate's clock. The RTL now takes the partitions' valids and
+pulses into ungated registers of the top, opens the gate from those, and lets
+each partition hand over a record or an entry only once its own registered
+valid has opened the gate. A first layout of that change gated every
+partition's ready with the whole core enable, which crossed the strip and
+missed setup by 251.8 ps at ``u_part7/rel_ready``; the final RTL gates each
+partition's ready with its own registered valid. The top was then laid out
+again with ``make top-final top-gds`` and judged whole with
+``signoff run signoff/pvc_top.toml -j 8``. The verdict lines are in
+``pvc_top-signoff-2.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - sign-off 1
+     - sign-off 2
+   * - setup, func, SS
+     - -323.4 ps, partition pin to the core gate enable
+     - -77.7 ps, top register to the core gate enable; 78 endpoints, TNS -0.90 ns
+   * - crossings
+     - 106 bridge crossings unlisted
+     - pass
+   * - structure
+     - rec_tlast constant, 8 unread APB bits
+     - pass, both allowed with their reasons
+   * - rtl
+     - stale synthesis
+     - pass
+   * - ir
+     - 1.61%
+     - pass (limit 1.9%)
+   * - mutants
+     - not reported
+     - 25 of 30 general, control passed (open)
+   * - clocks, electrical, sdc, lvs, routing, power, gatesim
+     - pass
+     - pass
+
+The remaining setup miss is the same gate from the other side. It is the root
+of the top's gated tree and is clocked at about 193 ps, while the chain of
+buffers that brings the gated registers to 595 ps sits below it, so its
+enable, formed from registers all along the strip, has about 370 ps where it
+needs about 440. The next run must build the tree with that delay above the
+gate, or split the gate into regional gates lower in the tree.
+
+The DRC deck runs on 580 windows of the top and had not finished when this
+record was written, so the run's final verdict, and the levels check that
+follows it, are not recorded here.
