@@ -6,7 +6,8 @@ ready was gated by its own registered valid, the top was laid out again from
 that RTL with ``make top-final top-gds`` and judged whole (run
 pvc_top-signoff-2). Flat timing and the clock tree were then checked on that
 run's netlist and extraction and on the partition's signed-off run
-(pvc_part-signoff-2), with ``make check-flat-timing check-clock-tree``.
+(pvc_part-signoff-2), with ``make check-NAME`` for each of the project's
+checks.
 
 .. list-table::
    :header-rows: 1
@@ -31,6 +32,26 @@ run's netlist and extraction and on the partition's signed-off run
      - 277.7, 32.9
      - 274.8, 32.9
      - 350, 80
+   * - idle and partial standard-cell power, share of full load
+     - 5.9%, 33.5%
+     - 6.4%, 34.0% of 89.0 mW
+     - 15%, 40%
+   * - SRAM enables rising in idle partitions, partial run
+     - 0
+     - 0
+     - 0
+   * - flops behind clock gates, hierarchy (top)
+     - 99.6% (95.8%)
+     - 99.6% (95.1%)
+     - 92%
+   * - SLVT cells, hierarchy (top)
+     - 6.9% (17.9%)
+     - 7.3% (20.8%)
+     - 35%
+   * - scan shift, reset in four states, floorplan rules
+     - pass
+     - pass
+     - every chain, no unknown, every rule
 
 The clock tree now meets both levels' targets. The remaining setup miss is
 on the enable of the top's core gate:
@@ -48,6 +69,4 @@ the gated registers to 595 ps sits below it. Its enable runs from registers
 spread over the strip through about 440 ps of logic and wire. The next step is
 in the tree: put that delay above the gate, so that the gate is clocked near
 400 ps, or split the gate into regional gates lower in the tree, each opened
-from the registers of its own region. The scan shift, reset, floorplan, gating,
-SLVT and power checks were not rerun on this layout; their figures are those of
-own-checks-1.
+from the registers of its own region. Every other own check passes on this layout.
