@@ -32,9 +32,9 @@ again with ``make top-final top-gds`` and judged whole with
    * - rtl
      - stale synthesis
      - pass
-   * - ir
+   * - ir, worst rail
      - 1.61%
-     - pass (limit 1.9%)
+     - 0.56% (VSS; VDD 0.50%), limit 1.9%
    * - mutants
      - not reported
      - 25 of 30 general, control passed (open)
