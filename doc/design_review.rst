@@ -175,8 +175,8 @@ test or flow run that covers it.
 
 The partition is signed off (pvc_part-signoff-2), which closes its share of
 rows 9 and 16 at a drop of 0.21% against 0.5%. At the top, sign-off ``ir`` on
-the alternating bump array read 1.61% against 1.9% with 464 feed points per
-rail (pvc_top-signoff-1), but the top as a whole is not signed off yet. Every
+the alternating bump array read 0.56% on VSS and 0.50% on VDD against 1.9%,
+with 464 feed points per rail (pvc_top-signoff-2), but the top as a whole is not signed off yet. Every
 testbench run named in the table passes on the RTL and in the sign-off runs of
 both levels, and the four-state reset simulation passes on the RTL and the
 routed netlists (own-checks-1). The floorplan checks cover both levels.
