@@ -144,3 +144,11 @@ clock tree is built they are taken with ideal clocks.
      - not read
      - not read
      - not read
+   * - pvc_top-cts-2
+     - core gate cloned into four by stretch; not kept
+     - -276.8 (core gate enable)
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
