@@ -46,8 +46,9 @@ The remaining setup miss is the same gate from the other side. It is the root
 of the top's gated tree and is clocked at about 193 ps, while the chain of
 buffers that brings the gated registers to 595 ps sits below it, so its
 enable, formed from registers all along the strip, has about 370 ps where it
-needs about 440. The next run must build the tree with that delay above the
-gate, or split the gate into regional gates lower in the tree.
+needs about 440. Cloning the gate by stretch of the strip with one shared
+enable made the enable later still (pvc_top-cts-2), so the next step is one
+gate for each stretch, each with an enable formed from its own registers.
 
 The DRC deck runs on 580 windows of the top and had not finished when this
 record was written, so the run's final verdict, and the levels check that
