@@ -66,7 +66,8 @@ on the enable of the top's core gate:
 The enable no longer starts in a partition, but the gate is still the root of
 the top's gated tree and is clocked at about 193 ps, while the delay that brings
 the gated registers to 595 ps sits below it. Its enable runs from registers
-spread over the strip through about 440 ps of logic and wire. The next step is
-in the tree: put that delay above the gate, so that the gate is clocked near
-400 ps, or split the gate into regional gates lower in the tree, each opened
-from the registers of its own region. Every other own check passes on this layout.
+spread over the strip through about 440 ps of logic and wire. A run that
+cloned the gate by stretch of the strip with one shared enable made the enable
+later still (pvc_top-cts-2); the fix is one gate for each stretch, each opened
+from the registers of its own stretch.
+Every other own check passes on this layout.
