@@ -41,6 +41,12 @@ again with ``make top-final top-gds`` and judged whole with
    * - clocks, electrical, sdc, lvs, routing, power, gatesim
      - pass
      - pass
+   * - drc
+     - not reported
+     - pass
+   * - levels
+     - not reported
+     - fail, the partition GDS was rewritten after its own run
 
 The remaining setup miss is the same gate from the other side. It is the root
 of the top's gated tree and is clocked at about 193 ps, while the chain of
@@ -50,6 +56,11 @@ needs about 440. Cloning the gate by stretch of the strip with one shared
 enable made the enable later still (pvc_top-cts-2), so the next step is one
 gate for each stretch, each with an enable formed from its own registers.
 
-The DRC deck runs on 580 windows of the top and had not finished when this
-record was written, so the run's final verdict, and the levels check that
-follows it, are not recorded here.
+The DRC deck passed on all 580 windows of the top (59 minutes of the 65 that
+the run took). The verdict is SIGNOFF FAIL: besides the setup miss and the
+open mutant score, the rtl check failed only on two pending rows left from
+sign-off 1, which are now removed, and the levels check found no run of the
+partition's own on the partition GDS that this top merged, because that GDS
+was written again by the flow after pvc_part-signoff-2 judged the previous
+one. No row was recorded in ``runs/signoff.csv`` for the top, since the run
+does not pass.
