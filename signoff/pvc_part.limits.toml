@@ -27,3 +27,9 @@ name = "clk"
 modes = ["func"]
 period_ns = 0.8333
 uncertainty_ns = [0.008, 0.025]
+
+# outline fixed at RTL freeze: die 174.528 x 148.77 um, core at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 25960
+max = 25970

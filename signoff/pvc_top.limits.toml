@@ -105,3 +105,9 @@ max = 1536
 [[goal]]
 figure = "bench_max_record_latency"
 max = 16
+
+# outline fixed at RTL freeze: die 1,450 x 200 um
+[[goal]]
+figure = "die_area_um2"
+min = 289990
+max = 290010
