@@ -127,12 +127,20 @@ $(PART)/final.odb $(PART)/final.def $(PART)/final.v $(PART)/final.spef &: $(PART
 # GDS: the routed DEF with the kit's cell layouts; the SRAM has no layout in the kit
 CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(PART)/final.gds: $(PART)/final.def
+# The dates in the GDS headers are cleared, so that the same routed design
+# gives the same bytes, and the stream is redone only when an input changes.
+GDS_INPUTS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS) scripts/gds_clear_dates.py
+
+$(PART)/gds.stamp: $(PART)/final.def FORCE
+	@$(call stamp,$@,$< $(GDS_INPUTS),$(shell klayout -v))
+
+$(PART)/final.gds: $(PART)/gds.stamp
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(PART)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(PART)
 	cd $(PART) && GDS_ALLOW_EMPTY=fakeram_256x128 klayout -zz -rd design_name=pvc_part -rd in_def=final.def \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=klayout.lyt -rd out_file=final.gds \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee gds.log
+	python3 scripts/gds_clear_dates.py $@
 
 .PHONY: final gds
 final: $(PART)/final.odb
@@ -244,9 +252,13 @@ PART_VIEWS := $(PART)/views/pvc_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART
 
 $(PART)/views/func_view.sdc: constraints/pvc_part/func.sdc
 	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' $< > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(PART)/views/pvc_part_%.lib: $(PART)/final.odb $(PART)/final.spef $(PART)/views/func_view.sdc flow/pvc_part/views.tcl
+$(PART)/views.stamp: $(PART)/final.odb $(PART)/final.spef $(PART)/views/func_view.sdc FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^) flow/common/setup.tcl flow/pvc_part/setup.tcl flow/pvc_part/views.tcl,$(PNR_VERSION))
+
+$(PART)/views/pvc_part_%.lib: $(PART)/views.stamp
 	VIEW_CORNER=$* VIEW_SDC=$(PART)/views/func_view.sdc RESULTS_DIR=$(PART) \
 	  $(call layout,flow/pvc_part/views.tcl,$(PART)/views_$*.log) && $(call check_layout_log,$(PART)/views_$*.log)
 

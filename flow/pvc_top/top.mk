@@ -87,12 +87,16 @@ $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/fin
 
 # GDS: the routed DEF with the kit's cell layouts and the partition's own GDS;
 # the SRAM inside the partition has no layout in the kit
-$(TOP)/final.gds: $(TOP)/final.def $(BUILD)/pvc_part/final.gds
+$(TOP)/gds.stamp: $(TOP)/final.def $(BUILD)/pvc_part/final.gds $(PART_LEF) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^) $(GDS_INPUTS),$(shell klayout -v))
+
+$(TOP)/final.gds: $(TOP)/gds.stamp
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(TOP)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PART_LEF) --reference-dir $(TOP)
 	cd $(TOP) && GDS_ALLOW_EMPTY=fakeram_256x128 klayout -zz -rd design_name=pvc_top -rd in_def=final.def \
 	  -rd in_files="$(CELL_GDS) $(abspath $(BUILD)/pvc_part/final.gds)" -rd seal_file= -rd layer_map= -rd tech_file=klayout.lyt \
 	  -rd out_file=final.gds -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee gds.log
+	python3 scripts/gds_clear_dates.py $@
 
 # picture of the routed top
 $(TOP)/final.png: $(TOP)/final.def flow/pvc_top/final_picture.tcl scripts/shrink_png.py
