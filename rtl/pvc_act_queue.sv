@@ -1,5 +1,7 @@
 module pvc_act_queue (
   input  logic           clk,
+  input  logic [1:0]     half_clk,
+  input  logic [3:0]     pair_clk,
   input  logic           rst,
 
   input  logic [7:0]     part_rel_valid,
@@ -14,7 +16,9 @@ module pvc_act_queue (
   output logic [7:0]     rel_data,
   input  logic           rel_ready,
 
-  output logic           busy
+  output logic           busy,
+  output logic [1:0]     half_wake,
+  output logic [3:0]     pair_wake
 );
 
   localparam int DEPTH = 16;
@@ -52,7 +56,7 @@ module pvc_act_queue (
     pvc_merge_node #(
       .WIDTH(5)
     ) u_node (
-      .clk      (clk),
+      .clk      (pair_clk[k]),
       .rst      (rst),
       .in_valid (part_rel_valid[2*k+1:2*k]),
       .in_data  (part_rel_data[2*k+1:2*k]),
@@ -68,7 +72,7 @@ module pvc_act_queue (
     pvc_merge_node #(
       .WIDTH(6)
     ) u_node (
-      .clk      (clk),
+      .clk      (half_clk[k]),
       .rst      (rst),
       .in_valid (pair_valid[2*k+1:2*k]),
       .in_data  (pair_data[2*k+1:2*k]),
@@ -152,6 +156,15 @@ module pvc_act_queue (
   assign rel_valid = head_rel;
   assign rel_data = head_data;
 
-  assign busy = |pair_busy || |half_busy || root_busy || count != 5'd0 || head_act || head_rel;
+  // each node's gate opens while it or a child holds an entry
+  assign busy = root_busy || |half_valid || count != 5'd0 || head_act || head_rel;
+
+  for (genvar k = 0; k < 2; k++) begin : g_half_wake
+    assign half_wake[k] = half_busy[k] || |pair_valid[2*k+1:2*k];
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_pair_wake
+    assign pair_wake[k] = pair_busy[k] || |part_rel_valid[2*k+1:2*k];
+  end
 
 endmodule

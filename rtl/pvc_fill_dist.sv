@@ -1,6 +1,8 @@
 module pvc_fill_dist (
   input  logic              clk,
   input  logic              gclk,
+  input  logic [1:0]        half_gclk,
+  input  logic [3:0]        pair_gclk,
   input  logic              rst,
 
   input  logic              fill_tvalid,
@@ -16,7 +18,9 @@ module pvc_fill_dist (
   output logic [7:0]        part_fill_last,
   input  logic [7:0]        part_fill_credit,
 
-  output logic              busy
+  output logic              busy,
+  output logic [1:0]        half_wake,
+  output logic [3:0]        pair_wake
 );
 
   typedef struct packed {
@@ -142,36 +146,47 @@ module pvc_fill_dist (
 
   // nodes at the quarter points
   for (genvar k = 0; k < 2; k++) begin : g_half
-    always_ff @(posedge gclk) begin
+    logic  valid;
+    beat_t beat;
+
+    always_ff @(posedge half_gclk[k]) begin
       if (rst)
-        half_valid[k] <= 1'b0;
+        valid <= 1'b0;
       else
-        half_valid[k] <= send && head.dest[2] == 1'(k);
+        valid <= send && head.dest[2] == 1'(k);
     end
 
-    always_ff @(posedge gclk) begin
+    always_ff @(posedge half_gclk[k]) begin
       if (send && head.dest[2] == 1'(k))
-        half_beat[k] <= head;
+        beat <= head;
     end
+
+    assign half_valid[k] = valid;
+    assign half_beat[k] = beat;
   end
 
   // nodes over the pair boundaries, one valid per partition
   for (genvar k = 0; k < 4; k++) begin : g_pair
-    logic arrive;
+    logic       arrive;
+    logic [1:0] valid;
+    beat_t      beat;
 
     assign arrive = half_valid[k/2] && half_beat[k/2].dest[1] == 1'(k % 2);
 
-    always_ff @(posedge gclk) begin
+    always_ff @(posedge pair_gclk[k]) begin
       if (rst)
-        pair_valid[k] <= 2'b00;
+        valid <= 2'b00;
       else
-        pair_valid[k] <= {arrive && half_beat[k/2].dest[0], arrive && !half_beat[k/2].dest[0]};
+        valid <= {arrive && half_beat[k/2].dest[0], arrive && !half_beat[k/2].dest[0]};
     end
 
-    always_ff @(posedge gclk) begin
+    always_ff @(posedge pair_gclk[k]) begin
       if (arrive)
-        pair_beat[k] <= half_beat[k/2];
+        beat <= half_beat[k/2];
     end
+
+    assign pair_valid[k] = valid;
+    assign pair_beat[k] = beat;
   end
 
   for (genvar p = 0; p < 8; p++) begin : g_part
@@ -181,6 +196,15 @@ module pvc_fill_dist (
     assign part_fill_last[p] = pair_beat[p/2].last;
   end
 
-  assign busy = port_valid || count != 2'd0 || |half_valid || |pair_valid || |credit_near || |credit_back;
+  // each node's gate opens while its upstream stage holds a beat
+  assign busy = port_valid || count != 2'd0 || |credit_near || |credit_back;
+
+  for (genvar k = 0; k < 2; k++) begin : g_half_wake
+    assign half_wake[k] = count != 2'd0 || half_valid[k];
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_pair_wake
+    assign pair_wake[k] = half_valid[k/2] || pair_valid[k] != 2'b00;
+  end
 
 endmodule

@@ -1,5 +1,7 @@
 module pvc_rec_merge (
   input  logic              clk,
+  input  logic [1:0]        half_clk,
+  input  logic [3:0]        pair_clk,
   input  logic              rst,
 
   input  logic [7:0]        part_rec_valid,
@@ -13,7 +15,9 @@ module pvc_rec_merge (
   input  logic              rec_tready,
   output logic              rec_tlast,
 
-  output logic              busy
+  output logic              busy,
+  output logic [1:0]        half_wake,
+  output logic [3:0]        pair_wake
 );
 
   // each level appends the child that won, which builds the partition index on
@@ -39,7 +43,7 @@ module pvc_rec_merge (
     pvc_merge_node #(
       .WIDTH(125)
     ) u_node (
-      .clk      (clk),
+      .clk      (pair_clk[k]),
       .rst      (rst),
       .in_valid (part_rec_valid[2*k+1:2*k]),
       .in_data  (record_data[2*k+1:2*k]),
@@ -56,7 +60,7 @@ module pvc_rec_merge (
     pvc_merge_node #(
       .WIDTH(126)
     ) u_node (
-      .clk      (clk),
+      .clk      (half_clk[k]),
       .rst      (rst),
       .in_valid (pair_valid[2*k+1:2*k]),
       .in_data  (pair_data[2*k+1:2*k]),
@@ -86,6 +90,15 @@ module pvc_rec_merge (
   // winners were appended lowest level first
   assign rec_tdata = {root_data[127:3], root_data[0], root_data[1], root_data[2]};
   assign rec_tlast = 1'b1;
-  assign busy = |pair_busy || |half_busy || root_busy;
+  // each node's gate opens while it or a child holds a record
+  assign busy = root_busy || |half_valid;
+
+  for (genvar k = 0; k < 2; k++) begin : g_half_wake
+    assign half_wake[k] = half_busy[k] || |pair_valid[2*k+1:2*k];
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_pair_wake
+    assign pair_wake[k] = pair_busy[k] || |part_rec_valid[2*k+1:2*k];
+  end
 
 endmodule

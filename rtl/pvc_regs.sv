@@ -1,5 +1,7 @@
 module pvc_regs (
   input  logic             clk,
+  input  logic [1:0]       half_clk,
+  input  logic [3:0]       pair_clk,
   input  logic             rst,
 
   input  logic             access_valid,
@@ -20,7 +22,9 @@ module pvc_regs (
   output logic [7:0][4:0]  part_cfg_addr,
   output logic [7:0][19:0] part_cfg_data,
 
-  output logic             busy
+  output logic             busy,
+  output logic [1:0]       half_wake,
+  output logic [3:0]       pair_wake
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h5056_4300;
@@ -184,14 +188,14 @@ module pvc_regs (
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_cfg_half
-    always_ff @(posedge clk) begin
+    always_ff @(posedge half_clk[k]) begin
       if (rst)
         cfg_half_valid[k] <= 1'b0;
       else
         cfg_half_valid[k] <= cfg_valid;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge half_clk[k]) begin
       if (cfg_valid) begin
         cfg_half_addr[k] <= cfg_addr;
         cfg_half_data[k] <= cfg_data;
@@ -200,14 +204,14 @@ module pvc_regs (
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_cfg_pair
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pair_clk[k]) begin
       if (rst)
         cfg_pair_valid[k] <= 1'b0;
       else
         cfg_pair_valid[k] <= cfg_half_valid[k/2];
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pair_clk[k]) begin
       if (cfg_half_valid[k/2]) begin
         cfg_pair_addr[k] <= cfg_half_addr[k/2];
         cfg_pair_data[k] <= cfg_half_data[k/2];
@@ -221,7 +225,14 @@ module pvc_regs (
     assign part_cfg_data[p] = cfg_pair_data[p/2];
   end
 
-  assign busy = rec_event || act_event || rel_event || |fill_error_near || |fill_error_event
-              || cfg_valid || |cfg_half_valid || |cfg_pair_valid;
+  assign busy = rec_event || act_event || rel_event || |fill_error_near || |fill_error_event || cfg_valid;
+
+  for (genvar k = 0; k < 2; k++) begin : g_half_wake
+    assign half_wake[k] = cfg_valid || cfg_half_valid[k];
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_pair_wake
+    assign pair_wake[k] = cfg_half_valid[k/2] || cfg_pair_valid[k];
+  end
 
 endmodule

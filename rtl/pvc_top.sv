@@ -53,8 +53,12 @@ module pvc_top (
   logic              prst;
   logic              part_rst_n;
   logic              gclk;
+  logic [1:0]        half_gclk;
+  logic [3:0]        pair_gclk;
   logic              pgclk;
   logic              core_enable;
+  logic [1:0]        half_enable;
+  logic [3:0]        pair_enable;
   logic              apb_enable;
 
   logic [7:0]        part_fill_valid;
@@ -89,6 +93,14 @@ module pvc_top (
   logic              rec_busy;
   logic              queue_busy;
   logic              regs_busy;
+  logic [1:0]        fill_half_wake;
+  logic [1:0]        rec_half_wake;
+  logic [1:0]        queue_half_wake;
+  logic [1:0]        regs_half_wake;
+  logic [3:0]        fill_pair_wake;
+  logic [3:0]        rec_pair_wake;
+  logic [3:0]        queue_pair_wake;
+  logic [3:0]        regs_pair_wake;
   logic              bridge_busy;
   logic              apb_busy;
 
@@ -109,30 +121,29 @@ module pvc_top (
   // behind the logic of the top
   assign part_rst_n = !rst;
 
-  // partition outputs into ungated registers. the core gate opens from these
-  // and never from the partition pins, whose registers are clocked about
-  // 450 ps after the gate. records and entries wait in their partition until
-  // the gate is open, and the pulses are kept here for a cycle
+  // partition outputs into ungated registers. a record or an entry is handed
+  // over only while its registered valid is set, so no strip logic decodes a
+  // partition pin, and a partition waits a cycle after each transfer
   always_ff @(posedge clk) begin
     if (rst) begin
       rec_pending <= 8'd0;
       rel_pending <= 8'd0;
       fill_error_taken <= 8'd0;
     end else begin
-      rec_pending <= part_rec_valid;
-      rel_pending <= part_rel_valid;
+      rec_pending <= part_rec_valid & ~part_rec_ready;
+      rel_pending <= part_rel_valid & ~part_rel_ready;
       fill_error_taken <= part_fill_error;
     end
   end
 
-  assign core_enable = rst || fill_busy || rec_busy || queue_busy || regs_busy || bridge_busy
-                     || |rec_pending || |rel_pending || |fill_error_taken;
-
-  // a transfer from a partition only once its valid has been registered here,
-  // which opens the gate, and both sides of the handshake see the same gating;
-  // the whole enable would cross the strip to every partition's ready pin
   assign part_rec_ready = merge_rec_ready & rec_pending;
   assign part_rel_ready = queue_rel_ready & rel_pending;
+
+  // strip gates for the central logic, the quarter-point nodes and the pair
+  // nodes. each opens from registers of its own stretch or of the stage just
+  // upstream, never from the far end of the strip
+  assign core_enable = rst || fill_busy || rec_busy || queue_busy || regs_busy || bridge_busy
+                     || |fill_error_taken;
 
   pvc_clk_gate u_core_gate (
     .clk      (clk),
@@ -140,6 +151,30 @@ module pvc_top (
     .test_mode(test_mode),
     .gclk     (gclk)
   );
+
+  for (genvar h = 0; h < 2; h++) begin : g_half_gate
+    assign half_enable[h] = rst || fill_half_wake[h] || rec_half_wake[h] || queue_half_wake[h]
+                          || regs_half_wake[h];
+
+    pvc_clk_gate u_gate (
+      .clk      (clk),
+      .enable   (half_enable[h]),
+      .test_mode(test_mode),
+      .gclk     (half_gclk[h])
+    );
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_pair_gate
+    assign pair_enable[k] = rst || fill_pair_wake[k] || rec_pair_wake[k] || queue_pair_wake[k]
+                          || regs_pair_wake[k];
+
+    pvc_clk_gate u_gate (
+      .clk      (clk),
+      .enable   (pair_enable[k]),
+      .test_mode(test_mode),
+      .gclk     (pair_gclk[k])
+    );
+  end
 
   assign apb_enable = prst || apb_busy;
 
@@ -154,6 +189,8 @@ module pvc_top (
   pvc_fill_dist u_fill_dist (
     .clk             (clk),
     .gclk            (gclk),
+    .half_gclk       (half_gclk),
+    .pair_gclk       (pair_gclk),
     .rst             (rst),
     .fill_tvalid     (fill_tvalid),
     .fill_tready     (fill_tready),
@@ -166,28 +203,36 @@ module pvc_top (
     .part_fill_slot  (part_fill_slot),
     .part_fill_last  (part_fill_last),
     .part_fill_credit(part_fill_credit),
-    .busy            (fill_busy)
+    .busy            (fill_busy),
+    .half_wake       (fill_half_wake),
+    .pair_wake       (fill_pair_wake)
   );
 
   // record merge
   pvc_rec_merge u_rec_merge (
     .clk           (gclk),
+    .half_clk      (half_gclk),
+    .pair_clk      (pair_gclk),
     .rst           (rst),
-    .part_rec_valid(part_rec_valid & rec_pending),
+    .part_rec_valid(rec_pending),
     .part_rec_data (part_rec_data),
     .part_rec_ready(merge_rec_ready),
     .rec_tvalid    (rec_tvalid),
     .rec_tdata     (rec_tdata),
     .rec_tready    (rec_tready),
     .rec_tlast     (rec_tlast),
-    .busy          (rec_busy)
+    .busy          (rec_busy),
+    .half_wake     (rec_half_wake),
+    .pair_wake     (rec_pair_wake)
   );
 
   // actions and releases
   pvc_act_queue u_act_queue (
     .clk           (gclk),
+    .half_clk      (half_gclk),
+    .pair_clk      (pair_gclk),
     .rst           (rst),
-    .part_rel_valid(part_rel_valid & rel_pending),
+    .part_rel_valid(rel_pending),
     .part_rel_data (part_rel_data),
     .part_rel_ready(queue_rel_ready),
     .act_valid     (act_valid),
@@ -196,7 +241,9 @@ module pvc_top (
     .rel_valid     (rel_valid),
     .rel_data      (rel_data),
     .rel_ready     (rel_ready),
-    .busy          (queue_busy)
+    .busy          (queue_busy),
+    .half_wake     (queue_half_wake),
+    .pair_wake     (queue_pair_wake)
   );
 
   // apb bridge and registers
@@ -227,6 +274,8 @@ module pvc_top (
 
   pvc_regs u_regs (
     .clk            (gclk),
+    .half_clk       (half_gclk),
+    .pair_clk       (pair_gclk),
     .rst            (rst),
     .access_valid   (access_valid),
     .access_write   (access_write),
@@ -241,7 +290,9 @@ module pvc_top (
     .part_cfg_valid (part_cfg_valid),
     .part_cfg_addr  (part_cfg_addr),
     .part_cfg_data  (part_cfg_data),
-    .busy           (regs_busy)
+    .busy           (regs_busy),
+    .half_wake      (regs_half_wake),
+    .pair_wake      (regs_pair_wake)
   );
 
   // partitions, channel c on lane c % 2 of partition c / 2
