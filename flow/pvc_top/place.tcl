@@ -53,18 +53,15 @@ proc channel_centre {west} {
 # nodes of their level
 proc region_of {name} {
   global vector_size
-  if {[regexp {^u_(?:rec_merge|act_queue)\.g_(pair|half)\[(\d)\]\.} $name -> level node]} {
+  if {[regexp {^(?:u_(?:rec_merge|act_queue|fill_dist)\.)?g_(pair|half)(?:_gate)?\[(\d)\]\.} $name -> level node]} {
     return [list $level $node]
   }
-  if {[regexp {^(u_fill_dist\.(pair|half)_\w+|u_regs\.cfg_(pair|half)_\w+)\[(\d+)\]} $name -> vector level other index]} {
-    if {$level eq ""} {
-      set level $other
-    }
+  if {[regexp {^(u_regs\.cfg_(pair|half)_\w+)\[(\d+)\]} $name -> vector level index]} {
     set nodes [expr {$level eq "pair" ? 4 : 2}]
     return [list $level [expr {$index * $nodes / $vector_size($vector)}]]
   }
-  if {[regexp {^u_(?:fill_dist\.credit_near|regs\.fill_error_near)\[(\d)\]} $name -> partition]} {
-    return [list half [expr {$partition / 4}]]
+  if {[regexp {^(?:rec|rel)_pending\[(\d)\]} $name -> partition]} {
+    return [list pair [expr {$partition / 2}]]
   }
   if {[regexp {^u_rec_merge\.u_root\.} $name]} {
     return {records 0}
@@ -75,7 +72,7 @@ proc region_of {name} {
   if {[regexp {^u_rst_sync\.} $name]} {
     return {reset 0}
   }
-  if {[regexp {^u_(act_queue|regs)\.} $name]
+  if {[regexp {^u_(act_queue|regs)\.} $name] || [regexp {^(u_core_gate\.|fill_error_taken)} $name]
       || [regexp {^u_apb\.(access_|response_|armed|acknowledge|reset_status|u_request_sync)} $name]} {
     return {centre 0}
   }
@@ -89,7 +86,7 @@ proc region_of {name} {
 # highest index.
 array set vector_size {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(u_fill_dist\.(?:pair|half)_\w+|u_regs\.cfg_(?:pair|half)_\w+)\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> vector index]} {
+  if {[regexp {^(u_regs\.cfg_(?:pair|half)_\w+)\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> vector index]} {
     if {![info exists vector_size($vector)] || $index >= $vector_size($vector)} {
       set vector_size($vector) [expr {$index + 1}]
     }
@@ -147,6 +144,34 @@ foreach name [array names group] {
   odb::dbRegion_destroy $region
 }
 
+# The fill input registers go straight under their pins, which leaves the
+# port budget to the wire from the die edge alone.
+set top_row [expr {[$core yMax] - round(0.27 * $dbu)}]
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  if {![string match fill_t* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set nets [list [$bterm getNet]]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+  set x [[$bterm getBBox] xCenter]
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$inst getMaster] isSequential]} {
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $top_row
+        lappend port_registers $inst
+      }
+    }
+  }
+}
+puts "place: [llength $port_registers] fill input registers under their pins"
+
 # Repair leaves long nets from partition outputs unbuffered, so each one
 # gets a buffer beside its pin, from which repair can go on.
 set count 0
@@ -192,13 +217,16 @@ foreach pair $port_buffers {
   $buffer setLocation $x $y
 }
 
-# read-return buffers fixed at their ports
+# read-return buffers and fill input registers fixed at their ports
 detailed_placement
 foreach pair $port_buffers {
   lassign $pair bterm buffer
   if {[string match rd_* [$bterm getName]]} {
     $buffer setPlacementStatus FIRM
   }
+}
+foreach register $port_registers {
+  $register setPlacementStatus FIRM
 }
 clear_port_rows
 

@@ -43,5 +43,9 @@ write_spef $results/route.spef
 read_spef $results/route.spef
 report_stage $results/reports route
 report_clock_arrivals "routed"
-report_checks -path_delay max -through [get_pins u_core_gate.u_icg/ENA] -format full_clock_expanded \
-  -digits 1 -fields {fanout capacitance slew} > $results/reports/route_core_gate.rpt
+set gate_report $results/reports/route_strip_gates.rpt
+file delete $gate_report
+foreach gate [get_cells {u_core_gate.u_icg g_*_gate*.u_gate.u_icg}] {
+  report_checks -path_delay max -to [get_pins -of_objects $gate -filter "name == ENA"] -format full_clock_expanded \
+    -digits 1 -fields {fanout capacitance slew} >> $gate_report
+}

@@ -37,7 +37,9 @@ set clock_target 595
 set clock_pad_buffer BUFx4_ASAP7_75t_L
 
 # repair, at both corners
-set setup_margin 5
+# sign-off found port paths up to 19 ps short that the flow had passed at a
+# margin of 5 ps (pvc_top-signoff-2)
+set setup_margin 25
 set hold_margin 20
 
 # routing
