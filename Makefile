@@ -469,3 +469,4 @@ check-power-bad:
 	@if python3 scripts/power_ratios.py --idle $(OWN)/power/workload.result --partial $(OWN)/power/workload.result \
 	  --workload $(OWN)/power/workload.result --partial-log $(OWN)/power/workload.log --busy $(POWER_BUSY); then \
 	  echo "the check passed full-load activity as idle"; exit 1; fi
+include flow/views.mk
