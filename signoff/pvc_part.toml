@@ -103,3 +103,16 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement, and the clock gates that synthesis inferred from enables take test_mode on their test pins"
+
+# hazards of the design review, each planted as a patch that the bench must catch
+[[fault]]
+patch = "tests/cases/faults/short_codeword_completes.patch"
+fails = "bench:run/test=hazards"
+
+[[fault]]
+patch = "tests/cases/faults/fill_length_error_lost.patch"
+fails = "bench:run/test=vectors"
+
+[[fault]]
+patch = "tests/cases/faults/ready_in_reset.patch"
+fails = "bench:run/test=resets"

@@ -84,3 +84,12 @@ reason = "every record is one beat, so the interface fixes rec_tlast at 1"
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "registers are word aligned, so address bits 1:0 are ignored, and no register has bits above 25"
+
+# hazards of the design review, each planted as a patch that the bench must catch
+[[fault]]
+patch = "tests/cases/faults/release_before_action.patch"
+fails = "bench:run/test=actstall"
+
+[[fault]]
+patch = "tests/cases/faults/apb_reset_without_error.patch"
+fails = "bench:run/test=resets"
