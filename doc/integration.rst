@@ -1,201 +1,426 @@
 Integration
 ===========
 
-``pvc_top`` is delivered as one hardened block with its eight ``pvc_part``
-partitions inside. It sits with its south edge towards the NAND channel
-controllers, which drive ``rd_*``, and its north edge towards the write buffer
+``pvc_top`` is delivered as one hardened block of 1,450 x 200 um in ASAP7, with
+its eight ``pvc_part`` partitions inside. Its south edge faces the NAND channel
+controllers, which drive ``rd_*``. Its north edge faces the write buffer
 (``fill_*``, ``rel_*``), the command scheduler (``act_*``) and the record
 consumer (``rec_*``). The APB and test ports enter on the west edge. Ports and
 registers are defined in Interface, and the budgets and floorplan in the
 Specification.
 
-Views
------
+The partition is signed off (pvc_part-signoff-2). The top is not: its last
+whole run (pvc_top-signoff-2) misses setup by 77.7 ps inside the block, on the
+enable of the top's core clock gate, and the open items at the end of this
+manual apply until it passes. Every figure below names the run that measured
+it.
 
-Make builds the views from a clean checkout of the repository with the
-installed tools. Neither level is routed yet, so only the netlists and the
-partition's abstract can be built so far. The table gives the target and file
-of each view that exists, and the file that the top's sign-off configuration
-expects for the others.
+Instantiation
+-------------
+
+The block is the module ``pvc_top`` of ``build/views/pvc_top/pvc_top.v``. It
+has no parameters, and every port must be connected. Its abstract is the macro
+``pvc_top`` (``CLASS BLOCK``, ``SIZE 1450 BY 200``, origin at the south-west
+corner). The views assume the block placed in R0. Any other orientation moves
+the pin edges and the bump positions with it.
+
+The abstract obstructs M1 to M9 over the whole die, so the chip routes no
+signal or supply across the block. Signals are reached at the pins on the die
+edge, and the supplies through the bumps.
+
+Pins
+----
+
+The pins lie on the die edge, on M5 for the north and south edges and on M4 for
+the west edge. A pin shape is 0.024 x 0.084 um, and the centres of neighbouring
+pins are at least 0.096 um apart on the south edge and 0.192 um on the north
+and west edges. The positions below are the centres on the final layout of
+pvc_top-signoff-2, in um from the die's south-west corner. The exact shapes are
+in the abstract.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 18 38
+   :widths: 10 8 42 40
 
-   * - view
-     - content
-     - make target
-     - output
-   * - GDS
-     - ``pvc_top`` with the partitions merged in, and ``pvc_part`` alone
-     - none yet (not routed)
-     - expected at build/pvc_part/final.gds and build/pvc_top/final.gds
-   * - LEF
-     - abstract of ``pvc_part``, from its placed database until it is routed
-     - ``views``
-     - build/pvc_part/views/pvc_part.lef
-   * - LEF
-     - abstract of ``pvc_top``
-     - none yet (not routed)
+   * - edge
+     - layer
+     - ports
+     - position
+   * - south
+     - M5
+     - ``rd_*`` of channel ``2p`` (656 pins in all)
+     - x = 69.2 to 85.3, plus 179.712 ``p``
+   * - south
+     - M5
+     - ``rd_*`` of channel ``2p+1``
+     - x = 96.4 to 111.0, plus 179.712 ``p``
+   * - north
+     - M5
+     - ``fill_*``
+     - x = 671.2 to 697.3
+   * - north
+     - M5
+     - ``act_*``, ``rel_*``
+     - x = 719.0 to 722.7
+   * - north
+     - M5
+     - ``rst_n``, ``clk``
+     - x = 722.8, 723.0
+   * - north
+     - M5
+     - ``rec_*``
+     - x = 731.1 to 758.0
+   * - west
+     - M4
+     - ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
+     - y = 158.6 to 192.4
+   * - west
+     - M4
+     - ``apb_*``, ``pclk``, ``presetn``
+     - y = 167.2 to 198.9
+
+Each channel's 41 pins lie under its partition ``p = c / 2``, so the read
+returns of a channel controller cross no other channel. Every input is
+buffered at the port inside the block.
+
+Clocks
+------
+
+``clk`` must come from the same root as the clocks of the channel controllers
+and the write buffer. The block's tree is built to bring ``clk`` to every
+register 595 ps after the ``clk`` pin at SS, within 100 ps, and the neighbours
+must clock their registers on the ``rd_*``, ``fill_*``, ``rec_*``, ``act_*``
+and ``rel_*`` interfaces at the same arrival. The port budgets hold only if
+they do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - ``clk`` arrival after the ``clk`` pin (ps)
+     - SS
+     - TT
+     - FF
+   * - every register of the hierarchy, mean (own-checks-2)
+     - 587.0
+     - not measured
+     - not measured
+   * - every register of the hierarchy, range (own-checks-2)
+     - 549.1 to 608.4
+     - not measured
+     - not measured
+   * - the top's own registers, mean (pvc_top-signoff-2)
+     - 570.8
+     - 436.6
+     - 362.4
+   * - partition ``clk`` pins (pvc_top-signoff-2, final layout report)
+     - 323.7 to 333.6
+     - not measured
+     - 199.5 to 214.5
+
+The skew over the hierarchy is 59.3 ps against the limit of 100 ps
+(own-checks-2). Inside each partition the registers sit 274.8 ps after its
+``clk`` pin with 32.9 ps of skew (own-checks-2). The sign-off of the top counts
+the port budgets from the mean arrival at the top's own registers, 570.8 ps at
+SS, which is 24 ps earlier than the 595 ps target. Its 420 port registers on
+``clk`` lie within 19.5 ps of that mean at SS, 14.9 ps at TT and 17.7 ps at FF
+(pvc_top-signoff-2).
+
+``pclk`` (100 MHz) has no phase relation to ``clk``. Its registers sit 133.6 ps
+after the ``pclk`` pin at SS (pvc_top-signoff-2), and the APB budget of 4 ns
+leaves that arrival no weight. In ``shift`` both clocks run at 10 ns.
+
+Port budgets
+------------
+
+A budget is the part of the cycle taken outside the block, counted from the
+mean clock arrival at the registers. For an input it covers the source's
+clock-to-output and wire, and for an output the wire and the setup time of the
+receiving register. Every minimum delay is 0, so an input may change right at
+the clock edge, and a register outside that captures an output may ask no hold
+time beyond what its own wire gives. The budgets assume that each input is
+driven by ``BUFx4_ASAP7_75t_R`` or a stronger cell and that each output drives
+10 fF at most. Timing is signed off with 25 ps of setup and 8 ps
+of hold uncertainty and 5% derates on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 10 18 18
+
+   * - interface
+     - ports
+     - clock
+     - ``func`` (ps)
+     - ``shift`` (ps)
+   * - read returns
+     - ``rd_*``, ``rd_ready``
+     - ``clk``
+     - 330
+     - 3,000
+   * - fill
+     - ``fill_*``, ``fill_tready``
+     - ``clk``
+     - 450
+     - 3,000
+   * - records
+     - ``rec_*``, ``rec_tready``
+     - ``clk``
+     - 420
+     - 3,000
+   * - actions and releases
+     - ``act_*``, ``rel_*``
+     - ``clk``
+     - 380
+     - 3,000
+   * - APB
+     - ``apb_*``
+     - ``pclk``
+     - 4,000
+     - 3,000
+   * - core reset
+     - ``rst_n``
+     - ``clk``
+     - asynchronous
+     - 3,000
+   * - APB reset
+     - ``presetn``
+     - ``pclk``
+     - asynchronous
+     - 3,000
+   * - scan chains 0 to 2 and 4 to 35
+     - ``scan_in``, ``scan_out``
+     - ``clk``
+     - held at 0, not observed
+     - 3,000
+   * - scan chain 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``pclk``
+     - held at 0, not observed
+     - 3,000
+   * - test controls
+     - ``scan_en``, ``test_mode``
      -
-   * - Liberty
-     - timing views of ``pvc_part`` at SS, TT and FF, each corner written
-       separately
-     - none yet (needs the routed and extracted partition)
-     - expected at build/pvc_part/views/pvc_part_SS.lib, pvc_part_TT.lib and
-       pvc_part_FF.lib
-   * - netlist
-     - synthesized Verilog of each level
-     - ``synth``, ``top-synth``
-     - build/pvc_part/synth/pvc_part.v, build/pvc_top/synth/pvc_top.v
-   * - netlist
-     - placed Verilog with scan and port buffers (the final netlist follows
-       routing)
-     - ``place``, ``top-place``
-     - build/pvc_part/place.v, build/pvc_top/layout/place.v
-   * - SPEF
-     - extracted parasitics of each level and corner
-     - none yet (not routed)
-     -
-   * - SDC
-     - ``func`` and ``shift`` for each level
-     - none (kept as sources)
-     - constraints/pvc_part/func.sdc and shift.sdc, constraints/pvc_top/func.sdc
-       and shift.sdc
+     - held at 0
+     - held at 1
 
-The SDC files take their port delays from the mean clock arrival through a
-procedure of the sign-off command, so they can be read only together with that
-command's SDC procedures. A copy with the arrivals written out as numbers is
-not made yet, since the arrivals exist only once the clock tree is built.
+Each budget applies to the inputs and outputs of its interface alike. In
+``func`` the resets need only reach their synchronizers within one ``clk``
+period of 833 ps and have no hold check, and ``scan_out`` carries a delay of
+450 ps so that its drivers are constrained although nothing captures it.
 
-The Liberty views are to be written from constraints without the driving cells
-of the ports, so that a port's driver is not counted into each arc. Flat
-timing across both levels is checked from the netlists and SPEF of both levels.
+Resets
+------
 
-Clocks and resets
------------------
+Both resets are active low, asynchronous at the pins, and may be asserted and
+released at any time and in either order. Each must last at least its minimum
+length with its clocks running, and a reset of one domain alone leaves the
+other running.
 
-``clk`` must come from the same root as the channel controllers and the write
-buffer. The block's tree brings it to every register 595 ps after the ``clk``
-port at SS, within 100 ps, which is the insertion of those neighbours. The port
-budgets hold only if the neighbours' registers see the clock at that mean
-arrival. ``pclk`` (100 MHz) has no phase relation to ``clk``.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 52
 
-Both resets are active low and may be asserted and released at any time. The
-minimum lengths, the internal delays and the effect of each reset alone are
-given in Interface, section "Resets". A neighbour may present a transfer in the
-first cycle after a reset and must hold it until the ready output rises.
+   * - reset
+     - minimum length
+     - internal release
+   * - ``rst_n``
+     - 40 ``clk`` cycles, with ``clk`` and ``pclk`` running
+     - the top's logic 2 ``clk`` cycles and each partition 4 cycles after
+       ``rst_n`` rises
+   * - ``presetn``
+     - 4 ``pclk`` cycles, with ``pclk`` running
+     - the APB slave through its two-stage synchronizer on ``pclk``
 
-Ports
------
-
-Each budget in the Specification, section "Interface budgets", is the part of
-the cycle taken outside the block, counted from the mean clock arrival at the
-registers. For an input it covers the source's clock-to-output and wire, and
-for an output the wire and the setup time of the receiving register. The
-budgets assume that each input is driven by ``BUFx4_ASAP7_75t_R`` or a stronger
-cell and that each output drives 10 fF at most. Each port is buffered inside
-the block.
-
-The block uses M1 to M7 for signals and M8 and M9 for power, so no signal of
-the chip can be routed across it.
-
-Fill
-----
-
-The fill port is an AXI4-Stream with a registered ``fill_tready``. The top
-keeps 16 credits for each partition. A beat leaves for its partition only while
-that partition has a credit, and the partition returns one for each beat whose
-buffer entry is free again. The stream is delivered in order, so a beat for a
-partition without credit holds back the beats behind it. The partitions write
-at one beat per cycle beside their busy lanes, so in normal operation
-``fill_tready`` stays high and the stream runs at one beat per cycle.
-
-The write buffer must send a packet of 192 beats with ``fill_tdest`` and
-``fill_tuser`` constant, and only into a slot that is FREE, which is after reset
-or after that slot's release. A packet of another length, or one into a slot
-that is not FREE, is written and flagged as described in Interface, sections
-"Fill packets" and "Slot states and completion". Firmware should read a slot
-only after its fill has been accepted.
-
-Actions and releases
---------------------
-
-A slot's action, when it has one, is presented on ``act_*`` before its release
-on ``rel_*``, and the two valids are never high together. The write buffer must
-not refill a slot before its release transfer. The command scheduler and the
-write buffer share one queue of completion entries, so ``act_ready`` held low
-also holds back the releases of all partitions. Once a partition has eight
-entries outstanding it receives no fill, and its lanes run out of slots to
-verify. ``act_ready`` must therefore not be held low for long in normal
-operation. The full rules are in Interface, section "Actions and releases".
-
-Registers
----------
-
-The register map, with byte addresses on a 12-bit APB address, is in
-Interface, section "Configuration and status registers". The chip assigns the
-base address.
-
-Power
------
-
-The block has one supply, VDD and VSS, at 0.7 V nominal, and is signed off at
-0.63 V at the SS corner. Its bumps lie on one array of 50 um pitch over the
-block, with VDD and VSS alternating. The chip's bump map must place a bump of
-the right rail at each of these positions, and the list of positions is written
-by the top's flow. The static drop inside the block, from the bumps to the
-cells, is budgeted in the Specification, section "Power".
-
-The bumps form 29 columns and 4 rows, with the first bump 25 um from the die's
-south and west edges and VDD where the column and row indices add up to an even
-number and VSS elsewhere. Each rail has 58 bumps.
-
-The power of the block at SS will come from sign-off on the routed levels with
-the testbench's own activity: full load over the ``workload`` window, two
-partitions busy in ``partial``, and ``idle``. None of these is measured yet,
-because neither level is routed and no testbench run has yet given activity.
-The only power figure so far is the load assumed for the top's grid analysis,
-41.8 mW for each partition and 337 mW for the block (pvc_top-floorplan-1),
-which is an estimate from the planned power density and not a measurement.
+At power-up both resets are held low until the clocks run, and then for their
+minimum lengths. Every ready output is 0 from the internal reset's assertion
+until after its release. A neighbour may present a transfer in the first cycle
+after a reset and must hold it until the ready output rises. ``presetn`` must
+also reset the APB master, so that no access phase is in progress when it is
+released. The effect of each reset alone is given in Interface, section
+"Resets".
 
 Test
 ----
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 28 44 14 14
 
    * - port
-     - use
-   * - ``scan_en``
-     - 1 while shifting
-   * - ``test_mode``
-     - 1 in test: clock gates open
-   * - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - chains of the top
+     - chain
+     - flops
+     - inverts
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - top, ``clk``
+     - 1,453
+     - yes
+   * - ``scan_in[1]``, ``scan_out[1]``
+     - top, ``clk``
+     - 1,453
+     - yes
+   * - ``scan_in[2]``, ``scan_out[2]``
+     - top, ``clk``
+     - 1,452
+     - no
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - top, ``pclk``
+     - 120
+     - no
    * - ``scan_in[4+4p+i]``, ``scan_out[4+4p+i]``
-     - chain ``i`` of partition ``p``
+     - chain ``i`` of partition ``p``, ``clk``
+     - 2,293 for ``i`` = 0 to 2, 2,291 for ``i`` = 3
+     - yes
 
-Two modes are constrained. In ``func`` both test inputs are 0. In ``shift``
-both are 1, ``clk`` and ``pclk`` run at 10 ns, every port has 3 ns each way,
-``rst_n`` and ``presetn`` act directly, and the SRAM enables are held low.
+The lengths and inversions were traced on the final netlists, and every chain
+shifted through in simulation (own-checks-2). The kit's scan flop has only an
+inverted output, so a chain of an odd number of flops inverts. The longest
+chain takes 2,293 shift cycles, 22.9 us at 10 ns.
 
-Each partition's four chains hold 2,293, 2,293, 2,293 and 2,291 flops
-(pvc_part-place-1). The top's own four chains are not stitched yet
-(pvc_top-place-1), so their lengths are not known, and until they are,
-``scan_out[3:0]`` is 0.
+In ``shift`` ``scan_en`` and ``test_mode`` are 1, both clocks run at 10 ns,
+every clock gate is open and the SRAM enables are held at 0, so shifting
+neither reads nor writes a macro. The reset synchronizers have no bypass. Their
+stages are scan flops, so in capture the internal resets come from the chains.
+In functional operation ``scan_en``, ``test_mode`` and ``scan_in`` must be held
+at 0.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal, and is
+signed off at 0.63 V at the SS corner. The abstract shows the supply pins on
+M7 to M9 where the straps end at the die edge. The chip feeds the block only
+through bumps placed on its M9 mesh.
+
+The bumps form one array at a pitch of 50 um, 29 columns by 4 rows, with
+column ``i`` at x = 25 + 50 ``i`` um and row ``j`` at y = 25 + 50 ``j`` um. A
+bump is ``VDD`` where ``i + j`` is even and ``VSS`` elsewhere, which gives 58
+bumps a rail. The chip's bump map must place a bump of the right rail at each
+of these positions. Sign-off feeds the block at four heights on each M9 strap
+of the bump's own net under a 20 um pad (464 feed points a rail, listed in
+``flow/pvc_top/bumps.toml``), so the drop figures below hold for pads of that
+size or larger.
+
+The static drop may be 3% per rail at 1.25 times full-load power, counted from
+the bumps. Inside the block it is shared as 0.5% for the partition from its
+supply pins and 1.9% for the top from the bumps to the partition pins, both at
+full-load power. The drop in the package and in the chip's bump network comes
+on top of these and is the chip's own. At the power that sign-off takes from
+the workload run, the two levels together drop 0.71% on ``VDD`` and 0.76% on
+``VSS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - static drop at the workload's power
+     - share
+     - ``VDD``
+     - ``VSS``
+   * - partition (pvc_part-signoff-2)
+     - 0.5%
+     - 0.21%
+     - 0.20%
+   * - top (pvc_top-signoff-2)
+     - 1.9%
+     - 0.50%
+     - 0.56%
+
+Over the full-load window of the workload run at SS, the standard cells of the
+whole block draw 89.0 mW (own-checks-2). The idle run draws 6.4% of that,
+and the partial run, with two partitions busy, 34.0%. The 48 SRAMs draw about
+156 mW at full load (own-checks-1), a figure that rests on their typical-only
+view.
+
+Views
+-----
+
+``make views`` writes the views of both levels from their final databases. The
+chip needs those of ``pvc_top``. Those of ``pvc_part`` are the views that the
+top reads, for work inside the block and for flat timing. Each file name holds
+the level, and the corner or mode where there is one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - view
+     - files in ``build/views/pvc_top``
+     - content
+   * - GDS
+     - ``pvc_top.gds``
+     - the top merged with the partitions' GDS and the kit's cells; the SRAMs
+       have no layout in the kit
+   * - LEF
+     - ``pvc_top.lef``
+     - abstract with pins, supply pins and a full obstruction of M1 to M9
+   * - Liberty
+     - ``pvc_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model of the whole block, one session a corner, from the
+       ``func`` constraints without the input driving cells
+   * - netlist
+     - ``pvc_top.v``
+     - final Verilog with scan, port buffers and the partitions as instances
+   * - SPEF
+     - ``pvc_top_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - extraction of the top's own nets, one for each corner
+   * - SDC
+     - ``pvc_top_func.sdc``, ``pvc_top_shift.sdc``
+     - the constraints of each mode as read on the final layout, with every
+       port delay bound to the register at the mean clock arrival
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - corner
+     - libraries
+     - conditions
+   * - SS
+     - ASAP7 ``*_SS_nldm``
+     - 0.63 V, 100 C; setup and hold
+   * - TT
+     - ASAP7 ``*_TT_nldm``
+     - 0.70 V, 25 C
+   * - FF
+     - ASAP7 ``*_FF_nldm``
+     - 0.77 V, 0 C; hold
+
+The partition's views in ``build/views/pvc_part`` have the same names with
+``pvc_part``. Its SPEF is the extraction of its final stage, and its SDC files
+are the sign-off sources, which take their port delays from the clock tree
+through procedures of the sign-off command and so can be read only together
+with them. ``make check-views`` compares the abstract and the timing views of
+both levels with their final layouts: pin names, directions and bus widths,
+the macro size against the die, and ``VDD`` and ``VSS``.
+
+The chip times the block through its Liberty views. The SDC serves for timing
+the block flat inside the chip, where its reference pins take the instance
+path of the block as a prefix.
 
 Known limits
 ------------
 
-* The macro has a typical timing view only, so timing and power figures that
-  involve the macros are estimates.
-* Neither level is routed and no clock tree is built yet, so every timing
-  figure so far is a placement estimate with ideal clocks.
-* The record latency of 16 cycles holds without contention only.
-* A codeword whose first beat arrives within 16 cycles of its slot's last fill
-  beat or release may find the slot in either state (Interface, section
-  "Requests that meet").
-* The ASAP7 kit has no DRC deck beyond that of its flow.
+* The top is not signed off. pvc_top-signoff-2 ends with SIGNOFF FAIL on setup
+  (-77.7 ps at SS in ``func``, 78 endpoints on the core clock gate's enable),
+  on the levels check, since the partition GDS was written again after its own
+  run, and on the record, which is written once the top passes. Its mutants
+  are open at 83.3% caught against 85%. Flat timing across both levels misses
+  by 80.1 ps on the same enable (own-checks-2). The RTL now gates the strip by
+  stretch to remove that miss. The figures of this manual are those of the
+  layout before that change, and the views are written again from the next
+  one.
+* The kit's extraction rules hold one model, so the SPEF of every corner is
+  the same extraction. Interconnect corners are not covered.
+* The SRAMs have a typical view only. Timing through them takes a 10% derate,
+  and their power is an estimate at every corner.
+* The Liberty views leave out path exceptions given with ``-to`` or
+  ``-through``, so the model of ``scan_out`` in ``func`` is tighter than the
+  block, where those outputs are not timed.
+* The drop figures take the workload run's power and the sign-off command's
+  resistances for M8 and M9. The layout has no metal fill, and the ASAP7 kit
+  has no DRC deck beyond that of its flow.
+* The record latency of 16 cycles holds without contention only. A codeword
+  whose first beat arrives within 16 cycles of its slot's last fill beat or
+  release may find the slot in either state (Interface, section "Requests that
+  meet").
 * Sign-off items that are still open are listed in signoff/pending.
