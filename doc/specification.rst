@@ -279,9 +279,9 @@ Clock gating
 The partition has three levels of gates. A root gate near the ``clk`` pin
 drives all of its logic except an ungated branch. A gate for each lane sits
 below the root, and register-group gates, inferred by synthesis from register
-enables, sit below those. The top has a gate for the logic of its strip, with
-register-group gates below it. At each level at least 92% of the flops must
-sit behind a gate.
+enables, sit below those. The top gates its strip by stretch, as given under
+Strip gates below, with register-group gates below each. At each level at
+least 92% of the flops must sit behind a gate.
 
 The ungated branch holds the input registers of the partition interfaces
 (``rd_*``, ``fill_*``, ``cfg_*``), the registers of the ready outputs and the
@@ -301,7 +301,62 @@ infers low, so the floorplan step connects them to ``test_mode``.
 In the partition, synthesis inferred 707 gates beside the three that the RTL
 instantiates, and 9,118 of the 9,170 flops (99.4%) sit behind a gate
 (pvc_part-synth-1). The placed partition keeps the same share
-(pvc_part-place-1). No run has measured the top's share yet.
+(pvc_part-place-1).
+
+Strip gates
+^^^^^^^^^^^
+
+A gate at the root of a tree that spans the strip is clocked early, about
+193 ps after the ``clk`` port, while the registers that must open it are
+clocked near 595 ps and lie up to 700 um away. Such an enable missed by
+77.7 ps (pvc_top-signoff-2). The strip is therefore gated by stretch, and
+each gate opens only from registers of its own stretch or of the stage just
+upstream of it, so that no enable crosses more than a quarter of the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - gate
+     - clocks
+     - opens while
+   * - ``u_core_gate``
+     - fill queue and credits, record root, action queue, register file, the
+       ``clk`` side of the APB bridge
+     - the fill port register, queue or credit stages hold anything, the
+       record root or a quarter-point record node holds a record, the action
+       queue or a quarter-point queue node holds an entry, a register event or
+       configuration write is under way, the bridge is busy, or a partition's
+       fill-error pulse has been registered
+   * - ``g_half_gate[h]``
+     - quarter-point nodes ``h`` of the fill, record, queue and configuration
+       trees
+     - one of these nodes or a pair node below it holds a beat, record or
+       entry, the fill queue is not empty, or a configuration write leaves
+       the centre
+   * - ``g_pair_gate[k]``
+     - pair nodes ``k`` of the four trees, between partitions ``2k`` and
+       ``2k+1``
+     - one of these nodes holds a beat, record or entry, the quarter-point
+       fill or configuration node above it holds one, or partition ``2k`` or
+       ``2k+1`` has a record or entry registered for hand-over
+   * - ``u_apb_gate``
+     - the ``pclk`` side of the APB bridge
+     - an APB transfer or the bridge handshake is under way
+
+The synchronized reset opens every strip gate. The partitions' valids, credit
+returns and fill-error pulses enter ungated registers of the top, and only
+those registers open a gate, because a partition pin changes about 450 ps
+after the top's gates are clocked. A record or an entry is handed over only
+while the top's registered copy of its valid is set, and that copy clears on
+the transfer, so a partition waits one cycle between two hand-overs.
+
+Each gate is placed inside the region of the registers it clocks, so the tree
+below it is short. The gates are clocked at 428 to 455 ps at SS and their
+enables arrive 266 to 399 ps after the edge, which leaves 28 to 154 ps
+(pvc_top-cts-3). The budget for an enable is the gate's clock arrival, one
+period, less the uncertainty and the gate's setup, less the launch at about
+650 ps: about 550 ps at SS for wire and logic.
 
 Clock tree
 ~~~~~~~~~~

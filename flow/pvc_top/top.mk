@@ -101,8 +101,10 @@ $(TOP)/final.gds: $(TOP)/gds.stamp
 # picture of the routed top
 $(TOP)/final.png: $(TOP)/final.def flow/pvc_top/final_picture.tcl scripts/shrink_png.py
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(TOP)/final_full.png \
+	  PICTURE_ZOOM_PNG=$(TOP)/final_centre_full.png \
 	  openroad -no_splash -gui -exit flow/pvc_top/final_picture.tcl > $(TOP)/final_picture.log 2>&1
-	python3 scripts/shrink_png.py $(TOP)/final_full.png $@
+	cp $(TOP)/final_full.png $@
+	python3 scripts/shrink_png.py $(TOP)/final_centre_full.png $(TOP)/final_centre.png
 
 # static drop from the bumps, partitions at the planned load
 $(TOP_LAYOUT)/reports/ir_VDD.csv: $(TOP_LAYOUT)/place.odb $(TOP_LAYOUT)/VDD.vsrc $(TOP_LAYOUT)/VSS.vsrc flow/pvc_top/ir.tcl
