@@ -16,11 +16,48 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 read_spef $results/route.spef
 report_stage $results/reports eco_before
 
+# Hold buffers on the read-ready outputs were put in while the tree was only
+# estimated, and the routed layout holds these ports by about 90 ps at FF
+# without them. In the flat hierarchy they cost the setup of the partitions'
+# reset-to-ready paths (-2.5 ps at rd_ready[1]), so they go, and hold repair
+# on the extracted layout puts back whatever is needed.
+set block [ord::get_db_block]
+set ready_holds {}
+set ready_nets {}
+foreach bterm [$block getBTerms] {
+  if {![string match rd_ready* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(hold|output)} [[$driver getInst] getName] -> kind]} {
+      break
+    }
+    if {$kind eq "hold"} {
+      lappend ready_holds [[$driver getInst] getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  lappend ready_nets [$bterm getName]
+}
+puts "eco: [llength $ready_holds] hold buffers on the read-ready outputs"
+
 # one round of repair on the extracted layout, only where something fails
-if {[worst_slack_of max] < 0 || [worst_slack_of min] < 0 || [electrical_violations] > 0} {
+if {[llength $ready_holds] || [worst_slack_of max] < 0 || [worst_slack_of min] < 0 || [electrical_violations] > 0} {
   set before [cell_snapshot]
   remove_fillers
   global_route -start_incremental
+  if {[llength $ready_holds]} {
+    remove_buffers {*}$ready_holds
+    foreach name $ready_nets {
+      set driver [[[$block findBTerm $name] getNet] getFirstOutput]
+      set wire [[[[$driver getInst] findITerm A] getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
