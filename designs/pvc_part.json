@@ -46,7 +46,8 @@
       "+test=gated",
       "+test=actstall",
       "+test=apb",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=backlog"
     ]
   },
   "spec": "doc/specification.rst",

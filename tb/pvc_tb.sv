@@ -1275,6 +1275,99 @@ module pvc_tb;
     check_registers();
   endtask
 
+  // one-beat codewords on both lanes ask for macro 0 of every bank in about one
+  // cycle of three, so packets of one beat, which write only macro 0, back up in
+  // the sink until the top has no credit left for the partition
+  bit fill_watch_on;
+  int fill_transfers;
+  int fill_held;
+  int fill_first_hold;
+
+  task automatic watch_fill();
+    fill_transfers = 0;
+    fill_held = 0;
+    fill_first_hold = -1;
+    while (fill_watch_on) begin
+      tick();
+      if (fill_tvalid && fill_tready === 1'b1) begin
+        fill_transfers++;
+      end else if (fill_tvalid) begin
+        fill_held++;
+        if (fill_first_hold < 0)
+          fill_first_hold = fill_transfers;
+      end
+    end
+  endtask
+
+  task automatic send_watched();
+    fill_watch_on = 1'b1;
+    fork
+      watch_fill();
+    join_none
+    wait_inputs();
+    fill_watch_on = 1'b0;
+    tick(2);
+  endtask
+
+  task automatic fill_backlog(int p, int round);
+    int group = 3 + round % 3;
+    int first = 36 + 3 * round;
+
+    for (int i = 0; i < 40; i++)
+      for (int lane = 0; lane < 2; lane++)
+        env.queue_codeword(2 * p + lane, codeword(0, $urandom_range(2), $urandom_range(1), FLIP_DENSITY, 2, 1));
+    tick(12);
+
+    // slot 7 takes the packets that keep the queue deep, and words 0 to 2 of
+    // slots 1 to 6 are written once each inside the backlog, so that a lost or
+    // misplaced beat shows in the read-back. the phases move from round to round
+    // because a fault in the queue hits beats at fixed places in the pattern
+    for (int index = 0; index < 100; index++) begin
+      int target = index - first;
+      if (target >= 0 && target % 6 == 0 && target / 6 < 6)
+        env.queue_fill(p, 1 + (target / 6 + round) % 6, DATA_RANDOM, 3);
+      else
+        env.queue_fill(p, 7, DATA_RANDOM, (index % group == group - 1) ? 2 : 1);
+    end
+    send_watched();
+    $display("p%0d backlog %0d: %0d fill beats, fill_tready first low after %0d, %0d cycles held back", p, round,
+             fill_transfers, fill_first_hold, fill_held);
+    if (fill_first_hold >= 0 && fill_first_hold < FILL_CREDITS)
+      env.fail($sformatf("p%0d: fill_tready fell after %0d beats into an empty sink", p, fill_first_hold));
+    if (fill_held == 0)
+      env.fail($sformatf("p%0d: %0d fill beats beside blocking lanes never ran out of credits", p, fill_transfers));
+    settle();
+
+    for (int s = 1; s < SLOTS; s++)
+      env.queue_codeword(2 * p + s % 2, codeword(s, 0, s % 2, FLIP_DENSITY, 3, 12));
+    settle();
+  endtask
+
+  task automatic test_backlog();
+    env.watchdog_cycles = 60000;
+    for (int s = 1; s < SLOTS; s++)
+      for (int p = 0; p < PARTITIONS; p++)
+        env.queue_fill(p, s);
+    filled();
+
+    for (int p = PARTITIONS - 1; p >= 0; p--) begin
+      for (int round = 0; round < 4; round++)
+        fill_backlog(p, round);
+
+      // with every credit back, a whole packet into the idle partition runs at one beat per cycle
+      env.queue_fill(p, 1);
+      send_watched();
+      if (fill_held != 0)
+        env.fail($sformatf("p%0d: a packet after the backlog was held back for %0d cycles", p, fill_held));
+      settle();
+      env.queue_codeword(2 * p, codeword(1, 0, 0, FLIP_DENSITY, 3));
+      env.queue_codeword(2 * p + 1, codeword(1, 1, 1, FLIP_DENSITY, 3));
+      env.queue_codeword(2 * p, codeword(1, 2, 0, FLIP_DENSITY, 3));
+      settle();
+    end
+    check_fill_errors();
+  endtask
+
   // vector cases
   logic [159:0] case_ops [0:65535];
   logic [159:0] case_expected [0:8191];
@@ -1359,6 +1452,7 @@ module pvc_tb;
       "actstall": test_actstall();
       "apb": test_apb();
       "vectors": test_vectors();
+      "backlog": test_backlog();
       default: env.fail($sformatf("no run named %s", env.test_name));
     endcase
 

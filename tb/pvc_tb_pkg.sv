@@ -13,6 +13,7 @@ package pvc_tb_pkg;
   localparam int SLOT_BEATS = 6 * CODEWORD_BEATS;
   localparam int COUNT_MAX = 1023;
   localparam int FILL_ERR_MAX = 65535;
+  localparam int FILL_CREDITS = 16;
 
   // a codeword that starts this close to its slot's fill end may see either state
   localparam int SLOT_GUARD = 16;
