@@ -52,6 +52,7 @@ stamp = mkdir -p $(dir $(1)) && \
 FORCE:
 
 -include model/model.mk tb/bench.mk flow/pvc_top/top.mk
+include tb/gate_windows.mk
 
 PART := $(BUILD)/pvc_part
 
@@ -286,14 +287,17 @@ OWN_PART_PARASITICS ?= $(PART_SIGNOFF)/parasitics
 OWN_TOP_PARASITICS ?= $(TOP_SIGNOFF)/parasitics
 OWN_TOP_DB ?= $(TOP)/final.odb
 
+# SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 OWN_CHECKS := check-flat-timing check-clock-tree check-scan-shift check-reset-x check-floorplan-final \
-  check-gating check-slvt check-power
+  check-gating check-slvt check-power check-gate-windows check-views
 
 .PHONY: signoff $(OWN_CHECKS)
 signoff: $(PART)/final.def $(PART)/final.gds $(PART_VIEWS) $(TOP)/final.def $(TOP)/final.gds
 	@mkdir -p $(OWN); status=0; \
-	signoff run signoff/pvc_part.toml --out $(PART_SIGNOFF) || status=1; \
-	signoff run signoff/pvc_top.toml -j 4 --out $(TOP_SIGNOFF) || status=1; \
+	signoff run signoff/pvc_part.toml -j 4 $(SIGNOFF_FLAGS) --out $(PART_SIGNOFF) || status=1; \
+	signoff run signoff/pvc_top.toml -j 4 $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(OWN)/$$check.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL) $$check" $(OWN)/$$check.log | tail -1 || echo "FAIL $$check: no verdict"; \
