@@ -172,6 +172,18 @@ test or flow run that covers it.
        them.
      - the top's power-grid script (58 bumps per rail, pvc_top-floorplan-1),
        ``signoff run`` ir at the top
+   * - 17
+     - The Interface manual let a slot be READY 16 cycles after its last fill
+       beat at the port. With the fill sink backed up by one-beat packets
+       while both lanes read, a one-beat packet into a FREE slot left the slot
+       FILLING for 26 cycles after its last beat, and a fill into a READY slot
+       lands as late, so a read 17 cycles after the fill could see old data.
+     - moderate
+     - The Interface manual now gives the slot states and the window of a read
+       meeting a fill in terms of the last beat's write into its macro, which
+       is what the design does. No design change.
+     - ``backlog`` fills the sink to its credit limit; no run reads a slot at
+       the edge of the window while the sink is backed up (open)
 
 The partition is signed off (pvc_part-signoff-2), which closes its share of
 rows 9 and 16 at a drop of 0.21% against 0.5%. At the top, sign-off ``ir`` on

@@ -381,8 +381,13 @@ Slot states and completion
        starts here moves the slot to FILLING and clears its completion mask,
        worst verdict and fill-error flag.
    * - FILLING
-     - Written by the current packet. At the packet's last beat the slot is
-       READY; the fill-error flag is set if the packet's length was not 192.
+     - Written by the current packet. The slot is READY once the packet's last
+       beat has been accepted and every beat of the packet is written into its
+       macro; the fill-error flag is set if the packet's length was not 192.
+       A beat waits in the partition's fill sink behind the beats queued
+       before it, which wait while the lanes hold their macros, so the slot
+       is READY within 16 cycles of the last beat at ``fill_*`` only while the
+       sink holds no earlier beats.
    * - READY
      - All six (page, reference) pairs still to be read. The first valid
        codeword moves the slot to VERIFYING.
@@ -503,7 +508,8 @@ Requests that meet
        slot may see old or new words (free), and every later record of that use
        carries fill error.
    * - a codeword's first beat within 16 cycles of its slot's last fill beat
-       or release transfer
+       or release transfer, or before the last beat of that fill is written
+       into its macro
      - The slot may be seen in either state, and the outcome follows that
        state.
    * - a repeated read of one pair

@@ -192,9 +192,21 @@ memory plan allows this in any combination of slots and banks:
 
 Lanes have priority at a macro, and fill waits in the fill sink. The sink keeps
 one queue per macro, and the queues share 16 entries, which match the top's 16
-credits per partition. Sixteen credits cover the round trip of about ten cycles
-from the top's credit counter through the fill tree into the partition and
-back, so credits do not hold fill back at one beat per cycle.
+credits per partition. Either queue can hold all 16 entries, so each is 16
+deep. An entry returns its credit when it moves into the macro's write
+request. Sixteen credits cover the round trip of about ten cycles from the
+top's credit counter through the fill tree into the partition and back, so
+credits do not hold fill back at one beat per cycle.
+
+A queue backs up only while the lanes hold its macro more often than fill
+leaves it free. A lane asks for a macro once per word of four beats, or once
+per codeword for codewords of up to four beats, and a partition hands over at
+most one record every two cycles, so the lanes hold a macro in at most about
+one cycle of three. A packet writes its words into alternate macros, and only
+packets of one beat, which write word 0 alone, load the macro 0 queue faster
+than that. With such packets the queue grows until the top has no credit left
+for the partition, and the entries that are missing from 16 are then beats and
+credits in flight.
 
 The read-return buffer of each lane (``RB_DEPTH`` beats) absorbs the cycles in
 which the compare waits for its words. ``rd_ready`` is registered and falls
@@ -344,6 +356,14 @@ upstream of it, so that no enable crosses more than a quarter of the block.
      - the ``pclk`` side of the APB bridge
      - an APB transfer or the bridge handshake is under way
 
+Once the top's ports are quiet and no record, action or release is owed,
+every strip gate is closed within 13 cycles. The longest chain of busy terms is
+the credit return of the last fill beat, which reaches the top's credit counter
+10 cycles after the beat and one cycle later for each further credit still
+owed. ``u_apb_gate`` gives its last edge at most one ``pclk`` period after the
+access ends. Each gate must be open for the first transfer through it after
+such a window.
+
 The synchronized reset opens every strip gate. The partitions' valids, credit
 returns and fill-error pulses enter ungated registers of the top, and only
 those registers open a gate, because a partition pin changes about 450 ps
@@ -381,12 +401,28 @@ buffer, which see the same clock 595 ps after its root.
      - 595 ps
      - 100 ps at most
    * - SRAM clock pins, relative to the partition's registers
-     - no offset chosen yet
+     - connected to the root-gated clock after the register tree
      -
 
-No clock tree has been built at either level yet. Insertion, skew and the
-offset of the SRAM clock pins are therefore not measured, and every slack in
-the run records is taken with ideal clocks.
+.. list-table:: Measured at SS on the routed layouts
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - level
+     - insertion
+     - skew
+   * - partition, from its ``clk`` pin (pvc_part-signoff-3)
+     - 293.2 ps
+     - 32.8 ps
+   * - partition ``clk`` pins in the top (own-checks-3)
+     - 312 to 323 ps
+     -
+   * - top registers, from the ``clk`` port (own-checks-3)
+     - 587.5 ps
+     - 33.7 ps
+   * - hierarchy, every register from the ``clk`` port (own-checks-3)
+     - 588.5 ps
+     - 59.5 ps
 
 The trunk takes what the partitions leave of 595 ps, so a partition built
 below 350 ps lengthens the trunk. The registers of the top are brought to
@@ -1006,6 +1042,14 @@ records and entries. The partition's sign-off uses the same testbench with
    * - ``apb``
      - reset values, reads and writes, unmapped addresses, counters and their
        clearing, write to ``ID``, accesses during a core reset
+     -
+   * - ``backlog``
+     - in each partition in turn, one-beat codewords on both lanes and fill
+       packets of one to three beats at one beat per cycle, until the macro 0
+       queue of the fill sink holds the fill back, with words 0 to 2 of six
+       slots written once inside each backlog and read back, ``fill_tready``
+       high for the first 16 beats into an empty sink, a whole packet at one
+       beat per cycle afterwards, and the fill-error counters
      -
 
 Sign-off is the ``signoff`` command at each level, configured in
