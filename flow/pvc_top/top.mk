@@ -2,11 +2,9 @@ TOP := $(BUILD)/pvc_top
 TOP_SDC := constraints/pvc_top/func.sdc
 TOP_LAYOUT := $(TOP)/layout
 
-# The partition's own abstract once its flow has written it; until then one
-# made from the partition's ports and this assumed outline (um).
+# the partition's own abstract and timing views, from its final layout
 PART_VIEW := $(BUILD)/pvc_part/views/pvc_part.lef
-PART_OUTLINE := 200 130
-PART_LEF := $(if $(wildcard $(PART_VIEW)),$(PART_VIEW),$(TOP)/pvc_part.lef)
+PART_LEF := $(PART_VIEW)
 PART_VIEW_DIR := $(BUILD)/pvc_part/views
 PART_LIBS := $(foreach corner,SS TT FF,$(PART_VIEW_DIR)/pvc_part_$(corner).lib)
 export PART_LEF PART_VIEW_DIR
@@ -25,9 +23,6 @@ $(TOP)/synth.stamp: FORCE
 
 $(TOP)/synth/pvc_top.v: $(TOP)/synth.stamp
 	$(call synthesize,pvc_top,$(TOP)/synth,$(TOP_SDC),$(TOP_RTL),pvc_part)
-
-$(TOP)/pvc_part.lef: flow/pvc_top/part_abstract.tcl rtl/pvc_part.sv
-	tclsh flow/pvc_top/part_abstract.tcl rtl/pvc_part.sv $(PART_OUTLINE) $@
 
 # floorplan: die, partitions, rows, taps, pins
 $(TOP)/floorplan.stamp: $(TOP)/synth/pvc_top.v $(PART_LEF) FORCE
@@ -49,38 +44,38 @@ $(TOP_LAYOUT)/bumps.toml $(TOP_LAYOUT)/VDD.vsrc $(TOP_LAYOUT)/VSS.vsrc &: $(TOP_
 	$(call top_layout,bumps)
 
 # placement
-$(TOP)/place.stamp: $(TOP_LAYOUT)/pdn.odb FORCE
-	@$(call stamp,$@,$(filter-out FORCE,$^) $(TOP_SDC) $(TOP_SETUP) $(wildcard $(PART_LIBS)) flow/common/scan.tcl flow/pvc_top/scan.tcl flow/pvc_top/place.tcl,$(PNR_VERSION))
+$(TOP)/place.stamp: $(TOP_LAYOUT)/pdn.odb $(PART_LIBS) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^) $(TOP_SDC) $(TOP_SETUP) flow/common/scan.tcl flow/pvc_top/scan.tcl flow/pvc_top/place.tcl,$(PNR_VERSION))
 
 $(TOP_LAYOUT)/place.odb: $(TOP)/place.stamp
 	$(call top_layout,place)
 
 # clock tree, then repair at SS and FF
-$(TOP)/cts.stamp: $(TOP_LAYOUT)/place.odb FORCE
-	@$(call stamp,$@,$(filter-out FORCE,$^) $(TOP_SDC) $(TOP_SETUP) $(wildcard $(PART_LIBS)) flow/common/scan.tcl flow/common/report.tcl flow/pvc_top/cts.tcl,$(PNR_VERSION))
+$(TOP)/cts.stamp: $(TOP_LAYOUT)/place.odb $(PART_LIBS) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^) $(TOP_SDC) $(TOP_SETUP) flow/common/scan.tcl flow/common/report.tcl flow/pvc_top/cts.tcl,$(PNR_VERSION))
 
 $(TOP_LAYOUT)/cts.odb: $(TOP)/cts.stamp
 	$(call top_layout,cts)
 
 # global and detailed routing, fill; the long step gets more threads
-$(TOP)/route.stamp: $(TOP_LAYOUT)/cts.odb FORCE
-	@$(call stamp,$@,$(filter-out FORCE,$^) $(TOP_SDC) $(TOP_SETUP) $(wildcard $(PART_LIBS)) flow/common/report.tcl flow/pvc_top/route.tcl,$(PNR_VERSION))
+$(TOP)/route.stamp: $(TOP_LAYOUT)/cts.odb $(PART_LIBS) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^) $(TOP_SDC) $(TOP_SETUP) flow/common/report.tcl flow/pvc_top/route.tcl,$(PNR_VERSION))
 
 $(TOP_LAYOUT)/route.odb: THREADS = 8
 $(TOP_LAYOUT)/route.odb: $(TOP)/route.stamp
 	$(call top_layout,route)
 
 # one round of repair on the extracted layout
-$(TOP)/eco.stamp: $(TOP_LAYOUT)/route.odb FORCE
-	@$(call stamp,$@,$(filter-out FORCE,$^) $(TOP_SDC) $(TOP_SETUP) $(wildcard $(PART_LIBS)) flow/common/report.tcl flow/common/eco.tcl flow/pvc_top/eco.tcl,$(PNR_VERSION))
+$(TOP)/eco.stamp: $(TOP_LAYOUT)/route.odb $(PART_LIBS) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^) $(TOP_SDC) $(TOP_SETUP) flow/common/report.tcl flow/common/eco.tcl flow/pvc_top/eco.tcl,$(PNR_VERSION))
 
 $(TOP_LAYOUT)/eco.odb: THREADS = 8
 $(TOP_LAYOUT)/eco.odb: $(TOP)/eco.stamp
 	$(call top_layout,eco)
 
 # final database, netlist and SPEF where the sign-off configuration reads them
-$(TOP)/finish.stamp: $(TOP_LAYOUT)/eco.odb FORCE
-	@$(call stamp,$@,$(filter-out FORCE,$^) $(TOP_SDC) $(TOP_SETUP) $(wildcard $(PART_LIBS)) flow/common/report.tcl flow/pvc_top/finish.tcl,$(PNR_VERSION))
+$(TOP)/finish.stamp: $(TOP_LAYOUT)/eco.odb $(PART_LIBS) FORCE
+	@$(call stamp,$@,$(filter-out FORCE,$^) $(TOP_SDC) $(TOP_SETUP) flow/common/report.tcl flow/pvc_top/finish.tcl,$(PNR_VERSION))
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/finish.stamp
 	$(call top_layout,finish)
