@@ -152,3 +152,29 @@ clock tree is built they are taken with ideal clocks.
      - not routed
      - not routed
      - not read
+   * - pvc_part-signoff-3
+     - whole sign-off of the partition on its GDS streamed with cleared dates
+     - +44.7
+     - 0
+     - +16.4 (FF)
+     - 0
+     - 0
+     - die 25,965, cells 5,879 (56.5%)
+   * - pvc_top-cts-3
+     - strip gated by stretch, placed with its gates in their regions, tree
+       built and repaired
+     - +4.7 (port paths)
+     - 0
+     - +20.0 (margin)
+     - not routed
+     - not routed
+     - not read
+   * - pvc_top-route-3
+     - routed, ECO without the read-ready hold buffers; sign-off timing and
+       flat timing
+     - +10.4 (top), +9.4 (flat)
+     - 0
+     - +18.0 (FF), +15.2 (flat)
+     - 0
+     - not read
+     - die 290,000
