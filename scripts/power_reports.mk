@@ -1,0 +1,92 @@
+# hand-off power and static drop reports
+REPORTS := $(BUILD)/power_reports
+REPORT_RUNS := idle partial workload
+REPORT_INPUTS := $(OWN_PART_NETLIST) $(OWN_TOP_NETLIST) $(OWN_PART_PARASITICS)/SS.spef $(OWN_TOP_PARASITICS)/SS.spef
+# full-load power is raised by this factor for the drop limit
+IR_MARGIN := 1.25
+
+.PHONY: power-reports power-reports-bad
+.NOTINTERMEDIATE: $(REPORTS)/activity/%.log $(REPORTS)/power/%.power
+
+# activity: a first run finds the window, a second dumps it
+$(REPORTS)/activity/files.f: $(OWN_MODELS) $(OWN_PART_NETLIST) $(OWN_TOP_NETLIST) scripts/power_window.sv
+	@mkdir -p $(@D)
+	@python3 scripts/sram_enable_watch.py $(OWN_PART_NETLIST) $(@D)/sram_enable_watch.sv > /dev/null
+	@{ $(gate_files); echo $(OWN_PART_NETLIST) $(OWN_TOP_NETLIST) $(BENCH_FILES) scripts/power_window.sv \
+	  $(@D)/sram_enable_watch.sv | tr ' ' '\n'; } > $@
+
+report_simulate = $(call simulate_gates,$(REPORTS)/activity/files.f,pvc_tb power_window sram_enable_watch,1,\
+  +test=$(1) +period_ns=$(BENCH_PERIOD_NS) $(2))
+
+$(REPORTS)/activity/%.log: $(REPORTS)/activity/files.f $(BENCH_FILES)
+	@$(call report_simulate,$*,) > $@.part 2>&1 || true
+	@mv $@.part $@
+
+# The dump is large, so it lives only as long as the power session that reads it.
+$(REPORTS)/power/%.power: $(REPORTS)/activity/%.log $(REPORT_INPUTS) scripts/power_levels.tcl scripts/flat_design.tcl
+	@mkdir -p $(@D)
+	@window=$$(python3 scripts/power_reports.py window $<) || { echo "$$window"; exit 1; }; \
+	$(call report_simulate,$*,+power_vcd=$(@D)/$*.vcd $$window) > $(@D)/$*_dump.log 2>&1 || true; \
+	status=0; \
+	$(call flat_inputs,SS) POWER_RUN=$* POWER_VCD=$(@D)/$*.vcd POWER_OUT=$(@D) \
+	  $(call layout,scripts/power_levels.tcl,$(@D)/$*.log) > /dev/null || status=$$?; \
+	rm -f $(@D)/$*.vcd; \
+	grep -h -E '^(power|FAIL)' $(@D)/$*.log || true; \
+	exit $$status
+
+# static drop, and at full load also with the margin
+# The drop is solved by the open tool that sign-off's drop check runs, so that
+# the figures compare with its. On the partition's sign-off load the layout
+# tool's solver read 16% higher than sign-off, and this one 0.5%.
+OWN_PART_LAYOUT ?= $(dir $(OWN_PART_NETLIST))final.odb
+OWN_TOP_LAYOUT ?= $(dir $(OWN_TOP_NETLIST))final.odb
+report_scales = $(if $(filter workload,$(1)),1 $(IR_MARGIN),1)
+
+$(REPORTS)/ir/sources.txt: flow/pvc_top/bumps.toml scripts/power_reports.py
+	@mkdir -p $(@D)
+	@python3 scripts/power_reports.py sources $< $@
+
+# $(call ir_drop,LEVEL,LAYOUT,LOADS,RUN)
+ir_drop = IR_LEVEL=$(1) IR_LAYOUT=$(2) IR_LOAD_NAMES='$(3)' IR_LOADS=$(REPORTS)/power/$(4).loads \
+  IR_SCALES="$(call report_scales,$(4))" IR_KEEP_SCALE=$(IR_MARGIN) IR_SOURCES=$(REPORTS)/ir/sources.txt \
+  IR_RESULT=$(REPORTS)/ir/$(4).$(1).result \
+  openroad -threads 1 -no_splash -exit scripts/ir_drop.tcl > $(REPORTS)/ir/$(4).$(1).log 2>&1 || status=$$?; \
+  grep -h -E '^(ir|FAIL)' $(REPORTS)/ir/$(4).$(1).log || true
+
+$(REPORTS)/ir/%.part.result: $(REPORTS)/power/%.power $(OWN_PART_LAYOUT) scripts/ir_drop.tcl
+	@mkdir -p $(@D); rm -f $@; status=0; \
+	$(call ir_drop,part,$(OWN_PART_LAYOUT),u_part*,$*); \
+	exit $$status
+
+$(REPORTS)/ir/%.top.result: $(REPORTS)/power/%.power $(OWN_TOP_LAYOUT) $(REPORTS)/ir/sources.txt scripts/ir_drop.tcl
+	@mkdir -p $(@D); rm -f $@; status=0; \
+	$(call ir_drop,top,$(OWN_TOP_LAYOUT),top,$*); \
+	exit $$status
+
+# the simulations and power sessions take all threads each, the drop
+# solutions one each
+report_make = $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+power-reports: $(OWN_MODELS)
+	@$(report_make) -j 1 $(foreach run,$(REPORT_RUNS),$(REPORTS)/power/$(run).power)
+	@$(report_make) -j $(THREADS) $(foreach run,$(REPORT_RUNS),$(REPORTS)/ir/$(run).part.result $(REPORTS)/ir/$(run).top.result)
+	@python3 scripts/power_reports.py summary $(REPORTS) --runs $(REPORT_RUNS) \
+	  --full workload --margin $(IR_MARGIN)
+
+# a run log without its window, and a dump of the top's own nets alone,
+# must each give a FAIL line
+power-reports-bad: $(REPORTS)/activity/idle.log
+	@rm -rf $(REPORTS)/bad && mkdir -p $(REPORTS)/bad
+	@grep -v '^FIGURE' $< > $(REPORTS)/bad/idle_without_window.log
+	@if python3 scripts/power_reports.py window $(REPORTS)/bad/idle_without_window.log; then \
+	  echo "the report passed a run without a window"; exit 1; fi
+	@$(call report_simulate,idle,+power_vcd=$(REPORTS)/bad/idle.vcd $$(python3 scripts/power_reports.py window $<)) \
+	  > $(REPORTS)/bad/idle_dump.log 2>&1 || true
+	@python3 scripts/power_cut_dump.py $(REPORTS)/bad/idle.vcd $(REPORTS)/bad/idle_top_only.vcd \
+	  --drop $(foreach copy,0 1 2 3 4 5 6 7,u_part$(copy)) > /dev/null
+	@rm -f $(REPORTS)/bad/idle.vcd
+	@if $(call flat_inputs,SS) POWER_RUN=idle POWER_VCD=$(REPORTS)/bad/idle_top_only.vcd POWER_OUT=$(REPORTS)/bad \
+	  $(call layout,scripts/power_levels.tcl,$(REPORTS)/bad/idle_top_only.log) > /dev/null; then \
+	  echo "the report passed a dump of the top's nets alone"; exit 1; fi
+	@grep -h '^FAIL' $(REPORTS)/bad/idle_top_only.log
+	@grep -q '^FAIL idle: the activity covers' $(REPORTS)/bad/idle_top_only.log
