@@ -774,31 +774,107 @@ them. It writes them as the power sources of the top's sign-off configuration
      - 58 per rail, 464 feed points per rail
      -
 
-The static drop has been estimated at the top only, with the grid analysis of
-the placed top (``make top-ir``). The figures are estimates, because each
-partition was loaded with 41.8 mW (1.6 W/mm\ :sup:`2` over its outline) rather
-than its own power, the top's cells ran at the default activity, for 337 mW in
-all at SS, and M8 and M9 took the resistances set for the analysis. The
-partition's own drop is not measured yet, since it has no power figure, and
-sign-off ``ir`` has not run at either level, since neither is routed.
+Power and static drop of the testbench runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Estimated static drop of the top (pvc_top-floorplan-1)
+Power is taken at SS over the window of each testbench run, from the routed
+netlists of both levels with their SS extraction (``make power-reports``). The
+drop is solved from the same cell powers on each level's own grid, with the top
+fed at the bump feed points of sign-off. An active SRAM is counted at 1.8 mW,
+so every figure that includes SRAM current is an estimate. The partition's
+drop is taken from its M6 supply pins and the top's from the bumps to the pins
+of the same partition, and the two are added for the partition with the
+largest sum. All runs share the grid, the feed points and the resistances, so
+they differ only in current.
+
+.. list-table:: Standard-cell power and static drop at SS (power-reports-2)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 20 22 16 14 14 14
 
-   * - feed points of each bump
-     - VDD
-     - VSS
-   * - one, on one strap at the pad's centre
-     - 1.76% (11.1 mV)
-     - 1.60% (10.1 mV)
-   * - four on each own-net M9 strap under the pad
-     - 0.77% (4.9 mV)
-     - 0.80% (5.1 mV)
+   * - run
+     - level
+     - standard cells
+     - share of full load
+     - drop VDD
+     - drop VSS
+   * - ``idle``
+     - ``pvc_top``
+     - 1.64 mW
+     - 15.5%
+     - 0.55 mV
+     - 0.54 mV
+   * - ``idle``
+     - ``pvc_part``, 8 copies
+     - 3.88 mW
+     - 5.1%
+     - 1.00 mV
+     - 0.98 mV
+   * - ``idle``
+     - hierarchy
+     - 5.52 mW
+     - 6.4% (limit 15%)
+     - 1.77 mV, 0.28%
+     - 2.08 mV, 0.33%
+   * - ``partial``
+     - ``pvc_top``
+     - 5.91 mW
+     - 55.8%
+     - 8.88 mV
+     - 8.54 mV
+   * - ``partial``
+     - ``pvc_part``, 8 copies
+     - 22.86 mW
+     - 30.2%
+     - 3.08 mV
+     - 3.22 mV
+   * - ``partial``
+     - hierarchy
+     - 28.78 mW
+     - 33.4% (limit 40%)
+     - 11.95 mV, 1.90%
+     - 11.76 mV, 1.87%
+   * - ``workload``
+     - ``pvc_top``
+     - 10.59 mW
+     - 100%
+     - 8.79 mV
+     - 8.57 mV
+   * - ``workload``
+     - ``pvc_part``, 8 copies
+     - 75.68 mW
+     - 100%
+     - 3.04 mV
+     - 3.21 mV
+   * - ``workload``
+     - hierarchy
+     - 86.27 mW
+     - 100%
+     - 11.83 mV, 1.88%
+     - 11.77 mV, 1.87%
+   * - ``workload`` at 1.25 times
+     - hierarchy
+     - 107.84 mW
+     -
+     - 14.79 mV, 2.35% (limit 3%)
+     - 14.72 mV, 2.34% (limit 3%)
 
-With the whole pad as the feed, the estimate is about half of the top's 1.9%
-share. The grid is kept at these widths until the partitions' full-load power
-is known.
+The hierarchy's drop is the larger of the worst partition's sum and the worst
+drop of the top's own cells, which decides only the idle figures. With SRAMs,
+the hierarchy draws 11.7 mW idle, 55.0 mW in ``partial``
+(12 of 48 SRAMs active) and 172.7 mW at full load, which is 215.8 mW at 1.25
+times. No SRAM of the six idle partitions is enabled in the ``partial``
+window. Both ratio limits and the drop limit at 1.25 times full load are met.
+
+The partition's drop at full load is 0.48% on VDD and 0.51% on VSS against
+its 0.5% share, the same in every copy, so the VSS share is missed by 0.01%.
+It is worst at the row ends beside the macros at x = 77.3 um (y = 59.4 um and
+121.2 um). Sign-off's partition ``ir`` check, which takes the whole run's
+average power, reads 0.21%. The top's drop is an upper bound, because the
+solver takes each partition as one load whose current enters its M6 pins at
+the partition's centre line. The SRAM view gives 3.24 mW for an active macro
+at full load instead of 1.8 mW, and with that figure the drop at 1.25 times
+full load read 3.09% on VDD and 3.06% on VSS on the previous top layout
+(power-reports-1).
 
 Interface budgets
 -----------------
