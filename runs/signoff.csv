@@ -1,5 +1,5 @@
 name,figure,value
-pvc_part,bench_cycles,9508
+pvc_part,bench_cycles,9509
 pvc_part,bench_idle_end_ns,3844
 pvc_part,bench_idle_start_ns,433
 pvc_part,bench_partial_end_ns,3961
@@ -16,7 +16,7 @@ pvc_part,exceptions,6
 pvc_part,hold_slack_ns,0.016388
 pvc_part,max_delays_ns,0.833
 pvc_part,period_ns,0.8333
-pvc_part,power_mw,23.7105
+pvc_part,power_mw,23.7123
 pvc_part,setup_slack_ns,0.044682
 pvc_part,synth_cells,23480
 pvc_part,timed_endpoints,40282
