@@ -185,10 +185,11 @@ test or flow run that covers it.
      - ``backlog`` fills the sink to its credit limit; no run reads a slot at
        the edge of the window while the sink is backed up (open)
 
-The partition is signed off (pvc_part-signoff-2), which closes its share of
-rows 9 and 16 at a drop of 0.21% against 0.5%. At the top, sign-off ``ir`` on
-the alternating bump array read 0.56% on VSS and 0.50% on VDD against 1.9%,
-with 464 feed points per rail (pvc_top-signoff-2), but the top as a whole is not signed off yet. Every
-testbench run named in the table passes on the RTL and in the sign-off runs of
-both levels, and the four-state reset simulation passes on the RTL and the
-routed netlists (own-checks-1). The floorplan checks cover both levels.
+Both levels are judged by one ``make signoff`` from a clean checkout (runs
+pvc_part-signoff-4 and pvc_top-signoff-3), which closes the shares of rows 9
+and 16 that sign-off measures. The project's own drop analysis of the bench
+windows gives the partition 0.48% on VDD and 0.51% on VSS at full load against
+its 0.5% share, which stays open (power-reports-2). Every testbench run named
+in the table passes on the RTL, on the synthesized and final netlists in both
+sign-off runs, and the four-state reset simulation passes on the RTL and the
+routed netlists (own-checks-3). The floorplan checks cover both levels.

@@ -9,11 +9,9 @@ consumer (``rec_*``). The APB and test ports enter on the west edge. Ports and
 registers are defined in Interface, and the budgets and floorplan in the
 Specification.
 
-The partition is signed off (pvc_part-signoff-2). The top is not: its last
-whole run (pvc_top-signoff-2) misses setup by 77.7 ps inside the block, on the
-enable of the top's core clock gate, and the open items at the end of this
-manual apply until it passes. Every figure below names the run that measured
-it.
+Both levels are signed off by one ``make signoff`` from a clean checkout
+(pvc_part-signoff-4 and pvc_top-signoff-3), and the known limits at the end of
+this manual apply. Every figure below names the run that measured it.
 
 Instantiation
 -------------
@@ -35,7 +33,7 @@ The pins lie on the die edge, on M5 for the north and south edges and on M4 for
 the west edge. A pin shape is 0.024 x 0.084 um, and the centres of neighbouring
 pins are at least 0.096 um apart on the south edge and 0.192 um on the north
 and west edges. The positions below are the centres on the final layout of
-pvc_top-signoff-2, in um from the die's south-west corner. The exact shapes are
+pvc_top-signoff-3, in um from the die's south-west corner. The exact shapes are
 in the abstract.
 
 .. list-table::
@@ -57,7 +55,7 @@ in the abstract.
    * - north
      - M5
      - ``fill_*``
-     - x = 671.2 to 697.3
+     - x = 687.7 to 713.8
    * - north
      - M5
      - ``act_*``, ``rel_*``
@@ -69,7 +67,7 @@ in the abstract.
    * - north
      - M5
      - ``rec_*``
-     - x = 731.1 to 758.0
+     - x = 731.1 to 756.8
    * - west
      - M4
      - ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
@@ -77,7 +75,7 @@ in the abstract.
    * - west
      - M4
      - ``apb_*``, ``pclk``, ``presetn``
-     - y = 167.2 to 198.9
+     - y = 166.0 to 198.9
 
 Each channel's 41 pins lie under its partition ``p = c / 2``, so the read
 returns of a channel controller cross no other channel. Every input is
@@ -101,33 +99,32 @@ they do.
      - SS
      - TT
      - FF
-   * - every register of the hierarchy, mean (own-checks-2)
-     - 587.0
+   * - every register of the hierarchy, mean (own-checks-3)
+     - 588.5
      - not measured
      - not measured
-   * - every register of the hierarchy, range (own-checks-2)
-     - 549.1 to 608.4
+   * - every register of the hierarchy, range (own-checks-3)
+     - 555.5 to 615.0
      - not measured
      - not measured
-   * - the top's own registers, mean (pvc_top-signoff-2)
-     - 570.8
-     - 436.6
-     - 362.4
-   * - partition ``clk`` pins (pvc_top-signoff-2, final layout report)
-     - 323.7 to 333.6
+   * - the top's own registers, mean (pvc_top-signoff-3)
+     - 587.3
+     - 447.2
+     - 367.1
+   * - partition ``clk`` pins (own-checks-3)
+     - 312.4 to 322.5
      - not measured
-     - 199.5 to 214.5
+     - not measured
 
-The skew over the hierarchy is 59.3 ps against the limit of 100 ps
-(own-checks-2). Inside each partition the registers sit 274.8 ps after its
-``clk`` pin with 32.9 ps of skew (own-checks-2). The sign-off of the top counts
-the port budgets from the mean arrival at the top's own registers, 570.8 ps at
-SS, which is 24 ps earlier than the 595 ps target. Its 420 port registers on
-``clk`` lie within 19.5 ps of that mean at SS, 14.9 ps at TT and 17.7 ps at FF
-(pvc_top-signoff-2).
+The skew over the hierarchy is 59.5 ps against the limit of 100 ps
+(own-checks-3). Inside each partition the registers sit 274.8 ps after its
+``clk`` pin with 32.9 ps of skew (own-checks-3). The sign-off of the top counts
+the port budgets from the mean arrival at the top's own registers, 587.3 ps at
+SS, 7.7 ps earlier than the 595 ps target, and its port registers lie within
+17.1 ps of that mean (pvc_top-signoff-3).
 
-``pclk`` (100 MHz) has no phase relation to ``clk``. Its registers sit 133.6 ps
-after the ``pclk`` pin at SS (pvc_top-signoff-2), and the APB budget of 4 ns
+``pclk`` (100 MHz) has no phase relation to ``clk``. Its registers sit 146.2 ps
+after the ``pclk`` pin at SS (pvc_top-signoff-3), and the APB budget of 4 ns
 leaves that arrival no weight. In ``shift`` both clocks run at 10 ns.
 
 Port budgets
@@ -272,7 +269,7 @@ Test
      - yes
 
 The lengths and inversions were traced on the final netlists, and every chain
-shifted through in simulation (own-checks-2). The kit's scan flop has only an
+shifted through in simulation (own-checks-3). The kit's scan flop has only an
 inverted output, so a chain of an odd number of flops inverts. The longest
 chain takes 2,293 shift cycles, 22.9 us at 10 ns.
 
@@ -304,32 +301,40 @@ The static drop may be 3% per rail at 1.25 times full-load power, counted from
 the bumps. Inside the block it is shared as 0.5% for the partition from its
 supply pins and 1.9% for the top from the bumps to the partition pins, both at
 full-load power. The drop in the package and in the chip's bump network comes
-on top of these and is the chip's own. At the power that sign-off takes from
-the workload run, the two levels together drop 0.71% on ``VDD`` and 0.76% on
-``VSS``.
+on top of these and is the chip's own. Sign-off takes the power of the
+workload run over the whole run, with each partition at its own run's power.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - static drop at the workload's power
+   * - static drop
      - share
      - ``VDD``
      - ``VSS``
-   * - partition (pvc_part-signoff-2)
+   * - partition, sign-off (pvc_part-signoff-4)
      - 0.5%
      - 0.21%
      - 0.20%
-   * - top (pvc_top-signoff-2)
+   * - top with the partitions loaded, sign-off (pvc_top-signoff-3)
      - 1.9%
-     - 0.50%
-     - 0.56%
+     - 1.64%
+     - 1.61%
+   * - worst partition and the top to it, full-load window (power-reports-2)
+     - 2.4%
+     - 1.88%
+     - 1.87%
+   * - the same at 1.25 times full-load power (power-reports-2)
+     - 3%
+     - 2.35%
+     - 2.34%
 
 Over the full-load window of the workload run at SS, the standard cells of the
-whole block draw 89.0 mW (own-checks-2). The idle run draws 6.4% of that,
-and the partial run, with two partitions busy, 34.0%. The 48 SRAMs draw about
-156 mW at full load (own-checks-1), a figure that rests on their typical-only
-view.
+whole block draw 86.3 mW (power-reports-2). The idle run draws 6.4% of that,
+and the partial run, with two partitions busy, 33.4%. The 48 SRAMs are counted
+at 1.8 mW each, 86.4 mW at full load. Their typical-only view gives 155.5 mW,
+so the SRAM figure is an estimate. ``make power-reports`` gives power by level
+and partition and the drop per rail for each bench window.
 
 Views
 -----
@@ -400,15 +405,6 @@ path of the block as a prefix.
 Known limits
 ------------
 
-* The top is not signed off. pvc_top-signoff-2 ends with SIGNOFF FAIL on setup
-  (-77.7 ps at SS in ``func``, 78 endpoints on the core clock gate's enable),
-  on the levels check, since the partition GDS was written again after its own
-  run, and on the record, which is written once the top passes. Its mutants
-  are open at 83.3% caught against 85%. Flat timing across both levels misses
-  by 80.1 ps on the same enable (own-checks-2). The RTL now gates the strip by
-  stretch to remove that miss. The figures of this manual are those of the
-  layout before that change, and the views are written again from the next
-  one.
 * The kit's extraction rules hold one model, so the SPEF of every corner is
   the same extraction. Interconnect corners are not covered.
 * The SRAMs have a typical view only. Timing through them takes a 10% derate,
@@ -421,6 +417,12 @@ Known limits
   has no DRC deck beyond that of its flow.
 * The record latency of 16 cycles holds without contention only. A codeword
   whose first beat arrives within 16 cycles of its slot's last fill beat or
-  release may find the slot in either state (Interface, section "Requests that
-  meet").
-* Sign-off items that are still open are listed in signoff/pending.
+  release, or before the last beat of that fill is written into its macro, may
+  find the slot in either state (Interface, section "Requests that meet").
+  While the partition's fill sink is backed up, a slot was seen FILLING 26
+  cycles after its last fill beat.
+* The partition's own static drop over the full-load window is 0.51% on
+  ``VSS`` against its 0.5% share (power-reports-2). The top's share is used to
+  1.4% at most, so the sum stays within 2.4%.
+* The top's drop in the power reports takes each partition as one load at its
+  centre line and is an upper bound.

@@ -178,3 +178,43 @@ clock tree is built they are taken with ideal clocks.
      - 0
      - not read
      - die 290,000
+   * - pvc_part-signoff-4
+     - clean make signoff of 75f0e28, partition whole run with --record
+     - +44.7
+     - 0
+     - +16.4 (FF)
+     - 0
+     - 0
+     - die 25,965, cells 5,879 (56.5%)
+   * - pvc_top-signoff-3
+     - clean make signoff of 75f0e28, top whole run with --record
+     - +10.4
+     - 0
+     - +18.0 (FF)
+     - 0
+     - 0
+     - die 290,000
+   * - own-checks-3
+     - own checks on the layouts of pvc_part-signoff-4 and pvc_top-signoff-3
+     - +9.4 (flat)
+     - 0
+     - +15.2 (flat)
+     - not read
+     - not read
+     - not read
+   * - power-reports-1
+     - power and drop of the bench windows, layouts of sign-off 2
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read
+   * - power-reports-2
+     - power and drop of the bench windows, layouts of the clean make signoff
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read

@@ -1,5 +1,5 @@
 pvc_part sign-off 3: the partition GDS streamed with cleared dates
-=================================================================
+==================================================================
 
 The partition GDS is now streamed by a rule that redoes it only when the
 routed DEF or the kit's views change, and the dates in its headers are

@@ -1,5 +1,5 @@
 pvc_top clock tree 3: strip gated by stretch
-===========================================
+============================================
 
 The RTL of commit "Gate the top's strip by stretch" replaces the single core
 gate by seven: a central gate, a gate for each quarter-point node group and
