@@ -65,16 +65,68 @@ $(TOP_HANDOFF)/pvc_top.v: $(TOP)/final.v
 
 views: $(PART_HANDOFF_VIEWS) $(TOP_HANDOFF_VIEWS)
 
+# port timing of each level's views against its flat netlists, under the
+# same neutral constraints, at each input slew (ps) and output load (fF)
+VIEW_TIMING := $(HANDOFF)/timing
+VIEW_TIMING_CORNERS := SS FF
+VIEW_TIMING_POINTS := 10/2 80/20
+VIEW_TIMING_LIMIT := 5
+VIEW_TIMING_RESULTS := $(foreach level,pvc_part pvc_top,$(foreach corner,$(VIEW_TIMING_CORNERS),\
+  $(foreach side,flat view,$(VIEW_TIMING)/$(level)_$(corner)_$(side).result)))
+
+# $(call view_timing,LEVEL,CORNER,SIDE,INPUTS,RESULT)
+view_timing = mkdir -p $(dir $(5)) && rm -f $(5) && VIEW_LEVEL=$(1) VIEW_CORNER=$(2) VIEW_SIDE=$(3) \
+  VIEW_SDC=constraints/$(1)/func.sdc VIEW_POINTS="$(VIEW_TIMING_POINTS)" VIEW_PCLK_INPUTS="apb_* presetn" \
+  VIEW_RESULT=$(5) $(4) $(call layout,scripts/view_timing.tcl,$(basename $(5)).log) > /dev/null
+
+$(VIEW_TIMING)/%_harness.v: $(BUILD)/%/final.v scripts/view_harness.py
+	mkdir -p $(@D)
+	python3 scripts/view_harness.py $< $* $@
+
+$(VIEW_TIMING)/pvc_part_%_flat.result: $(PART)/final.v $(PART)/final.spef scripts/view_timing.tcl constraints/pvc_part/func.sdc
+	$(call view_timing,pvc_part,$*,flat,VIEW_NETLIST=$(PART)/final.v VIEW_SPEF=$(PART)/final.spef,$@)
+
+$(VIEW_TIMING)/pvc_part_%_view.result: $(PART_HANDOFF)/pvc_part_%.lib $(VIEW_TIMING)/pvc_part_harness.v scripts/view_timing.tcl constraints/pvc_part/func.sdc
+	$(call view_timing,pvc_part,$*,view,VIEW_LIB=$< VIEW_NETLIST=$(VIEW_TIMING)/pvc_part_harness.v,$@)
+
+$(VIEW_TIMING)/pvc_top_%_flat.result: $(PART)/final.v $(PART)/final.spef $(TOP)/final.v $(TOP_HANDOFF)/pvc_top_%.spef \
+  scripts/view_timing.tcl scripts/flat_design.tcl constraints/pvc_top/func.sdc
+	$(call view_timing,pvc_top,$*,flat,FLAT_CORNER=$* FLAT_PART_NETLIST=$(PART)/final.v FLAT_PART_SPEF=$(PART)/final.spef \
+	  FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_TOP_SPEF=$(TOP_HANDOFF)/pvc_top_$*.spef,$@)
+
+$(VIEW_TIMING)/pvc_top_%_view.result: $(TOP_HANDOFF)/pvc_top_%.lib $(VIEW_TIMING)/pvc_top_harness.v scripts/view_timing.tcl constraints/pvc_top/func.sdc
+	$(call view_timing,pvc_top,$*,view,VIEW_LIB=$< VIEW_NETLIST=$(VIEW_TIMING)/pvc_top_harness.v,$@)
+
+# the partition's views in the top against the flat hierarchy, under the top's constraints
+VIEW_CONTEXT_RESULTS := $(foreach corner,$(VIEW_TIMING_CORNERS),\
+  $(foreach side,flat view,$(VIEW_TIMING)/pvc_part_$(corner)_context_$(side).result))
+view_context = VIEW_CONTEXT=1 FLAT_CORNER=$(1) FLAT_PART_NETLIST=$(PART)/final.v FLAT_PART_SPEF=$(PART)/final.spef \
+  FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_TOP_SPEF=$(TOP_HANDOFF)/pvc_top_$(1).spef
+
+$(VIEW_TIMING)/pvc_part_%_context_flat.result: $(PART)/final.v $(PART)/final.spef $(TOP)/final.v $(TOP_HANDOFF)/pvc_top_%.spef \
+  scripts/view_timing.tcl scripts/flat_design.tcl constraints/pvc_top/func.sdc
+	$(call view_timing,pvc_part,$*,flat,$(call view_context,$*) VIEW_SDC=constraints/pvc_top/func.sdc,$@)
+
+$(VIEW_TIMING)/pvc_part_%_context_view.result: $(PART_HANDOFF)/pvc_part_%.lib $(TOP)/final.v $(TOP_HANDOFF)/pvc_top_%.spef \
+  scripts/view_timing.tcl constraints/pvc_top/func.sdc
+	$(call view_timing,pvc_part,$*,view,$(call view_context,$*) VIEW_LIB=$< VIEW_SDC=constraints/pvc_top/func.sdc,$@)
+
+check_view_timing = python3 scripts/check_view_timing.py --limit $(VIEW_TIMING_LIMIT) $(1)
+
 # abstracts and timing views of both levels against their final layouts
 check_views = python3 scripts/check_views.py --design $(1) --def $(2) --lef $(3) \
   $(foreach corner,$(VIEW_CORNERS),--lib $(4)_$(corner).lib)
 
-.PHONY: check-views check-views-bad
-check-views: $(PART_HANDOFF_VIEWS) $(TOP_HANDOFF_VIEWS) $(PART)/final.def $(TOP)/final.def scripts/check_views.py
+.PHONY: check-views check-views-bad check-views-timing-bad
+check-views: $(PART_HANDOFF_VIEWS) $(TOP_HANDOFF_VIEWS) $(PART)/final.def $(TOP)/final.def scripts/check_views.py \
+  $(VIEW_TIMING_RESULTS) $(VIEW_CONTEXT_RESULTS) scripts/check_view_timing.py
 	@status=0; \
 	$(call check_views,pvc_part,$(PART)/final.def,$(PART_HANDOFF)/pvc_part.lef,$(PART_HANDOFF)/pvc_part) || status=1; \
 	$(call check_views,pvc_top,$(TOP)/final.def,$(TOP_HANDOFF)/pvc_top.lef,$(TOP_HANDOFF)/pvc_top) || status=1; \
-	echo "$$([ $$status -eq 0 ] && echo PASS || echo FAIL) check-views: LEF and Liberty of both levels against their layouts"; \
+	$(call check_view_timing,$(VIEW_TIMING) --levels pvc_part pvc_top --corners $(VIEW_TIMING_CORNERS)) || status=1; \
+	$(call check_view_timing,$(VIEW_TIMING) --context --levels pvc_part --corners $(VIEW_TIMING_CORNERS)) || status=1; \
+	verdict=$$([ $$status -eq 0 ] && echo PASS || echo FAIL); \
+	echo "$$verdict check-views: LEF and Liberty of both levels against their layouts, arcs within $(VIEW_TIMING_LIMIT) ps of the flat netlists"; \
 	exit $$status
 
 # a top abstract 50 um narrower than the die, without its ground pin and with
@@ -96,3 +148,16 @@ check-views-bad: $(TOP_HANDOFF_VIEWS) $(TOP)/final.def scripts/check_views.py
 	  grep -q "^FAIL lef_$$rule\|^FAIL lib_$$rule" $(HANDOFF)/bad/check_views.log || \
 	    { echo "the check missed the broken $$rule"; exit 1; }; \
 	done
+
+# the partition's view at SS with the delays of one output 20 ps faster must fail
+check-views-timing-bad: $(PART_HANDOFF)/pvc_part_SS.lib $(VIEW_TIMING)/pvc_part_SS_flat.result \
+  $(VIEW_TIMING)/pvc_part_harness.v scripts/view_arc_faster.py scripts/check_view_timing.py
+	@rm -rf $(VIEW_TIMING)/bad && mkdir -p $(VIEW_TIMING)/bad
+	@python3 scripts/view_arc_faster.py $< 'rd_ready[1]' 20 $(VIEW_TIMING)/bad/pvc_part_SS.lib
+	@cp $(VIEW_TIMING)/pvc_part_SS_flat.result $(VIEW_TIMING)/bad/
+	@$(call view_timing,pvc_part,SS,view,VIEW_LIB=$(VIEW_TIMING)/bad/pvc_part_SS.lib \
+	  VIEW_NETLIST=$(VIEW_TIMING)/pvc_part_harness.v,$(VIEW_TIMING)/bad/pvc_part_SS_view.result)
+	@if $(call check_view_timing,$(VIEW_TIMING)/bad --levels pvc_part --corners SS) > $(VIEW_TIMING)/bad/check.log; then \
+	  echo "the check passed a view with rd_ready[1] 20 ps faster"; cat $(VIEW_TIMING)/bad/check.log; exit 1; fi
+	@cat $(VIEW_TIMING)/bad/check.log
+	@grep -q '^  rd_ready\[1\] max_fall' $(VIEW_TIMING)/bad/check.log || { echo "the check did not name rd_ready[1]"; exit 1; }

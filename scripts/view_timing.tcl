@@ -1,0 +1,158 @@
+# Port timing of one level at one corner, either from its flat netlists with
+# parasitics or from its Liberty view in a harness, under the same neutral
+# constraints, so that the two can be compared arc by arc.
+
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+set level $::env(VIEW_LEVEL)
+set corner $::env(VIEW_CORNER)
+set side $::env(VIEW_SIDE)
+set result $::env(VIEW_RESULT)
+
+# the partition's views in the top, against the flat hierarchy, under the
+# top's own constraints
+if {[info exists ::env(VIEW_CONTEXT)]} {
+  if {$side eq "flat"} {
+    source scripts/flat_design.tcl
+  } else {
+    set libraries [dict get {SS SLOW_LIBS TT TYPICAL_LIBS FF FAST_LIBS} $corner]
+    foreach lib [concat $::env($libraries) $::env(MACRO_LIBS) $::env(VIEW_LIB)] {
+      read_liberty $lib
+    }
+    read_verilog $::env(FLAT_TOP_NETLIST)
+    link_design pvc_top
+    read_spef $::env(FLAT_TOP_SPEF)
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+
+  set out [open $result w]
+  puts $out "# $level $corner $side in pvc_top"
+  set count 0
+  foreach pin [get_pins u_part*/*] {
+    set name [get_full_name $pin]
+    if {[string match */clk $name]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "output"} {
+      set values {}
+      # a pin that nothing drives has no arrival
+      foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+        set arrival [get_property $pin $property]
+        lappend values [expr {$arrival eq "" ? "INF" : $arrival}]
+      }
+      puts $out "out top $name $values"
+    } else {
+      puts $out "in top $name [get_property $pin slack_max] [get_property $pin slack_min]"
+    }
+    incr count
+  }
+  puts $out "end"
+  close $out
+  puts "view timing $level $corner $side in pvc_top: $count pins"
+  exit 0
+}
+
+# netlists
+if {$side eq "flat" && $level eq "pvc_top"} {
+  source scripts/flat_design.tcl
+} else {
+  set libraries [dict get {SS SLOW_LIBS TT TYPICAL_LIBS FF FAST_LIBS} $corner]
+  foreach lib [concat $::env($libraries) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
+  foreach name {VIEW_NETLIST VIEW_SPEF VIEW_LIB} {
+    if {[info exists ::env($name)] && ![file exists $::env($name)]} {
+      puts "FAIL missing $::env($name)"
+      exit 1
+    }
+  }
+  if {$side eq "flat"} {
+    read_verilog $::env(VIEW_NETLIST)
+    link_design $level
+    read_spef $::env(VIEW_SPEF)
+  } else {
+    read_liberty $::env(VIEW_LIB)
+    read_verilog $::env(VIEW_NETLIST)
+    link_design view_harness
+  }
+}
+
+# neutral constraints
+# Both sides see the same clocks, derates, input slews and loads. The two
+# clocks are taken apart, since crossings are bounded by the level's own
+# constraints and carry no arc.
+create_clock -name clk -period 833.3 [get_ports clk]
+set clock_ports [get_ports clk]
+if {[llength [get_ports -quiet pclk]]} {
+  create_clock -name pclk -period 10000 [get_ports pclk]
+  set_false_path -from [get_clocks clk] -to [get_clocks pclk]
+  set_false_path -from [get_clocks pclk] -to [get_clocks clk]
+  lappend clock_ports [get_ports pclk]
+}
+set_propagated_clock [all_clocks]
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the level's functional mode holds its test inputs constant
+set constant {}
+set file [open $::env(VIEW_SDC)]
+set sdc [read $file]
+close $file
+foreach {-> value patterns} [regexp -all -inline {set_case_analysis (\d) \[get_ports \{?([^\]\}]+)\}?\]} $sdc] {
+  foreach port [get_ports $patterns] {
+    set_case_analysis $value $port
+    lappend constant [get_full_name $port]
+  }
+}
+
+# and its exceptions on ports, such as the untimed hold of an asynchronous reset
+foreach line [split $sdc \n] {
+  if {[regexp {^set_false_path( -setup| -hold)? -(from|to) \[get_ports [^\]]+\]$} $line]} {
+    eval $line
+  }
+}
+
+set inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in {clk pclk} || $name in $constant} {
+    continue
+  }
+  set clock clk
+  foreach pattern $::env(VIEW_PCLK_INPUTS) {
+    if {[string match $pattern $name]} {
+      set clock pclk
+    }
+  }
+  set_input_delay 0 -clock $clock $port
+  lappend inputs $port
+}
+set_output_delay 0 -clock clk [all_outputs]
+
+# arrivals at each output and required times at each input, at each point
+set out [open $result w]
+puts $out "# $level $corner $side"
+foreach point $::env(VIEW_POINTS) {
+  lassign [split $point /] slew load
+  set_input_transition $slew [all_inputs]
+  set_load $load [all_outputs]
+  foreach port [all_outputs] {
+    set values {}
+    foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+      lappend values [get_property $port $property]
+    }
+    puts $out "out $point [get_full_name $port] $values"
+  }
+  foreach port $inputs {
+    puts $out "in $point [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]"
+  }
+}
+puts $out "end"
+close $out
+puts "view timing $level $corner $side: [llength [all_outputs]] outputs, [llength $inputs] inputs"
