@@ -159,19 +159,28 @@ the partition's ``rec_*`` pins, so neither adds a cycle.
    * - partition, both lanes ending in one cycle on one bank pair
      -
      - 10 at most
+   * - top, register of each partition's record valid (section "Strip gates")
+     - ``pvc_top``
+     - 1
    * - top, merge tree to ``rec_*``
      - ``pvc_rec_merge``
-     - 3 (5 allowed)
+     - 3
+   * - edge at which ``rec_tvalid`` is first sampled high
+     -
+     - 1
    * - spare
      -
-     - 3
+     - 1
    * - total
      -
      - 16 at most
 
 When both lanes of a partition end in the same cycle, a bank conflict costs one
 cycle and lane 1's record follows lane 0's by one more, so the partition takes
-up to 10 cycles. The latency run of the testbench measures the whole path.
+up to 10 cycles. An uncontended codeword therefore takes 13 cycles. The
+latency run of the testbench measures the whole path and requires exactly 13
+cycles for each of its 17 uncontended codewords, so a grant, chip enable or
+address issued a cycle after the request fails it.
 
 Throughput
 ----------

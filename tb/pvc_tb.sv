@@ -421,6 +421,7 @@ module pvc_tb;
 
     // one codeword at a time, from idle lanes
     env.latency_max = 0;
+    env.latency_min = 1000;
     env.latency_count = 0;
     env.latency_on = 1'b1;
     foreach (channels[i]) begin
@@ -448,10 +449,17 @@ module pvc_tb;
     end
 
     $display("FIGURE record_latency %0d", env.latency_max);
+    $display("record latency from %0d to %0d cycles over %0d records", env.latency_min, env.latency_max, env.latency_count);
     if (env.latency_count < 17)
       env.fail($sformatf("only %0d latencies measured", env.latency_count));
     if (env.latency_max > 16)
       env.fail($sformatf("record latency %0d cycles, the limit is 16", env.latency_max));
+
+    // an uncontended lane is granted its macro in the cycle of the request, so
+    // a grant, chip enable or address a cycle late shows here as 14
+    if (env.latency_min != UNCONTENDED_LATENCY || env.latency_max != UNCONTENDED_LATENCY)
+      env.fail($sformatf("uncontended record latency from %0d to %0d cycles, expected %0d", env.latency_min,
+                         env.latency_max, UNCONTENDED_LATENCY));
   endtask
 
   int ready_phases [4][3] = '{'{70, 50, 60}, '{0, 100, 100}, '{100, 0, 30}, '{40, 80, 0}};

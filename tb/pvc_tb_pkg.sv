@@ -14,6 +14,7 @@ package pvc_tb_pkg;
   localparam int COUNT_MAX = 1023;
   localparam int FILL_ERR_MAX = 65535;
   localparam int FILL_CREDITS = 16;
+  localparam int UNCONTENDED_LATENCY = 13;
 
   // a codeword that starts this close to its slot's fill end may see either state
   localparam int SLOT_GUARD = 16;
@@ -268,6 +269,7 @@ package pvc_tb_pkg;
     bit           release_due;
     bit           latency_on;
     longint       latency_max;
+    longint       latency_min;
     int           latency_count;
 
     // seen at the outputs
@@ -673,6 +675,8 @@ package pvc_tb_pkg;
         longint latency = cycle - expected_records[c][0].last_cycle;
         if (latency > latency_max)
           latency_max = latency;
+        if (latency < latency_min)
+          latency_min = latency;
         latency_count++;
       end
     endfunction
