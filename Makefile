@@ -304,6 +304,12 @@ signoff: $(PART)/final.def $(PART)/final.gds $(PART_VIEWS) $(TOP)/final.def $(TO
 	done; \
 	exit $$status
 
+# worst slack of each interface's port paths in both levels' sign-off runs
+.PHONY: port-budgets
+port-budgets:
+	@python3 scripts/port_budgets.py $(PART_SIGNOFF) --design pvc_part
+	@python3 scripts/port_budgets.py $(TOP_SIGNOFF) --design pvc_top
+
 # flat timing, one session for each corner and mode
 flat_inputs = FLAT_CORNER=$(1) FLAT_PART_NETLIST=$(OWN_PART_NETLIST) FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) \
   FLAT_PART_SPEF=$(OWN_PART_PARASITICS)/$(1).spef FLAT_TOP_SPEF=$(OWN_TOP_PARASITICS)/$(1).spef
