@@ -289,6 +289,7 @@ OWN_TOP_DB ?= $(TOP)/final.odb
 
 # SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 4
 
 OWN_CHECKS := check-flat-timing check-clock-tree check-scan-shift check-reset-x check-floorplan-final \
   check-gating check-slvt check-power check-gate-windows check-views
@@ -296,8 +297,8 @@ OWN_CHECKS := check-flat-timing check-clock-tree check-scan-shift check-reset-x 
 .PHONY: signoff $(OWN_CHECKS)
 signoff: $(PART)/final.def $(PART)/final.gds $(PART_VIEWS) $(TOP)/final.def $(TOP)/final.gds
 	@mkdir -p $(OWN); status=0; \
-	signoff run signoff/pvc_part.toml -j 4 $(SIGNOFF_FLAGS) --out $(PART_SIGNOFF) || status=1; \
-	signoff run signoff/pvc_top.toml -j 4 $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF) || status=1; \
+	signoff run signoff/pvc_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(PART_SIGNOFF) || status=1; \
+	signoff run signoff/pvc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(OWN)/$$check.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL) $$check" $(OWN)/$$check.log | tail -1 || echo "FAIL $$check: no verdict"; \
