@@ -218,3 +218,11 @@ clock tree is built they are taken with ideal clocks.
      - not read
      - not read
      - not read
+   * - pvc_part-grid-1
+     - strap pairs at the row ends beside the macros, floorplan to GDS, sign-off ir, slack, routing, grid and drc
+     - +33.2
+     - 0
+     - +15.7 (FF)
+     - 0
+     - 0
+     - die 25,965, design area 14,400
