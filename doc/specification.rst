@@ -730,7 +730,12 @@ of the macro rows. Each macro is counted at 1.8 mW, which is about
 the power over the workload window at SS.
 
 A partition has rails on M1 and M2, straps on M5 and M6 over the macros' M4
-supply pins, and supply pins on M6. The top has rails and M5 and M6 straps in
+supply pins, and supply pins on M6. The regular M5 pitch does not follow the
+macro pairs, so a row end beside a macro can lie several microns of thin rail
+from its first via. Where the nearest regular M5 pair lies more than 1.35 um
+(a quarter of the pitch) inside such a row end, a pair of its own is placed
+0.2 um inside it, over the rows of the macro band only. Five of the six row
+ends in the macro channels have one. The top has rails and M5 and M6 straps in
 its own rows, straps on M7 over the whole die joining the partitions' M6 pins,
 and a mesh on M8 and M9 fed from bumps. The vias between M6 and M7 and between
 M8 and M9 are spread to cut pitches of 0.078 um and 0.114 um, because the grid
@@ -755,6 +760,9 @@ them. It writes them as the power sources of the top's sign-off configuration
    * - partition straps, M5
      - 0.12 um
      - 5.4 um
+   * - partition straps at the row ends beside the macros, M5
+     - 0.12 um
+     - one pair at each of five row ends
    * - partition straps, M6 (supply pins)
      - 0.288 um
      - 5.4 um
@@ -865,16 +873,20 @@ the hierarchy draws 11.7 mW idle, 55.0 mW in ``partial``
 times. No SRAM of the six idle partitions is enabled in the ``partial``
 window. Both ratio limits and the drop limit at 1.25 times full load are met.
 
-The partition's drop at full load is 0.48% on VDD and 0.51% on VSS against
-its 0.5% share, the same in every copy, so the VSS share is missed by 0.01%.
-It is worst at the row ends beside the macros at x = 77.3 um (y = 59.4 um and
-121.2 um). Sign-off's partition ``ir`` check, which takes the whole run's
-average power, reads 0.21%. The top's drop is an upper bound, because the
-solver takes each partition as one load whose current enters its M6 pins at
-the partition's centre line. The SRAM view gives 3.24 mW for an active macro
-at full load instead of 1.8 mW, and with that figure the drop at 1.25 times
-full load read 3.09% on VDD and 3.06% on VSS on the previous top layout
-(power-reports-1).
+The partition figures in the table are those of the layout before the strap
+pairs at the row ends were added. There the partition's drop at full load was
+0.48% on VDD and 0.51% on VSS against its 0.5% share, worst at the west row
+ends of bank 1's channel (x = 77.3 um), 5.1 um of rail from their first via.
+With those pairs, the same loads give 0.31% on VDD and 0.26% on VSS
+(pvc_part-grid-1), worst at clock buffers inside the bands. The hierarchy then
+reads 1.70% on VDD and 1.62% on VSS at full load, with the top's drop to the
+partition pins unchanged. Sign-off's partition ``ir`` check, which takes the
+whole run's average power, read 0.21% before the change and 0.15% after it. The
+top's drop is an upper bound, because the solver takes each partition as one
+load whose current enters its M6 pins at the partition's centre line. The SRAM
+view gives 3.24 mW for an active macro at full load instead of 1.8 mW, and with
+that figure the drop at 1.25 times full load read 3.09% on VDD and 3.06% on VSS
+on the previous top layout (power-reports-1).
 
 Interface budgets
 -----------------
