@@ -239,6 +239,46 @@ clear_port_rows
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_design
+
+# Timing repair takes a port buffer out where it finds one in its way, but
+# every switching port must keep one. An input left without gets its buffer
+# back beside its pin, and every port buffer is held from here on.
+set restored 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getName] in {clk pclk} || $net eq "NULL"} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set iterms [$net getITerms]
+  } else {
+    set iterms [list [$net getFirstOutput]]
+  }
+  if {![llength $iterms] || [lindex $iterms 0] eq "NULL"} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {[llength $iterms] == 1 && [string match BUF* [[$inst getMaster] getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    continue
+  }
+  if {[$bterm getIoType] ne "INPUT"} {
+    error "place: output [$bterm getName] is driven by [$inst getName] without a port buffer"
+  }
+  set name port_buffer_$restored
+  set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name $name -net_name $name]
+  set_dont_touch $buffer
+  set pin [$bterm getBBox]
+  [$block findInst [get_full_name $buffer]] setLocation [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - 1000)}] \
+    [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - 1000)}]
+  puts "place: port buffer put back on [$bterm getName]"
+  incr restored
+}
+if {$restored} {
+  estimate_parasitics -placement
+  repair_timing -setup -skip_pin_swap -repair_tns 100
+}
+
 detailed_placement
 clear_port_rows
 check_placement
