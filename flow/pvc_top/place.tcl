@@ -242,7 +242,7 @@ repair_design
 
 # Timing repair takes a port buffer out where it finds one in its way, but
 # every switching port must keep one. An input left without gets its buffer
-# back beside its pin, and every port buffer is held from here on.
+# back beside its pin, held from here on.
 set restored 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -259,7 +259,6 @@ foreach bterm [$block getBTerms] {
   }
   set inst [[lindex $iterms 0] getInst]
   if {[llength $iterms] == 1 && [string match BUF* [[$inst getMaster] getName]]} {
-    set_dont_touch [get_cells [$inst getName]]
     continue
   }
   if {[$bterm getIoType] ne "INPUT"} {
