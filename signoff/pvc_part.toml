@@ -116,3 +116,7 @@ fails = "bench:run/test=vectors"
 [[fault]]
 patch = "tests/cases/faults/ready_in_reset.patch"
 fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/cases/faults/ready_in_reset_edge.patch"
+fails = "bench:run/test=resets"

@@ -93,3 +93,7 @@ fails = "bench:run/test=actstall"
 [[fault]]
 patch = "tests/cases/faults/apb_reset_without_error.patch"
 fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/cases/faults/ready_in_reset_edge.patch"
+fails = "bench:run/test=resets"

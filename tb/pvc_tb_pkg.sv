@@ -18,6 +18,12 @@ package pvc_tb_pkg;
   // a codeword that starts this close to its slot's fill end may see either state
   localparam int SLOT_GUARD = 16;
 
+  // rst_n is first sampled low at edge 1 of a core reset. the top's internal reset
+  // is asserted at edge 2 and each partition's at edge 4, so fill_tready is 0 from
+  // the sample at edge 3 and rd_ready from the one at edge 5
+  localparam int TOP_READY_LOW_EDGE = 3;
+  localparam int PART_READY_LOW_EDGE = 5;
+
   // register map
   localparam int ADDR_ID = 'h000;
   localparam int ADDR_CHECK_MASK = 'h010;
@@ -814,9 +820,17 @@ package pvc_tb_pkg;
 
       // ready and valid outputs stay low around a core reset
       if (!reset_fault_noted) begin
-        if (!rst_n && reset_edges >= 6 && {rd_ready, fill_tready, rec_tvalid, act_valid, rel_valid} !== '0) begin
-          fail($sformatf("outputs not idle %0d cycles into the core reset: rd_ready %h fill_tready %b valids %b%b%b",
-                         reset_edges, rd_ready, fill_tready, rec_tvalid, act_valid, rel_valid));
+        if (!rst_n && reset_edges >= TOP_READY_LOW_EDGE && fill_tready !== 1'b0) begin
+          fail($sformatf("fill_tready %b at edge %0d of the core reset", fill_tready, reset_edges));
+          reset_fault_noted = 1'b1;
+        end
+        if (!rst_n && reset_edges >= PART_READY_LOW_EDGE && rd_ready !== '0) begin
+          fail($sformatf("rd_ready %h at edge %0d of the core reset", rd_ready, reset_edges));
+          reset_fault_noted = 1'b1;
+        end
+        if (!rst_n && reset_edges >= 6 && {rec_tvalid, act_valid, rel_valid} !== '0) begin
+          fail($sformatf("valid outputs %b%b%b %0d cycles into the core reset", rec_tvalid, act_valid, rel_valid,
+                         reset_edges));
           reset_fault_noted = 1'b1;
         end
         if (rst_n && started && last_reset_edges >= 6 && up_edges <= 4 && rd_ready !== '0) begin
