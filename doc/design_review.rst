@@ -182,8 +182,10 @@ test or flow run that covers it.
      - The Interface manual now gives the slot states and the window of a read
        meeting a fill in terms of the last beat's write into its macro, which
        is what the design does. No design change.
-     - ``backlog`` fills the sink to its credit limit; no run reads a slot at
-       the edge of the window while the sink is backed up (open)
+     - ``backlog``: a one-beat packet among backed-up packets, its write edge
+       found from the fill port, and reads of the slot with their first beat
+       one cycle before that edge (not ready), at it (not ready) and one cycle
+       after it (READY, 21 cycles after the last fill beat)
 
 Both levels are judged by one ``make signoff`` from a clean checkout (runs
 pvc_part-signoff-4 and pvc_top-signoff-3), which closes the shares of rows 9

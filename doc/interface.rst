@@ -508,10 +508,11 @@ Requests that meet
        slot may see old or new words (free), and every later record of that use
        carries fill error.
    * - a codeword's first beat within 16 cycles of its slot's last fill beat
-       or release transfer, or before the last beat of that fill is written
-       into its macro
+       or release transfer, or at or before the edge at which the last beat
+       of that fill is written into its macro
      - The slot may be seen in either state, and the outcome follows that
-       state.
+       state. A first beat after that edge and more than 16 cycles after the
+       last fill beat sees the slot READY.
    * - a repeated read of one pair
      - The first valid codeword sets the pair; later ones get repeated read.
        Two lanes reading one pair at once: the lane whose record is formed first
@@ -624,7 +625,9 @@ clock of their own domain, so they are asserted and released at clock edges.
 The internal core reset of a partition is asserted four ``clk`` cycles after
 ``rst_n`` falls at the top and released four cycles after it rises; the top's
 own logic is two cycles behind ``rst_n``. ``rd_ready`` follows the internal
-reset of its partition, and every other ready output follows the top's. The
+reset of its partition, and every other ready output follows the top's.
+Counting the first rising edge of ``clk`` at which ``rst_n`` is low as edge 1,
+``fill_tready`` is 0 from edge 3 on and ``rd_ready`` from edge 5 on. The
 top's fill tree and configuration bus take more than two cycles from the ports
 to the partitions, so nothing reaches a partition before its own release. A
 transfer may be presented in the first cycle after a reset; it is accepted as

@@ -193,20 +193,47 @@ memory plan allows this in any combination of slots and banks:
 Lanes have priority at a macro, and fill waits in the fill sink. The sink keeps
 one queue per macro, and the queues share 16 entries, which match the top's 16
 credits per partition. Either queue can hold all 16 entries, so each is 16
-deep. An entry returns its credit when it moves into the macro's write
-request. Sixteen credits cover the round trip of about ten cycles from the
-top's credit counter through the fill tree into the partition and back, so
-credits do not hold fill back at one beat per cycle.
+deep. The head entry of a queue moves into the macro's write request whenever
+the request register is empty or its write is granted, and the write is
+granted in the first cycle in which no lane asks for the macro. An entry
+returns its credit when it moves into the write request.
+
+.. list-table:: Credit loop of one partition, from an entry that moves into its write request in cycle T
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - cycle
+   * - credit counted in the sink's register of owed credits
+     - T + 1
+   * - ``fill_credit`` pulse at the partition pin
+     - T + 2
+   * - credit in the top's ungated and gated credit registers
+     - T + 3, T + 4
+   * - the top sends the next beat for the partition, which the credit allows in the same cycle
+     - T + 4
+   * - beat in the quarter-point node, the pair node and the sink's input register
+     - T + 5 to T + 7
+   * - beat in its queue
+     - T + 8
+
+An entry that leaves a queue is therefore replaced at the earliest seven
+cycles later, and 16 credits cover that loop, so credits do not hold fill back
+at one beat per cycle. The top holds up to three beats besides the credits.
+While a partition has no credit left and the fill port keeps offering its
+beats, the fill port takes beat n + 19 of that partition exactly five cycles
+after beat n moves into its write request, and the next entry of the queue
+moves up in the cycle in which the write of beat n is granted. The testbench
+finds the write of a backed-up beat in this way.
 
 A queue backs up only while the lanes hold its macro more often than fill
 leaves it free. A lane asks for a macro once per word of four beats, or once
 per codeword for codewords of up to four beats, and a partition hands over at
-most one record every two cycles, so the lanes hold a macro in at most about
-one cycle of three. A packet writes its words into alternate macros, and only
-packets of one beat, which write word 0 alone, load the macro 0 queue faster
-than that. With such packets the queue grows until the top has no credit left
-for the partition, and the entries that are missing from 16 are then beats and
-credits in flight.
+most one record every two cycles, so the lanes hold a macro in about one
+cycle of three over a long stretch. A packet writes its words into alternate
+macros, and only packets of one beat, which write word 0 alone, load the
+macro 0 queue faster than that. With such packets the queue grows until the
+top has no credit left for the partition.
 
 The read-return buffer of each lane (``RB_DEPTH`` beats) absorbs the cycles in
 which the compare waits for its words. ``rd_ready`` is registered and falls
@@ -1106,7 +1133,8 @@ records and entries. The partition's sign-off uses the same testbench with
      - each reset alone and both together in mid-traffic at their minimum
        length from a random start state, a core reset in each ``pclk`` cycle
        of an APB read and write, a core reset whose first cycle has no slot
-       event, a transfer in the first cycle after each reset
+       event, a transfer in the first cycle after each reset, ready outputs
+       at 0 from the edge after each internal reset is asserted
      -
    * - ``gated``
      - a codeword arriving at a partition whose gates are all closed
@@ -1125,7 +1153,11 @@ records and entries. The partition's sign-off uses the same testbench with
        queue of the fill sink holds the fill back, with words 0 to 2 of six
        slots written once inside each backlog and read back, ``fill_tready``
        high for the first 16 beats into an empty sink, a whole packet at one
-       beat per cycle afterwards, and the fill-error counters
+       beat per cycle afterwards, and the fill-error counters; then, in
+       partition 0 from four core resets, a one-beat packet into a FREE slot
+       among backed-up packets, its write edge found from the fill port
+       (section "Throughput"), and a read of that slot whose first beat is one
+       cycle before that edge, at it and one cycle after it
      -
 
 Sign-off is the ``signoff`` command at each level, configured in

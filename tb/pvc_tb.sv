@@ -1343,6 +1343,86 @@ module pvc_tb;
     settle();
   endtask
 
+  // fill window edge under backlog. both lanes of partition p hold macro 0 with
+  // one-beat codewords while one-beat packets into slot 7 back up in the sink,
+  // and a one-beat packet into the FREE slot WINDOW_SLOT waits among them. every
+  // pass starts from a core reset, so the passes repeat each other to the cycle
+  localparam int WINDOW_SLOT = 3;
+  localparam int WINDOW_AHEAD = 60;
+  localparam int WINDOW_BEHIND = 40;
+
+  // the top holds three beats besides the 16 credits, so with no credit left the
+  // fill port takes beat n + 19 five cycles after beat n moves into its write
+  // request. the next entry moves up at the edge at which the write is granted,
+  // which is the edge at which the macro takes the word
+  localparam int CREDIT_BEATS = FILL_CREDITS + 3;
+  localparam int CREDIT_CYCLES = 5;
+
+  // cycles count from the pass's first fill beat offered
+  task automatic window_pass(int p, longint first_beat, bit either_state, output longint target_cycle,
+                             output longint write_edge, output longint seen_first, output bit not_ready);
+    longint base;
+
+    core_reset(40);
+    tick(48);
+    env.fill_accept_log.delete();
+    env.log_fill = 1'b1;
+    for (int i = 0; i < 80; i++)
+      env.queue_codeword(2 * p, codeword(0, 0, 0, FLIP_DENSITY, 2, 1));
+    for (int i = 0; i < 16; i++)
+      env.queue_codeword(2 * p + 1, codeword(0, 0, 1, FLIP_DENSITY, 2, 1));
+    tick(12);
+
+    base = env.cycle;
+    for (int i = 0; i < WINDOW_AHEAD; i++)
+      env.queue_fill(p, 7, DATA_RANDOM, 1);
+    env.queue_fill(p, WINDOW_SLOT, DATA_RANDOM, 1);
+    for (int i = 0; i < WINDOW_BEHIND; i++)
+      env.queue_fill(p, 7, DATA_RANDOM, 1);
+    if (first_beat >= 0) begin
+      while (env.cycle < base + first_beat - 1)
+        tick();
+      env.either_state_next[2 * p + 1] = either_state;
+      env.queue_codeword(2 * p + 1, codeword(WINDOW_SLOT, 0, 0, FLIP_DENSITY, 3, 4));
+    end
+    settle();
+    env.log_fill = 1'b0;
+
+    target_cycle = env.fill_accept_log[WINDOW_AHEAD] - base;
+    write_edge = env.fill_accept_log[WINDOW_AHEAD + CREDIT_BEATS + 1] - CREDIT_CYCLES - base;
+    seen_first = env.codeword_first_cycle[2 * p + 1] - base;
+    not_ready = env.last_record[2 * p + 1][13];
+  endtask
+
+  // a first beat at or before the write edge may see either state, and one after
+  // it, more than 16 cycles after the last fill beat, must see READY
+  task automatic fill_window_edge(int p);
+    longint target_cycle;
+    longint planned;
+    longint write_edge;
+    longint seen_first;
+    bit     not_ready;
+    string  outcome = "";
+
+    window_pass(p, -1, 1'b0, target_cycle, planned, seen_first, not_ready);
+    if (planned - 1 - target_cycle <= longint'(SLOT_GUARD))
+      env.fail($sformatf("stimulus: slot %0d written %0d cycles after its last fill beat, inside the 16-cycle window",
+                         WINDOW_SLOT, planned - target_cycle));
+
+    for (int offset = -1; offset <= 1; offset++) begin
+      window_pass(p, planned + offset, offset <= 0, target_cycle, write_edge, seen_first, not_ready);
+      if (write_edge != planned || seen_first != planned + offset)
+        env.fail($sformatf("stimulus: pass %0d wrote at %0d and read at %0d, planned %0d and %0d", offset, write_edge,
+                           seen_first, planned, planned + offset));
+      else if (offset > 0 && not_ready)
+        env.fail($sformatf("slot %0d not ready for a first beat one cycle after its write, %0d cycles after the fill",
+                           WINDOW_SLOT, seen_first - target_cycle));
+      outcome = {outcome, $sformatf(" %0d:", offset), not_ready ? " not ready" : " READY    "};
+    end
+    $display("p%0d fill window: last beat of slot %0d at cycle %0d, written at edge %0d; first beat at the write edge%s",
+             p, WINDOW_SLOT, target_cycle, planned, outcome);
+  endtask
+
   task automatic test_backlog();
     env.watchdog_cycles = 60000;
     for (int s = 1; s < SLOTS; s++)
@@ -1366,6 +1446,7 @@ module pvc_tb;
       settle();
     end
     check_fill_errors();
+    fill_window_edge(0);
   endtask
 
   // vector cases

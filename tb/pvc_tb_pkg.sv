@@ -242,10 +242,16 @@ package pvc_tb_pkg;
     longint codeword_last_log [CHANNELS][$];
     bit     log_codewords;
 
+    // the next codeword of a channel may see its slot in either state
+    bit     either_state_next [CHANNELS];
+    bit     codeword_either_state [CHANNELS];
+
     // fill packets in flight
-    bit fill_open [PARTITIONS];
-    int fill_slot [PARTITIONS];
-    int fill_beats [PARTITIONS];
+    bit     fill_open [PARTITIONS];
+    bit     log_fill;
+    longint fill_accept_log [$];
+    int     fill_slot [PARTITIONS];
+    int     fill_beats [PARTITIONS];
 
     // expected outputs
     expected_record_t expected_records [CHANNELS][$];
@@ -255,6 +261,7 @@ package pvc_tb_pkg;
     int               tie_seen [64];
     int               records_pushed [CHANNELS];
     int               records_received [CHANNELS];
+    logic [127:0]     last_record [CHANNELS];
 
     // records of both lanes that end on one edge leave lane 0 first
     bit lane_order_check;
@@ -490,6 +497,9 @@ package pvc_tb_pkg;
         codeword_first_ok[c] = slot_usable(p, slot);
         codeword_use[c] = slot_use[p][slot];
         codeword_first_cycle[c] = cycle;
+        codeword_either_state[c] = either_state_next[c];
+        codeword_data_free[c] = either_state_next[c];
+        either_state_next[c] = 1'b0;
         if (slot_state[p][slot] == READY && cycle - slot_fill_end[p][slot] <= longint'(SLOT_GUARD))
           fail($sformatf("stimulus: channel %0d starts a codeword %0d cycles after the fill of p%0d slot %0d",
                          c, cycle - slot_fill_end[p][slot], p, slot));
@@ -588,6 +598,8 @@ package pvc_tb_pkg;
       end
       if (codeword_flag_free[c])
         e.mask[16] = 1'b0;
+      if (codeword_either_state[c])
+        e.mask[13] = 1'b0;
       if (group >= 0 || page == 3)
         e.mask[14] = 1'b0;
       e.last_cycle = cycle;
@@ -707,6 +719,7 @@ package pvc_tb_pkg;
       end
       e = expected_records[c].pop_front();
       records_received[c]++;
+      last_record[c] = r;
       if (c % 2 == 1 && lane1_sequence[c / 2].size() != 0 && lane1_sequence[c / 2][0] == records_received[c] - 1) begin
         if (records_received[c - 1] <= lane0_sequence[c / 2][0])
           fail($sformatf("p%0d: a lane 1 record left before the lane 0 record that ended on the same edge", c / 2));
@@ -897,8 +910,11 @@ package pvc_tb_pkg;
           if (rd_valid[c] && rd_ready[c] === 1'b1)
             read_beat(c, rd_data[32 * c +: 32], int'(rd_slot[3 * c +: 3]), int'(rd_page[2 * c +: 2]),
                       int'(rd_ref[c]), rd_last[c]);
-        if (fill_tvalid && fill_tready === 1'b1)
+        if (fill_tvalid && fill_tready === 1'b1) begin
           fill_beat(fill_tdata, int'(fill_tdest), int'(fill_tuser), fill_tlast);
+          if (log_fill)
+            fill_accept_log.push_back(cycle);
+        end
       end
 
       // read drivers
