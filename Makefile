@@ -53,6 +53,7 @@ FORCE:
 
 -include model/model.mk tb/bench.mk flow/pvc_top/top.mk
 include tb/gate_windows.mk
+include tb/fill_depth.mk
 
 PART := $(BUILD)/pvc_part
 
@@ -291,7 +292,7 @@ OWN_TOP_DB ?= $(TOP)/final.odb
 SIGNOFF_FLAGS ?=
 
 OWN_CHECKS := check-flat-timing check-clock-tree check-scan-shift check-reset-x check-floorplan-final \
-  check-gating check-slvt check-power check-gate-windows check-views
+  check-gating check-slvt check-power check-gate-windows check-fill-depth check-views
 
 .PHONY: signoff $(OWN_CHECKS)
 signoff: $(PART)/final.def $(PART)/final.gds $(PART_VIEWS) $(TOP)/final.def $(TOP)/final.gds

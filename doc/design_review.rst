@@ -185,7 +185,8 @@ test or flow run that covers it.
      - ``backlog``: a one-beat packet among backed-up packets, its write edge
        found from the fill port, and reads of the slot with their first beat
        one cycle before that edge (not ready), at it (not ready) and one cycle
-       after it (READY, 21 cycles after the last fill beat)
+       after it (READY, 21 cycles after the last fill beat);
+       ``make check-fill-depth``
 
 Both levels are judged by one ``make signoff`` from a clean checkout (runs
 pvc_part-signoff-4 and pvc_top-signoff-3), which closes the shares of rows 9

@@ -235,6 +235,34 @@ macros, and only packets of one beat, which write word 0 alone, load the
 macro 0 queue faster than that. With such packets the queue grows until the
 top has no credit left for the partition.
 
+The depth that a queue can reach follows from the credit loop. Every entry
+that moved into a write request in the last seven cycles is still a credit or
+a beat on its way back, and an entry moves up in every cycle in which no lane
+holds the macro. A queue therefore holds at most 16 less the cycles of the
+last seven in which the lanes left its macro free. The lanes hold a macro in
+a cycle in which one of them is granted it, and one lane is granted a macro in
+at most three cycles of any seven:
+
+* A lane asks again at the earliest two cycles after its previous grant, and
+  holds at most two words that its compare has not yet used.
+* Four grants of macro 0 in seven cycles would fall in cycles t, t + 2, t + 4
+  and t + 6 and be the last words of four codewords, since the next word of a
+  codeword lies in macro 1. The compare ends a lane's codewords at least four
+  cycles apart, because each end waits until the record has taken the
+  previous result, so the second of these words is used in cycle t + 6 at the
+  earliest and the fourth cannot be asked for in cycle t + 5.
+* A lane's requests for macro 1 are at least four cycles apart, since a word 1
+  is always followed by a word of macro 0, so one lane holds macro 1 in at most
+  two cycles of seven.
+
+With two lanes, the macro 0 queue holds at most 15 entries and the macro 1
+queue at most 13. No legal traffic fills a queue, and the sink never drops a
+beat. The ``backlog`` run reaches 13 entries in the macro 0 queue (12 in its
+steady backlog and 13 when both lanes start together into a backed-up sink)
+and 1 in the macro 1 queue. ``make check-fill-depth`` binds a checker into
+every fill sink and asserts both figures, and that no beat is pushed into a
+full queue or allocated without a free entry, in all twelve testbench runs.
+
 The read-return buffer of each lane (``RB_DEPTH`` beats) absorbs the cycles in
 which the compare waits for its words. ``rd_ready`` is registered and falls
 only while the buffer has fewer free entries than the beats that may already
@@ -1178,6 +1206,8 @@ measure:
 * The power ratios at SS from the activity of the testbench (idle at most 15%
   and ``partial`` at most 40% of full-load standard-cell power), and no SRAM
   enable in an idle partition during ``partial``.
+* The depth of every fill-sink queue in all testbench runs, against the
+  figures in section "Throughput" (``make check-fill-depth``).
 
 So far only the floorplan check (``make check-floorplan``) and the shares of
 gated flops and SLVT cells (``make synth-stats``, ``make place-stats``) exist,
