@@ -1389,7 +1389,7 @@ module pvc_tb;
     env.log_fill = 1'b0;
 
     target_cycle = env.fill_accept_log[WINDOW_AHEAD] - base;
-    write_edge = env.fill_accept_log[WINDOW_AHEAD + CREDIT_BEATS + 1] - CREDIT_CYCLES - base;
+    write_edge = env.fill_accept_log[WINDOW_AHEAD + CREDIT_BEATS + 1] - longint'(CREDIT_CYCLES) - base;
     seen_first = env.codeword_first_cycle[2 * p + 1] - base;
     not_ready = env.last_record[2 * p + 1][13];
   endtask
@@ -1409,7 +1409,7 @@ module pvc_tb;
       env.fail($sformatf("stimulus: slot %0d written %0d cycles after its last fill beat, inside the 16-cycle window",
                          WINDOW_SLOT, planned - target_cycle));
 
-    for (int offset = -1; offset <= 1; offset++) begin
+    for (longint offset = -1; offset <= 1; offset++) begin
       window_pass(p, planned + offset, offset <= 0, target_cycle, write_edge, seen_first, not_ready);
       if (write_edge != planned || seen_first != planned + offset)
         env.fail($sformatf("stimulus: pass %0d wrote at %0d and read at %0d, planned %0d and %0d", offset, write_edge,
@@ -1417,9 +1417,12 @@ module pvc_tb;
       else if (offset > 0 && not_ready)
         env.fail($sformatf("slot %0d not ready for a first beat one cycle after its write, %0d cycles after the fill",
                            WINDOW_SLOT, seen_first - target_cycle));
-      outcome = {outcome, $sformatf(" %0d:", offset), not_ready ? " not ready" : " READY    "};
+      if (not_ready)
+        outcome = {outcome, $sformatf(", %0d: not ready", offset)};
+      else
+        outcome = {outcome, $sformatf(", %0d: READY", offset)};
     end
-    $display("p%0d fill window: last beat of slot %0d at cycle %0d, written at edge %0d; first beat at the write edge%s",
+    $display("p%0d fill window: last beat of slot %0d at cycle %0d, written at edge %0d; first beat from that edge%s",
              p, WINDOW_SLOT, target_cycle, planned, outcome);
   endtask
 
