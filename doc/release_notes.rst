@@ -44,6 +44,17 @@ Closed
    * - faults of the design review caught by the bench
      - 3 of 3 at the partition, 2 of 2 at the top
      - pvc_part-signoff-4, pvc_top-signoff-3
+   * - ``rd_ready`` high in the first cycle of its partition's reset, as a
+       fault at both levels
+     - caught by ``resets`` at both levels
+     - faults check of ``signoff run``
+   * - read at the edge of the fill window under backlog (Design review,
+       row 17)
+     - not ready at and before the write edge, READY one cycle after it
+     - ``backlog``
+   * - fill-sink depth in every testbench run
+     - at most 13 of 16 entries, against 15 and 13
+     - ``make check-fill-depth``
    * - idle and partial power
      - 6.4% and 33.4% of full load
      - power-reports-2
@@ -60,17 +71,12 @@ Open
 * The partition's own static drop in the full-load window is 0.51% on VSS
   against its 0.5% share (power-reports-2). The sum of both levels stays
   within the 2.4% at full load.
-* While the fill sink is backed up, a slot can stay FILLING 26 cycles after
-  its last fill beat. The Interface manual states the window by the beat's
-  write into its macro, and no bench run reads a slot at that window's edge
-  under backlog (Design review, row 17).
-* Legal traffic fills the macro 0 fill-sink queue to 12 of its 16 entries and
-  the macro 1 queue to 1, so the full depth is not exercised.
+* Legal traffic fills the macro 0 fill-sink queue to at most 15 of its 16
+  entries and the macro 1 queue to at most 13 (Specification, "Throughput").
+  The testbench reaches 13 and 1, so the bound itself is not exercised.
 * Surviving mutants: clock-gate enable terms that change no output, the APB
   armed flag, which only a core reset shorter than the 40-cycle minimum
   exercises, and control mutants that no output distinguishes.
-* The bench does not catch ``rd_ready`` high only in the first cycle of a
-  reset.
 * The partition's Liberty view times its reset-to-ready outputs 65 ps faster
   than the flat netlist (pvc_top-route-3).
 
