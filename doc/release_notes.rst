@@ -53,7 +53,7 @@ Closed
      - not ready at and before the write edge, READY one cycle after it
      - ``backlog``
    * - fill-sink depth in every testbench run
-     - at most 13 of 16 entries, against 15 and 13
+     - 15 and 1 of 16 entries, against 15 and 13
      - ``make check-fill-depth``
    * - idle and partial power
      - 6.4% and 33.4% of full load
@@ -73,7 +73,7 @@ Open
   within the 2.4% at full load.
 * Legal traffic fills the macro 0 fill-sink queue to at most 15 of its 16
   entries and the macro 1 queue to at most 13 (Specification, "Throughput").
-  The testbench reaches 13 and 1, so the bound itself is not exercised.
+  The testbench reaches 15 in macro 0 but only 1 in macro 1.
 * Surviving mutants: clock-gate enable terms that change no output, the APB
   armed flag, which only a core reset shorter than the 40-cycle minimum
   exercises, and control mutants that no output distinguishes.

@@ -257,11 +257,15 @@ at most three cycles of any seven:
 
 With two lanes, the macro 0 queue holds at most 15 entries and the macro 1
 queue at most 13. No legal traffic fills a queue, and the sink never drops a
-beat. The ``backlog`` run reaches 13 entries in the macro 0 queue (12 in its
-steady backlog and 13 when both lanes start together into a backed-up sink)
-and 1 in the macro 1 queue. ``make check-fill-depth`` binds a checker into
-every fill sink and asserts both figures, and that no beat is pushed into a
-full queue or allocated without a free entry, in all twelve testbench runs.
+beat. The macro 0 figure is reached when both lanes start one-beat codewords
+in the same cycle, from idle, while the sink is backed up: the queue then
+stands at 9, since one credit or beat is in each of the seven cycles of the
+loop, and the lanes hold the macro in six of the next seven cycles. The
+``backlog`` run does this and reaches 15 entries in the macro 0 queue (12 in
+its steady backlog) and 1 in the macro 1 queue. ``make check-fill-depth``
+binds a checker into every fill sink and asserts both figures, and that no
+beat is pushed into a full queue or allocated without a free entry, in all
+twelve testbench runs.
 
 The read-return buffer of each lane (``RB_DEPTH`` beats) absorbs the cycles in
 which the compare waits for its words. ``rd_ready`` is registered and falls
@@ -1185,7 +1189,9 @@ records and entries. The partition's sign-off uses the same testbench with
        partition 0 from four core resets, a one-beat packet into a FREE slot
        among backed-up packets, its write edge found from the fill port
        (section "Throughput"), and a read of that slot whose first beat is one
-       cycle before that edge, at it and one cycle after it
+       cycle before that edge, at it and one cycle after it; last, both lanes
+       of partition 1 starting together into a backed-up sink, which fills
+       the macro 0 queue to 15
      -
 
 Sign-off is the ``signoff`` command at each level, configured in

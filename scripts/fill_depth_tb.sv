@@ -30,7 +30,7 @@ module fill_depth_check #(
 
   // highest occupancy of each macro's queue under legal traffic (Specification, "Throughput")
 `ifdef FILL_DEPTH_BAD
-  localparam int LIMIT [2] = '{11, 11};
+  localparam int LIMIT [2] = '{14, 13};
 `else
   localparam int LIMIT [2] = '{15, 13};
 `endif

@@ -28,8 +28,8 @@ check-fill-depth:
 	  echo "PASS check-fill-depth: no fill-sink queue above 15 (macro 0) or 13 (macro 1) of 16 entries and no overflow in $(words $(BENCH_RUNS)) runs, highest $$highest"; \
 	else echo "FAIL check-fill-depth: see $(FILL_DEPTH_DIR)"; grep -h '^FILL DEPTH ERROR' $(FILL_DEPTH_DIR)/*.log | head -5; exit 1; fi
 
-# limits lowered to 11 entries, below what the backlog run reaches, must be seen
+# a macro 0 limit of 14 entries, one below what the backlog run reaches, must be seen
 check-fill-depth-bad:
 	@if $(call fill_depth,$(FILL_DEPTH_DIR)_bad,-DFILL_DEPTH_BAD); then \
-	  echo "the check passed limits of 11 entries"; exit 1; fi
-	@grep -q '^FILL DEPTH ERROR.*above 11' $(FILL_DEPTH_DIR)_bad/backlog.log
+	  echo "the check passed a macro 0 limit of 14 entries"; exit 1; fi
+	@grep -q '^FILL DEPTH ERROR.*macro 0 queue holds 15 entries, above 14' $(FILL_DEPTH_DIR)_bad/backlog.log

@@ -1450,6 +1450,29 @@ module pvc_tb;
     end
     check_fill_errors();
     fill_window_edge(0);
+    deepest_backlog(1);
+  endtask
+
+  // both lanes start one-beat codewords in the same cycle, from idle, into a sink
+  // that stays backed up at its steady depth. this fills the macro 0 queue to the
+  // highest occupancy that the credit loop allows (Specification, "Throughput")
+  task automatic deepest_backlog(int p);
+    core_reset(40);
+    tick(48);
+    for (int i = 0; i < 40; i++)
+      for (int lane = 0; lane < 2; lane++)
+        env.queue_codeword(2 * p + lane, codeword(0, $urandom_range(2), $urandom_range(1), FLIP_DENSITY, 2, 1));
+    tick(12);
+    for (int i = 0; i < 300; i++)
+      env.queue_fill(p, 7, DATA_RANDOM, 1);
+    while (env.expected_records[2 * p].size() != 0 || env.expected_records[2 * p + 1].size() != 0)
+      tick();
+
+    for (int i = 0; i < 40; i++)
+      for (int lane = 0; lane < 2; lane++)
+        env.queue_codeword(2 * p + lane, codeword(0, $urandom_range(2), $urandom_range(1), FLIP_DENSITY, 2, 1));
+    settle();
+    check_fill_errors();
   endtask
 
   // vector cases
