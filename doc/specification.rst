@@ -202,20 +202,79 @@ memory plan allows this in any combination of slots and banks:
 Lanes have priority at a macro, and fill waits in the fill sink. The sink keeps
 one queue per macro, and the queues share 16 entries, which match the top's 16
 credits per partition. Either queue can hold all 16 entries, so each is 16
-deep. An entry returns its credit when it moves into the macro's write
-request. Sixteen credits cover the round trip of about ten cycles from the
-top's credit counter through the fill tree into the partition and back, so
-credits do not hold fill back at one beat per cycle.
+deep. The head entry of a queue moves into the macro's write request whenever
+the request register is empty or its write is granted, and the write is
+granted in the first cycle in which no lane asks for the macro. An entry
+returns its credit when it moves into the write request.
+
+.. list-table:: Credit loop of one partition, from an entry that moves into its write request in cycle T
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - cycle
+   * - credit counted in the sink's register of owed credits
+     - T + 1
+   * - ``fill_credit`` pulse at the partition pin
+     - T + 2
+   * - credit in the top's ungated and gated credit registers
+     - T + 3, T + 4
+   * - the top sends the next beat for the partition, which the credit allows in the same cycle
+     - T + 4
+   * - beat in the quarter-point node, the pair node and the sink's input register
+     - T + 5 to T + 7
+   * - beat in its queue
+     - T + 8
+
+An entry that leaves a queue is therefore replaced at the earliest seven
+cycles later, and 16 credits cover that loop, so credits do not hold fill back
+at one beat per cycle. The top holds up to three beats besides the credits.
+While a partition has no credit left and the fill port keeps offering its
+beats, the fill port takes beat n + 19 of that partition exactly five cycles
+after beat n moves into its write request, and the next entry of the queue
+moves up in the cycle in which the write of beat n is granted. The testbench
+finds the write of a backed-up beat in this way.
 
 A queue backs up only while the lanes hold its macro more often than fill
 leaves it free. A lane asks for a macro once per word of four beats, or once
 per codeword for codewords of up to four beats, and a partition hands over at
-most one record every two cycles, so the lanes hold a macro in at most about
-one cycle of three. A packet writes its words into alternate macros, and only
-packets of one beat, which write word 0 alone, load the macro 0 queue faster
-than that. With such packets the queue grows until the top has no credit left
-for the partition, and the entries that are missing from 16 are then beats and
-credits in flight.
+most one record every two cycles, so the lanes hold a macro in about one
+cycle of three over a long stretch. A packet writes its words into alternate
+macros, and only packets of one beat, which write word 0 alone, load the
+macro 0 queue faster than that. With such packets the queue grows until the
+top has no credit left for the partition.
+
+The depth that a queue can reach follows from the credit loop. Every entry
+that moved into a write request in the last seven cycles is still a credit or
+a beat on its way back, and an entry moves up in every cycle in which no lane
+holds the macro. A queue therefore holds at most 16 less the cycles of the
+last seven in which the lanes left its macro free. The lanes hold a macro in
+a cycle in which one of them is granted it, and one lane is granted a macro in
+at most three cycles of any seven:
+
+* A lane asks again at the earliest two cycles after its previous grant, and
+  holds at most two words that its compare has not yet used.
+* Four grants of macro 0 in seven cycles would fall in cycles t, t + 2, t + 4
+  and t + 6 and be the last words of four codewords, since the next word of a
+  codeword lies in macro 1. The compare ends a lane's codewords at least four
+  cycles apart, because each end waits until the record has taken the
+  previous result, so the second of these words is used in cycle t + 6 at the
+  earliest and the fourth cannot be asked for in cycle t + 5.
+* A lane's requests for macro 1 are at least four cycles apart, since a word 1
+  is always followed by a word of macro 0, so one lane holds macro 1 in at most
+  two cycles of seven.
+
+With two lanes, the macro 0 queue holds at most 15 entries and the macro 1
+queue at most 13. No legal traffic fills a queue, and the sink never drops a
+beat. The macro 0 figure is reached when both lanes start one-beat codewords
+in the same cycle, from idle, while the sink is backed up: the queue then
+stands at 9, since one credit or beat is in each of the seven cycles of the
+loop, and the lanes hold the macro in six of the next seven cycles. The
+``backlog`` run does this and reaches 15 entries in the macro 0 queue (12 in
+its steady backlog) and 1 in the macro 1 queue. ``make check-fill-depth``
+binds a checker into every fill sink and asserts both figures, and that no
+beat is pushed into a full queue or allocated without a free entry, in all
+twelve testbench runs.
 
 The read-return buffer of each lane (``RB_DEPTH`` beats) absorbs the cycles in
 which the compare waits for its words. ``rd_ready`` is registered and falls
@@ -1127,7 +1186,8 @@ records and entries. The partition's sign-off uses the same testbench with
      - each reset alone and both together in mid-traffic at their minimum
        length from a random start state, a core reset in each ``pclk`` cycle
        of an APB read and write, a core reset whose first cycle has no slot
-       event, a transfer in the first cycle after each reset
+       event, a transfer in the first cycle after each reset, ready outputs
+       at 0 from the edge after each internal reset is asserted
      -
    * - ``gated``
      - a codeword arriving at a partition whose gates are all closed
@@ -1146,7 +1206,13 @@ records and entries. The partition's sign-off uses the same testbench with
        queue of the fill sink holds the fill back, with words 0 to 2 of six
        slots written once inside each backlog and read back, ``fill_tready``
        high for the first 16 beats into an empty sink, a whole packet at one
-       beat per cycle afterwards, and the fill-error counters
+       beat per cycle afterwards, and the fill-error counters; then, in
+       partition 0 from four core resets, a one-beat packet into a FREE slot
+       among backed-up packets, its write edge found from the fill port
+       (section "Throughput"), and a read of that slot whose first beat is one
+       cycle before that edge, at it and one cycle after it; last, both lanes
+       of partition 1 starting together into a backed-up sink, which fills
+       the macro 0 queue to 15
      -
 
 Sign-off is the ``signoff`` command at each level, configured in
@@ -1167,6 +1233,8 @@ measure:
 * The power ratios at SS from the activity of the testbench (idle at most 15%
   and ``partial`` at most 40% of full-load standard-cell power), and no SRAM
   enable in an idle partition during ``partial``.
+* The depth of every fill-sink queue in all testbench runs, against the
+  figures in section "Throughput" (``make check-fill-depth``).
 
 So far only the floorplan check (``make check-floorplan``) and the shares of
 gated flops and SLVT cells (``make synth-stats``, ``make place-stats``) exist,

@@ -19,6 +19,12 @@ package pvc_tb_pkg;
   // a codeword that starts this close to its slot's fill end may see either state
   localparam int SLOT_GUARD = 16;
 
+  // rst_n is first sampled low at edge 1 of a core reset. the top's internal reset
+  // is asserted at edge 2 and each partition's at edge 4, so fill_tready is 0 from
+  // the sample at edge 3 and rd_ready from the one at edge 5
+  localparam int TOP_READY_LOW_EDGE = 3;
+  localparam int PART_READY_LOW_EDGE = 5;
+
   // register map
   localparam int ADDR_ID = 'h000;
   localparam int ADDR_CHECK_MASK = 'h010;
@@ -237,10 +243,16 @@ package pvc_tb_pkg;
     longint codeword_last_log [CHANNELS][$];
     bit     log_codewords;
 
+    // the next codeword of a channel may see its slot in either state
+    bit     either_state_next [CHANNELS];
+    bit     codeword_either_state [CHANNELS];
+
     // fill packets in flight
-    bit fill_open [PARTITIONS];
-    int fill_slot [PARTITIONS];
-    int fill_beats [PARTITIONS];
+    bit     fill_open [PARTITIONS];
+    bit     log_fill;
+    longint fill_accept_log [$];
+    int     fill_slot [PARTITIONS];
+    int     fill_beats [PARTITIONS];
 
     // expected outputs
     expected_record_t expected_records [CHANNELS][$];
@@ -250,6 +262,7 @@ package pvc_tb_pkg;
     int               tie_seen [64];
     int               records_pushed [CHANNELS];
     int               records_received [CHANNELS];
+    logic [127:0]     last_record [CHANNELS];
 
     // records of both lanes that end on one edge leave lane 0 first
     bit lane_order_check;
@@ -486,6 +499,9 @@ package pvc_tb_pkg;
         codeword_first_ok[c] = slot_usable(p, slot);
         codeword_use[c] = slot_use[p][slot];
         codeword_first_cycle[c] = cycle;
+        codeword_either_state[c] = either_state_next[c];
+        codeword_data_free[c] = either_state_next[c];
+        either_state_next[c] = 1'b0;
         if (slot_state[p][slot] == READY && cycle - slot_fill_end[p][slot] <= longint'(SLOT_GUARD))
           fail($sformatf("stimulus: channel %0d starts a codeword %0d cycles after the fill of p%0d slot %0d",
                          c, cycle - slot_fill_end[p][slot], p, slot));
@@ -584,6 +600,8 @@ package pvc_tb_pkg;
       end
       if (codeword_flag_free[c])
         e.mask[16] = 1'b0;
+      if (codeword_either_state[c])
+        e.mask[13] = 1'b0;
       if (group >= 0 || page == 3)
         e.mask[14] = 1'b0;
       e.last_cycle = cycle;
@@ -705,6 +723,7 @@ package pvc_tb_pkg;
       end
       e = expected_records[c].pop_front();
       records_received[c]++;
+      last_record[c] = r;
       if (c % 2 == 1 && lane1_sequence[c / 2].size() != 0 && lane1_sequence[c / 2][0] == records_received[c] - 1) begin
         if (records_received[c - 1] <= lane0_sequence[c / 2][0])
           fail($sformatf("p%0d: a lane 1 record left before the lane 0 record that ended on the same edge", c / 2));
@@ -818,9 +837,17 @@ package pvc_tb_pkg;
 
       // ready and valid outputs stay low around a core reset
       if (!reset_fault_noted) begin
-        if (!rst_n && reset_edges >= 6 && {rd_ready, fill_tready, rec_tvalid, act_valid, rel_valid} !== '0) begin
-          fail($sformatf("outputs not idle %0d cycles into the core reset: rd_ready %h fill_tready %b valids %b%b%b",
-                         reset_edges, rd_ready, fill_tready, rec_tvalid, act_valid, rel_valid));
+        if (!rst_n && reset_edges >= TOP_READY_LOW_EDGE && fill_tready !== 1'b0) begin
+          fail($sformatf("fill_tready %b at edge %0d of the core reset", fill_tready, reset_edges));
+          reset_fault_noted = 1'b1;
+        end
+        if (!rst_n && reset_edges >= PART_READY_LOW_EDGE && rd_ready !== '0) begin
+          fail($sformatf("rd_ready %h at edge %0d of the core reset", rd_ready, reset_edges));
+          reset_fault_noted = 1'b1;
+        end
+        if (!rst_n && reset_edges >= 6 && {rec_tvalid, act_valid, rel_valid} !== '0) begin
+          fail($sformatf("valid outputs %b%b%b %0d cycles into the core reset", rec_tvalid, act_valid, rel_valid,
+                         reset_edges));
           reset_fault_noted = 1'b1;
         end
         if (rst_n && started && last_reset_edges >= 6 && up_edges <= 4 && rd_ready !== '0) begin
@@ -887,8 +914,11 @@ package pvc_tb_pkg;
           if (rd_valid[c] && rd_ready[c] === 1'b1)
             read_beat(c, rd_data[32 * c +: 32], int'(rd_slot[3 * c +: 3]), int'(rd_page[2 * c +: 2]),
                       int'(rd_ref[c]), rd_last[c]);
-        if (fill_tvalid && fill_tready === 1'b1)
+        if (fill_tvalid && fill_tready === 1'b1) begin
           fill_beat(fill_tdata, int'(fill_tdest), int'(fill_tuser), fill_tlast);
+          if (log_fill)
+            fill_accept_log.push_back(cycle);
+        end
       end
 
       // read drivers
