@@ -14,7 +14,7 @@ package pvc_tb_pkg;
   localparam int COUNT_MAX = 1023;
   localparam int FILL_ERR_MAX = 65535;
   localparam int FILL_CREDITS = 16;
-  localparam int UNCONTENDED_LATENCY = 13;
+  localparam longint UNCONTENDED_LATENCY = 13;
 
   // a codeword that starts this close to its slot's fill end may see either state
   localparam int SLOT_GUARD = 16;
