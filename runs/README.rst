@@ -219,10 +219,18 @@ clock tree is built they are taken with ideal clocks.
      - not read
      - not read
    * - pvc_part-grid-1
-     - strap pairs at the row ends beside the macros, floorplan to GDS, sign-off ir, slack, routing, grid and drc
+     - strap pairs at the row ends beside the macros, floorplan to GDS, sign-off ir, slack, routing, grid and drc; not adopted
      - +33.2
      - 0
      - +15.7 (FF)
      - 0
      - 0
      - die 25,965, design area 14,400
+   * - views-1
+     - timing views of both levels against the flat netlists, layouts of the clean make signoff
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read

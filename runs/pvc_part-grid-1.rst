@@ -218,3 +218,19 @@ placed differently, and it still passes by 33 ps.
 Not run here: the partition's views and the other sign-off checks, the top
 with the new partition, and ``make power-reports`` on a new hierarchy. The
 hierarchy figures above therefore take the top's drop from power-reports-2.
+
+Outcome
+-------
+
+The top was then rebuilt on this partition's views. Its clock tree came out
+with the top's own registers at a mean arrival of 542.2 ps against the
+hierarchy's 567.0 ps at SS (569.5 and 572.6 ps on the signed-off layouts), so
+the port budgets that the top's flow and sign-off count from its own
+registers lay 25 ps before those of the flat hierarchy. The flat timing check
+then missed setup by 11.3 ps on read-return and fill port paths
+(``rd_data[249]`` to ``u_part3``'s lane input register, ``fill_tdata[6]`` to
+the fill port register), and the top's timing view read 5.5 ps optimistic at
+``fill_tdata[67]``. The strap pairs were taken out again for release 1.0, and
+the specification's power section gives the partition 0.55% of the 2.4% and
+the top 1.85%. Bringing the top's own registers to the hierarchy's mean
+arrival in its clock tree step is the work that the pairs wait for.
