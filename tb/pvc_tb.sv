@@ -421,15 +421,22 @@ module pvc_tb;
 
     // one codeword at a time, from idle lanes
     env.latency_max = 0;
-    env.latency_min = 1000;
+    env.gapless_latency_min = 1000;
+    env.gapless_latency_max = 0;
     env.latency_count = 0;
     env.latency_on = 1'b1;
+    env.latency_gapless = 1'b1;
     foreach (channels[i]) begin
       env.queue_codeword(channels[i], codeword(channels[i] % 2, 0, 0, FLIP_DENSITY, 4));
       settle(40);
     end
+
+    // gaps between beats let the compare catch up with the input, so this
+    // codeword may take less than a gapless one
+    env.latency_gapless = 1'b0;
     env.queue_codeword(1, codeword(1, 1, 1, FLIP_DENSITY, 3), 20);
     settle(40);
+    env.latency_gapless = 1'b1;
 
     // whole slots back to back on one lane
     for (int pair = 1; pair < 6; pair++)
@@ -449,7 +456,8 @@ module pvc_tb;
     end
 
     $display("FIGURE record_latency %0d", env.latency_max);
-    $display("record latency from %0d to %0d cycles over %0d records", env.latency_min, env.latency_max, env.latency_count);
+    $display("record latency of gapless codewords from %0d to %0d cycles, at most %0d over %0d records",
+             env.gapless_latency_min, env.gapless_latency_max, env.latency_max, env.latency_count);
     if (env.latency_count < 17)
       env.fail($sformatf("only %0d latencies measured", env.latency_count));
     if (env.latency_max > 16)
@@ -457,9 +465,9 @@ module pvc_tb;
 
     // an uncontended lane is granted its macro in the cycle of the request, so
     // a grant, chip enable or address a cycle late shows here as 14
-    if (env.latency_min != UNCONTENDED_LATENCY || env.latency_max != UNCONTENDED_LATENCY)
-      env.fail($sformatf("uncontended record latency from %0d to %0d cycles, expected %0d", env.latency_min,
-                         env.latency_max, UNCONTENDED_LATENCY));
+    if (env.gapless_latency_min != UNCONTENDED_LATENCY || env.gapless_latency_max != UNCONTENDED_LATENCY)
+      env.fail($sformatf("uncontended record latency of gapless codewords from %0d to %0d cycles, expected %0d",
+                         env.gapless_latency_min, env.gapless_latency_max, UNCONTENDED_LATENCY));
   endtask
 
   int ready_phases [4][3] = '{'{70, 50, 60}, '{0, 100, 100}, '{100, 0, 30}, '{40, 80, 0}};

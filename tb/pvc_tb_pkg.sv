@@ -282,7 +282,9 @@ package pvc_tb_pkg;
     bit           release_due;
     bit           latency_on;
     longint       latency_max;
-    longint       latency_min;
+    bit           latency_gapless;
+    longint       gapless_latency_min;
+    longint       gapless_latency_max;
     int           latency_count;
 
     // seen at the outputs
@@ -693,8 +695,10 @@ package pvc_tb_pkg;
         longint latency = cycle - expected_records[c][0].last_cycle;
         if (latency > latency_max)
           latency_max = latency;
-        if (latency < latency_min)
-          latency_min = latency;
+        if (latency_gapless && latency < gapless_latency_min)
+          gapless_latency_min = latency;
+        if (latency_gapless && latency > gapless_latency_max)
+          gapless_latency_max = latency;
         latency_count++;
       end
     endfunction
