@@ -10,7 +10,7 @@ registers are defined in Interface, and the budgets and floorplan in the
 Specification.
 
 Both levels are signed off by one ``make signoff`` from a clean checkout
-(pvc_part-signoff-4 and pvc_top-signoff-3), and the known limits at the end of
+(pvc_part-signoff-5 and pvc_top-signoff-4), and the known limits at the end of
 this manual apply. Every figure below names the run that measured it.
 
 Instantiation
@@ -33,7 +33,7 @@ The pins lie on the die edge, on M5 for the north and south edges and on M4 for
 the west edge. A pin shape is 0.024 x 0.084 um, and the centres of neighbouring
 pins are at least 0.096 um apart on the south edge and 0.192 um on the north
 and west edges. The positions below are the centres on the final layout of
-pvc_top-signoff-3, in um from the die's south-west corner. The exact shapes are
+pvc_top-signoff-4, in um from the die's south-west corner. The exact shapes are
 in the abstract.
 
 .. list-table::
@@ -99,32 +99,32 @@ they do.
      - SS
      - TT
      - FF
-   * - every register of the hierarchy, mean (own-checks-3)
+   * - every register of the hierarchy, mean (own-checks-4)
      - 588.5
      - not measured
      - not measured
-   * - every register of the hierarchy, range (own-checks-3)
+   * - every register of the hierarchy, range (own-checks-4)
      - 555.5 to 615.0
      - not measured
      - not measured
-   * - the top's own registers, mean (pvc_top-signoff-3)
+   * - the top's own registers, mean (pvc_top-signoff-4)
      - 587.3
      - 447.2
      - 367.1
-   * - partition ``clk`` pins (own-checks-3)
+   * - partition ``clk`` pins (own-checks-4)
      - 312.4 to 322.5
      - not measured
      - not measured
 
 The skew over the hierarchy is 59.5 ps against the limit of 100 ps
-(own-checks-3). Inside each partition the registers sit 274.8 ps after its
-``clk`` pin with 32.9 ps of skew (own-checks-3). The sign-off of the top counts
+(own-checks-4). Inside each partition the registers sit 274.8 ps after its
+``clk`` pin with 32.9 ps of skew (own-checks-4). The sign-off of the top counts
 the port budgets from the mean arrival at the top's own registers, 587.3 ps at
 SS, 7.7 ps earlier than the 595 ps target, and its port registers lie within
-17.1 ps of that mean (pvc_top-signoff-3).
+17.1 ps of that mean (pvc_top-signoff-4).
 
 ``pclk`` (100 MHz) has no phase relation to ``clk``. Its registers sit 146.2 ps
-after the ``pclk`` pin at SS (pvc_top-signoff-3), and the APB budget of 4 ns
+after the ``pclk`` pin at SS (pvc_top-signoff-4), and the APB budget of 4 ns
 leaves that arrival no weight. In ``shift`` both clocks run at 10 ns.
 
 Port budgets
@@ -269,7 +269,7 @@ Test
      - yes
 
 The lengths and inversions were traced on the final netlists, and every chain
-shifted through in simulation (own-checks-3). The kit's scan flop has only an
+shifted through in simulation (own-checks-4). The kit's scan flop has only an
 inverted output, so a chain of an odd number of flops inverts. The longest
 chain takes 2,293 shift cycles, 22.9 us at 10 ns.
 
@@ -313,25 +313,25 @@ workload run over the whole run, with each partition at its own run's power.
      - share
      - ``VDD``
      - ``VSS``
-   * - partition, sign-off (pvc_part-signoff-4)
+   * - partition, sign-off (pvc_part-signoff-5)
      - 0.5% (limit)
      - 0.21%
      - 0.20%
-   * - top with the partitions loaded, sign-off (pvc_top-signoff-3)
+   * - top with the partitions loaded, sign-off (pvc_top-signoff-4)
      - 1.9% (limit)
      - 1.64%
      - 1.61%
-   * - worst partition and the top to it, full-load window (power-reports-2)
+   * - worst partition and the top to it, full-load window (power-reports-3)
      - 2.4%
      - 1.88%
      - 1.87%
-   * - the same at 1.25 times full-load power (power-reports-2)
+   * - the same at 1.25 times full-load power (power-reports-3)
      - 3%
      - 2.35%
      - 2.34%
 
 Over the full-load window of the workload run at SS, the standard cells of the
-whole block draw 86.3 mW (power-reports-2). The idle run draws 6.4% of that,
+whole block draw 86.3 mW (power-reports-3). The idle run draws 6.4% of that,
 and the partial run, with two partitions busy, 33.4%. The 48 SRAMs are counted
 at 1.8 mW each, 86.4 mW at full load. Their typical-only view gives 155.5 mW,
 so the SRAM figure is an estimate. ``make power-reports`` gives power by level
@@ -423,7 +423,13 @@ Known limits
   While the partition's fill sink is backed up, a slot was seen FILLING 26
   cycles after its last fill beat.
 * The partition's own static drop over the full-load window is 0.51% on
-  ``VSS`` (power-reports-2), within its 0.55% share. It peaks at row ends beside
+  ``VSS`` (power-reports-3), within its 0.55% share. It peaks at row ends beside
   the macros, up to 5.1 um of rail from their first M5 via.
 * The top's drop in the power reports takes each partition as one load at its
   centre line and is an upper bound.
+* Each level's Liberty view agrees with its flat netlists within 5 ps on every
+  arc at SS and FF (own-checks-4, ``check-views``). Inside the top, the
+  partition's views read the setup of its read-return inputs up to 7.1 ps
+  (SS) and 11.8 ps (FF) optimistic, because a view takes the wire from a pin
+  into the block as a lumped load. The top's own view carries that, and the
+  flat timing of the hierarchy (own-checks-4) is what covers it.

@@ -482,13 +482,13 @@ buffer, which see the same clock 595 ps after its root.
    * - partition, from its ``clk`` pin (pvc_part-signoff-3)
      - 293.2 ps
      - 32.8 ps
-   * - partition ``clk`` pins in the top (own-checks-3)
+   * - partition ``clk`` pins in the top (own-checks-4)
      - 312 to 323 ps
      -
-   * - top registers, from the ``clk`` port (own-checks-3)
+   * - top registers, from the ``clk`` port (own-checks-4)
      - 587.5 ps
      - 33.7 ps
-   * - hierarchy, every register from the ``clk`` port (own-checks-3)
+   * - hierarchy, every register from the ``clk`` port (own-checks-4)
      - 588.5 ps
      - 59.5 ps
 
@@ -797,7 +797,7 @@ of the macro rows. The split was first 0.5% and 1.9%, and the sign-off limits
 of the two levels keep those figures. In the full-load window the partition
 reads 0.51% on VSS, at the row ends beside the macros where the M5 pitch leaves
 up to 5.1 um of rail to the first via, while the top reads 1.36% to the
-partition pins (power-reports-2). Strap pairs at those row ends take the
+partition pins (power-reports-3). Strap pairs at those row ends take the
 partition to 0.31% on VDD and 0.26% on VSS (pvc_part-grid-1), but the top
 rebuilt on that partition's views missed flat setup by 11.3 ps, so the
 signed-off grid is kept and 0.05% of the top's unused share goes to the
@@ -863,7 +863,7 @@ of the same partition, and the two are added for the partition with the
 largest sum. All runs share the grid, the feed points and the resistances, so
 they differ only in current.
 
-.. list-table:: Standard-cell power and static drop at SS (power-reports-2)
+.. list-table:: Standard-cell power and static drop at SS (power-reports-3)
    :header-rows: 1
    :widths: 20 22 16 14 14 14
 
