@@ -397,7 +397,10 @@ are the sign-off sources, which take their port delays from the clock tree
 through procedures of the sign-off command and so can be read only together
 with them. ``make check-views`` compares the abstract and the timing views of
 both levels with their final layouts: pin names, directions and bus widths,
-the macro size against the die, and ``VDD`` and ``VSS``.
+the macro size against the die, and ``VDD`` and ``VSS``. It also times every
+input and output arc of each Liberty view at SS and FF against the level's
+flat netlists with their extraction, and fails where a view is more than
+5 ps optimistic.
 
 The chip times the block through its Liberty views. The SDC serves for timing
 the block flat inside the chip, where its reference pins take the instance

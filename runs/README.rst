@@ -234,3 +234,51 @@ clock tree is built they are taken with ideal clocks.
      - not read
      - not read
      - not read
+   * - pvc_part-signoff-5
+     - clean make signoff of 6b08dba, partition whole run with --record
+     - +44.7
+     - 0
+     - +16.4 (FF)
+     - 0
+     - 0
+     - die 25,965, cells 5,879 (56.5%)
+   * - pvc_top-signoff-4
+     - clean make signoff of 6b08dba, top whole run with --record
+     - +10.4
+     - 0
+     - +18.0 (FF)
+     - 0
+     - 0
+     - die 290,000
+   * - own-checks-4
+     - own checks on the layouts of pvc_part-signoff-5 and pvc_top-signoff-4
+     - +9.4 (flat)
+     - 0
+     - +15.2 (flat)
+     - not read
+     - not read
+     - not read
+   * - port-budgets-1
+     - worst slack of each interface's port paths in pvc_part-signoff-5 and pvc_top-signoff-4
+     - +10.4 (top, fill_tdata)
+     - 0
+     - +18.0 (FF, rel_ready)
+     - not read
+     - not read
+     - not read
+   * - power-reports-3
+     - power and drop of the bench windows, layouts of the clean make signoff of 6b08dba
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read
+   * - pvc_part-release-1.0, pvc_top-release-1.0
+     - signoff run --release at both levels on the build of the clean make signoff of 6b08dba
+     - +44.7, +10.4
+     - 0
+     - +16.4, +18.0 (FF)
+     - 0
+     - 0
+     - die 25,965 and 290,000
