@@ -68,7 +68,7 @@ Closed
      - 2.35% on VDD, 2.34% on VSS
      - power-reports-3
    * - static drop at full load, by level
-     - partition 0.48% and 0.51% against 0.55%, top to the partition pins 1.40% against 1.85%
+     - partition 0.48% and 0.51% against 0.55%, top to the partition pins 1.39% on VDD and 1.36% on VSS against 1.85%
      - power-reports-3
    * - clock gating and SLVT share
      - 99.6% of flops gated, 6.8% SLVT

@@ -796,7 +796,7 @@ The top takes the larger share because its M8 and M9 mesh carries the current
 of the macro rows. The split was first 0.5% and 1.9%, and the sign-off limits
 of the two levels keep those figures. In the full-load window the partition
 reads 0.51% on VSS, at the row ends beside the macros where the M5 pitch leaves
-up to 5.1 um of rail to the first via, while the top reads 1.36% to the
+up to 5.1 um of rail to the first via, while the top reads up to 1.39% to the
 partition pins (power-reports-3). Strap pairs at those row ends take the
 partition to 0.31% on VDD and 0.26% on VSS (pvc_part-grid-1), but the top
 rebuilt on that partition's views missed flat setup by 11.3 ps, so the
