@@ -28,6 +28,8 @@ set strap_pitch(M5) 5.4
 set strap_width(M6) 0.288
 set strap_pitch(M6) 5.4
 set pin_layer_power M6
+set edge_strap_inset 0.2
+set edge_strap_reach 1.35
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_R
