@@ -174,6 +174,38 @@ synth-stats: $(PART)/synth/pvc_part.v
 place-stats: $(PART)/place.odb
 	python3 scripts/netlist_stats.py $(PART)/place.v --max-slvt-pct 35 --min-gated-pct 92
 
+# read indices of the lane's buffer and fetch queue, in range for every input
+# after a reset; formal/lane_index_check.sv holds the assertions
+LANE_INDEX := $(BUILD)/formal/lane_index
+# each task keeps its status database in its own folder, because one shared
+# by both targets is corrupted when they run side by side
+lane_index_job = sby -f -j 1 -d $(LANE_INDEX)_$(1) formal/lane_index.sby $(1)
+
+.PHONY: prove-lane-index prove-lane-index-bad
+prove-lane-index:
+	@mkdir -p $(dir $(LANE_INDEX))
+	@if $(call lane_index_job,prove) > $(LANE_INDEX)_prove.log 2>&1 && grep -q 'DONE (PASS' $(LANE_INDEX)_prove.log; then \
+	  grep -E 'summary: (Elapsed clock|successful)|DONE' $(LANE_INDEX)_prove.log; \
+	  echo "PASS prove-lane-index: buffer and fetch queue read indices in range"; \
+	else { grep -E 'summary|DONE|ERROR' $(LANE_INDEX)_prove.log || true; } | tail -8; \
+	  echo "FAIL prove-lane-index: see $(LANE_INDEX)_prove.log"; exit 1; fi
+
+# a copy of the lane with one read pointer that never wraps must give a
+# counterexample on that pointer's assertion
+prove-lane-index-bad:
+	@mkdir -p $(LANE_INDEX)_bad
+	@sed "s/advance(read_ptr, PTR_BITS'(ARRAY - 1))/read_ptr + 1'b1/" rtl/pvc_lane.sv > $(LANE_INDEX)_bad/buffer_wrap_removed.sv
+	@sed "s/advance(item_read_ptr, PTR_BITS'(DEPTH - 1))/item_read_ptr + 1'b1/" rtl/pvc_lane.sv > $(LANE_INDEX)_bad/queue_wrap_removed.sv
+	@status=0; for task in buffer_wrap_removed queue_wrap_removed; do \
+	  log=$(LANE_INDEX)_$$task.log; \
+	  if cmp -s rtl/pvc_lane.sv $(LANE_INDEX)_bad/$$task.sv; then echo "no wrap to remove for $$task"; status=1; continue; fi; \
+	  if LANE_INDEX_BAD_LANE=$(LANE_INDEX)_bad/$$task.sv $(call lane_index_job,$$task) > $$log 2>&1; then \
+	    echo "the proof passed a lane without the wrap ($$task)"; status=1; continue; fi; \
+	  grep -E 'failed assertion|DONE' $$log || true; \
+	  grep -q 'DONE (FAIL' $$log && grep -q 'returned FAIL for basecase' $$log && \
+	    grep -q "failed assertion .*$${task%_wrap_removed}_read_in_range" $$log || { echo "no counterexample for $$task"; status=1; }; \
+	done; exit $$status
+
 # floorplan and scan targets, on the placed design and on one floorplanned too large
 .PHONY: check-floorplan check-floorplan-bad
 check-floorplan: $(PART)/place.odb
