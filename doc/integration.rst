@@ -406,6 +406,64 @@ The chip times the block through its Liberty views. The SDC serves for timing
 the block flat inside the chip, where its reference pins take the instance
 path of the block as a prefix.
 
+Synthesis warnings
+------------------
+
+Read indices of the lane (SV-276)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis warns (SV-276) that two reads in ``rtl/pvc_lane.sv`` can pass the
+end of their arrays at ``RB_DEPTH`` 24. No state reached after a reset does,
+so the warning needs no action.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 30 14 28
+
+   * - array
+     - line
+     - read
+     - entries
+     - index
+   * - read-return buffer
+     - 173
+     - ``buffer[read_ptr]``
+     - 23, ``[0:22]``
+     - 5 bits, wraps after 22
+   * - fetch queue
+     - 221
+     - ``item_queue[item_read_ptr]``
+     - 24, ``[0:23]``
+     - 5 bits, wraps after 23
+
+The buffer array has ``RB_DEPTH - 1`` entries because the oldest beat waits
+in a head register of its own, which brings the lane to ``RB_DEPTH`` beats in
+all. Each index is 5 bits wide and can name entries up to 31, and synthesis
+does not follow which values are reachable. The reset sets both indices to 0,
+and otherwise they change only through the lane's wrap function, which gives 0
+after the last entry and the next entry before it. An index in range therefore
+stays in range whatever the inputs or the lane's clock gate do, and the bound
+does not depend on ``rd_ready`` or on how full the arrays are.
+
+``make prove-lane-index`` proves this by k-induction on ``pvc_lane`` alone
+(``formal/lane_index.sby``, with the assertions bound in from
+``formal/lane_index_check.sv``). Every input of the lane is free and no
+assumption is made. ``rst`` may be asserted in any cycle, and ``gclk`` is
+modelled as a clock of its own, independent of ``clk``, so every pattern of
+the lane gate is covered. The assertions apply from the first ``gclk`` edge at
+which ``rst`` is high, and their bounds are the declared sizes of the two
+arrays. The proof passed with a base case of 108 steps, in 116 s
+(lane-index-1). A clock cycle takes at least two steps, since ``clk`` and
+``gclk`` are free.
+
+``make prove-lane-index-bad`` runs the same job on two copies of the lane in
+the build folder, each with one read index that counts on past its last entry
+instead of wrapping. It passes only if each copy gives a counterexample on its
+own assertion, and they came at steps 53 and 99 (lane-index-1). Because the
+bounds come from the declarations, the job applies unchanged at any
+``RB_DEPTH`` from 8 to 24, but it was run at 24 only. Neither target is part
+of CI or ``make signoff``.
+
 Known limits
 ------------
 
