@@ -73,7 +73,7 @@ part_layout = mkdir -p $(PART) && RESULTS_DIR=$(PART) NETLIST=$(PART)/synth/pvc_
   $(call check_layout_log,$(PART)/$(1).log)
 
 $(PART)/floorplan.stamp: $(PART)/synth/pvc_part.v FORCE
-	@$(call stamp,$@,$< constraints/pvc_part/func.sdc flow/common/setup.tcl flow/common/pdn.tcl flow/common/scan.tcl flow/pvc_part/setup.tcl flow/pvc_part/floorplan.tcl,$(PNR_VERSION))
+	@$(call stamp,$@,$< constraints/pvc_part/func.sdc flow/common/setup.tcl flow/common/extract.tcl flow/common/pdn.tcl flow/common/scan.tcl flow/pvc_part/setup.tcl flow/pvc_part/floorplan.tcl,$(PNR_VERSION))
 
 $(PART)/floorplan.odb: $(PART)/floorplan.stamp
 	$(call part_layout,floorplan)
@@ -82,7 +82,7 @@ $(PART)/floorplan.odb: $(PART)/floorplan.stamp
 floorplan: $(PART)/floorplan.odb
 
 $(PART)/place.stamp: $(PART)/floorplan.odb FORCE
-	@$(call stamp,$@,$< constraints/pvc_part/func.sdc flow/common/setup.tcl flow/common/place.tcl flow/common/scan.tcl flow/pvc_part/setup.tcl flow/pvc_part/place.tcl,$(PNR_VERSION))
+	@$(call stamp,$@,$< constraints/pvc_part/func.sdc flow/common/setup.tcl flow/common/extract.tcl flow/common/place.tcl flow/common/scan.tcl flow/pvc_part/setup.tcl flow/pvc_part/place.tcl,$(PNR_VERSION))
 
 $(PART)/place.odb: $(PART)/place.stamp
 	$(call part_layout,place)
@@ -91,7 +91,7 @@ $(PART)/place.odb: $(PART)/place.stamp
 place: $(PART)/place.odb
 
 $(PART)/cts.stamp: $(PART)/place.odb FORCE
-	@$(call stamp,$@,$< constraints/pvc_part/func.sdc flow/common/setup.tcl flow/common/scan.tcl flow/common/cts.tcl flow/common/report.tcl flow/pvc_part/setup.tcl flow/pvc_part/cts.tcl tools/layout_hooks.tcl,$(PNR_VERSION))
+	@$(call stamp,$@,$< constraints/pvc_part/func.sdc flow/common/setup.tcl flow/common/extract.tcl flow/common/scan.tcl flow/common/cts.tcl flow/common/report.tcl flow/pvc_part/setup.tcl flow/pvc_part/cts.tcl tools/layout_hooks.tcl,$(PNR_VERSION))
 
 $(PART)/cts.odb: $(PART)/cts.stamp
 	$(call part_layout,cts)
@@ -101,7 +101,7 @@ cts: $(PART)/cts.odb
 
 # detailed routing is the long step, so it gets more threads
 $(PART)/route.stamp: $(PART)/cts.odb FORCE
-	@$(call stamp,$@,$< constraints/pvc_part/func.sdc flow/common/setup.tcl flow/common/report.tcl flow/pvc_part/setup.tcl flow/pvc_part/route.tcl,$(PNR_VERSION))
+	@$(call stamp,$@,$< constraints/pvc_part/func.sdc flow/common/setup.tcl flow/common/extract.tcl flow/common/report.tcl flow/pvc_part/setup.tcl flow/pvc_part/route.tcl,$(PNR_VERSION))
 
 $(PART)/route.odb: THREADS = 8
 $(PART)/route.odb: $(PART)/route.stamp
@@ -111,7 +111,7 @@ $(PART)/route.odb: $(PART)/route.stamp
 route: $(PART)/route.odb
 
 $(PART)/eco.stamp: $(PART)/route.odb FORCE
-	@$(call stamp,$@,$< constraints/pvc_part/func.sdc flow/common/setup.tcl flow/common/report.tcl flow/common/eco.tcl flow/pvc_part/setup.tcl flow/pvc_part/eco.tcl,$(PNR_VERSION))
+	@$(call stamp,$@,$< constraints/pvc_part/func.sdc flow/common/setup.tcl flow/common/extract.tcl flow/common/report.tcl flow/common/eco.tcl flow/pvc_part/setup.tcl flow/pvc_part/eco.tcl,$(PNR_VERSION))
 
 $(PART)/eco.odb: THREADS = 8
 $(PART)/eco.odb: $(PART)/eco.stamp
@@ -121,7 +121,7 @@ $(PART)/eco.odb: $(PART)/eco.stamp
 eco: $(PART)/eco.odb
 
 $(PART)/finish.stamp: $(PART)/eco.odb FORCE
-	@$(call stamp,$@,$< constraints/pvc_part/func.sdc flow/common/setup.tcl flow/common/report.tcl flow/pvc_part/setup.tcl flow/pvc_part/finish.tcl,$(PNR_VERSION))
+	@$(call stamp,$@,$< constraints/pvc_part/func.sdc flow/common/setup.tcl flow/common/extract.tcl flow/common/report.tcl flow/pvc_part/setup.tcl flow/pvc_part/finish.tcl,$(PNR_VERSION))
 
 $(PART)/final.odb $(PART)/final.def $(PART)/final.v $(PART)/final.spef &: $(PART)/finish.stamp
 	$(call part_layout,finish)
@@ -151,8 +151,10 @@ gds: $(PART)/final.gds
 # picture of the routed partition
 $(PART)/final.png: $(PART)/final.def flow/pvc_part/picture.tcl scripts/shrink_png.py
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PART)/final.def PICTURE_PNG=$(PART)/final_full.png \
+	  PICTURE_ZOOM_PNG=$(PART)/final_row_end_full.png \
 	  openroad -no_splash -gui -exit flow/pvc_part/picture.tcl > $(PART)/final_picture.log 2>&1
 	python3 scripts/shrink_png.py $(PART)/final_full.png $@
+	python3 scripts/shrink_png.py $(PART)/final_row_end_full.png $(PART)/final_row_end.png
 
 .PHONY: final-picture
 final-picture: $(PART)/final.png
@@ -290,9 +292,9 @@ $(PART)/views/func_view.sdc: constraints/pvc_part/func.sdc
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(PART)/views.stamp: $(PART)/final.odb $(PART)/final.spef $(PART)/views/func_view.sdc FORCE
-	@$(call stamp,$@,$(filter-out FORCE,$^) flow/common/setup.tcl flow/pvc_part/setup.tcl flow/pvc_part/views.tcl,$(PNR_VERSION))
+	@$(call stamp,$@,$(filter-out FORCE,$^) flow/common/setup.tcl flow/common/extract.tcl flow/pvc_part/setup.tcl flow/pvc_part/views.tcl,$(PNR_VERSION))
 
-$(PART)/views/pvc_part_%.lib: $(PART)/views.stamp
+$(PART)/views/pvc_part_%.lib $(PART)/views/pvc_part_%.insertion &: $(PART)/views.stamp
 	VIEW_CORNER=$* VIEW_SDC=$(PART)/views/func_view.sdc RESULTS_DIR=$(PART) \
 	  $(call layout,flow/pvc_part/views.tcl,$(PART)/views_$*.log) && $(call check_layout_log,$(PART)/views_$*.log)
 
@@ -367,6 +369,8 @@ check-flat-timing-bad:
 
 check-clock-tree:
 	@mkdir -p $(OWN)/clock
+	@$(call flat_inputs,FF) CLOCK_RESULT=$(OWN)/clock/clock_FF.result \
+	  $(call layout,scripts/check_clock_tree.tcl,$(OWN)/clock/clock_FF.log) | grep -E '^(PASS|FAIL|INFO)'
 	@$(call flat_inputs,SS) CLOCK_RESULT=$(OWN)/clock/clock.result \
 	  $(call layout,scripts/check_clock_tree.tcl,$(OWN)/clock/clock.log) | grep -E '^(PASS|FAIL|INFO)'
 

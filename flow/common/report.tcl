@@ -43,3 +43,21 @@ proc electrical_violations {} {
   with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
   regexp -all {VIOLATED} $text
 }
+
+# clock arrival at every rising-edge register of a clock, midway between early
+# and late, in the way that the sign-off counts port budgets from it; macros
+# and clock gates are left out
+proc register_clock_arrivals {clock corner} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [get_pins -quiet -of_objects $cell -filter "name == GCLK"] ne ""} {
+      continue
+    }
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      lappend arrivals [expr {($early + $late) / 2.0}]
+    }
+  }
+  return $arrivals
+}

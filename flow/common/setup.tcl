@@ -79,3 +79,19 @@ proc clock_tree_bounds {skew slew} {
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }
+
+# Extraction runs in OpenROAD on the DEF that the stage has just written, with
+# the kit's via resistances, as sign-off's does. The layout tool's own
+# extraction gave the top's clock tree up to 26 ps less delay at SS than
+# sign-off's, and a tree balanced on it was off by as much.
+proc extract_layout {def spef {lefs {}}} {
+  set log [file rootname $spef].log
+  file delete $spef
+  if {[catch {exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef EXTRACT_LEFS=$lefs \
+      openroad -no_splash -threads 4 -exit flow/common/extract.tcl > $log 2>@1} message]} {
+    error "extraction of $def failed, see $log: $message"
+  }
+  if {![file exists $spef]} {
+    error "extraction of $def wrote no $spef"
+  }
+}

@@ -11,9 +11,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $results/eco_before.spef
-read_spef $results/eco_before.spef
+read_spef $results/route.spef
 report_stage $results eco_before
 
 # one round of repair on the extracted layout, only where something fails
@@ -38,7 +36,6 @@ if {[worst_slack_of max] < 0 || [worst_slack_of min] < 0 || [electrical_violatio
 
 save_stage $results eco
 
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $results/eco.spef
+extract_layout $results/eco.def $results/eco.spef
 read_spef $results/eco.spef
 report_stage $results eco

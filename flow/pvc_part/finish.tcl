@@ -15,8 +15,7 @@ check_power_grid -net VSS
 save_stage $results final
 write_verilog $results/final.v
 
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $results/final.spef
+extract_layout $results/final.def $results/final.spef
 read_spef $results/final.spef
 report_stage $results final
 report_macro_clocks $sram_master $sram_clock_pin

@@ -35,7 +35,6 @@ check_antennas -report_file $results/route_antenna.rpt
 
 save_stage $results route
 
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $results/route.spef
+extract_layout $results/route.def $results/route.spef
 read_spef $results/route.spef
 report_stage $results route

@@ -64,4 +64,3 @@ set hold_margin 20
 set route_adjustment 0.25
 set route_top_layer M6
 set fill_cells {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules

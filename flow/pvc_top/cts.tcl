@@ -19,15 +19,20 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 report_clock_arrivals "tree built"
 
-# The whole tree is padded at the port to bring the top's registers to the
-# plan's arrival, which is also that of the partition registers behind their
-# pins. The pad buffers stand beside the clk port and are kept from repair.
+# The partitions' registers are brought to the arrival of the top's own, from
+# the insertion that the partition's views session measured on its layout.
 set block [ord::get_db_block]
+balance_clock_tree placement
+report_clock_arrivals "balanced"
+
+# The whole tree is padded at the port to bring the hierarchy's registers to
+# the plan's arrival. The pad buffers stand beside the clk port and are kept
+# from repair.
 set port [[$block findBTerm clk] getBBox]
 set pads 0
 set step 0
 while {$pads < 40} {
-  set before [mean_clock_arrival clk SS]
+  set before [lindex [clock_balance SS] 1]
   if {$before + $step / 2 >= $clock_target} {
     break
   }
@@ -38,7 +43,7 @@ while {$pads < 40} {
   $inst setLocation [$port xCenter] [expr {[$port yMin] - ($pads % 4 + 1) * 270}]
   [[$inst findITerm Y] getNet] setSigType CLOCK
   estimate_parasitics -placement
-  set step [expr {[mean_clock_arrival clk SS] - $before}]
+  set step [expr {[lindex [clock_balance SS] 1] - $before}]
   incr pads
 }
 detailed_placement

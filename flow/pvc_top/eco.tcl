@@ -15,6 +15,7 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
 read_spef $results/route.spef
 report_stage $results/reports eco_before
+report_clock_arrivals "routed"
 
 # Hold buffers on the read-ready outputs were put in while the tree was only
 # estimated, and the routed layout holds these ports by about 90 ps at FF
@@ -43,11 +44,20 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: [llength $ready_holds] hold buffers on the read-ready outputs"
 
-# one round of repair on the extracted layout, only where something fails
-if {[llength $ready_holds] || [worst_slack_of max] < 0 || [worst_slack_of min] < 0 || [electrical_violations] > 0} {
-  set before [cell_snapshot]
-  remove_fillers
-  global_route -start_incremental
+# One round of repair on the extracted layout. The placement's estimate of
+# the tree leaves the partitions' registers up to 16 ps late against the top's
+# once routed, so the tree is balanced again on the extraction first.
+set before [cell_snapshot]
+remove_fillers
+global_route -start_incremental
+balance_clock_tree extraction
+report_clock_arrivals "balanced on the extraction"
+set clock_changes [llength [lmap {name cell} [cell_snapshot] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $cell} continue
+  set name
+}]]
+puts "eco: $clock_changes clock buffers added or sized"
+if {$clock_changes || [llength $ready_holds] || [worst_slack_of max] < 0 || [worst_slack_of min] < 0 || [electrical_violations] > 0} {
   if {[llength $ready_holds]} {
     remove_buffers {*}$ready_holds
     foreach name $ready_nets {
@@ -71,12 +81,15 @@ if {[llength $ready_holds] || [worst_slack_of max] < 0 || [worst_slack_of min] <
   detailed_route -output_drc $results/reports/eco_drc.rpt -top_routing_layer $route_top_layer
   check_antennas -report_file $results/reports/eco_antenna.rpt
 } else {
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
   puts "eco: nothing fails on the extracted layout"
 }
 
 save_stage $results eco
 
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $results/eco.spef
+extract_layout $results/eco.def $results/eco.spef $::env(PART_LEF)
 read_spef $results/eco.spef
 report_stage $results/reports eco
+report_clock_arrivals "after the repair"

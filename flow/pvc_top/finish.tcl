@@ -18,8 +18,7 @@ set final $::env(TOP_FINAL)
 save_stage $final final
 write_verilog $final/final.v
 
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $final/final.spef
+extract_layout $final/final.def $final/final.spef $::env(PART_LEF)
 read_spef $final/final.spef
 report_stage $results/reports final
 report_clock_arrivals "final"

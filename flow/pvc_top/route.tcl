@@ -38,8 +38,7 @@ check_antennas -report_file $results/reports/route_antenna.rpt
 
 save_stage $results route
 
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $results/route.spef
+extract_layout $results/route.def $results/route.spef $::env(PART_LEF)
 read_spef $results/route.spef
 report_stage $results/reports route
 report_clock_arrivals "routed"

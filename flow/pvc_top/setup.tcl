@@ -50,7 +50,6 @@ set clock_layers M4-M7
 set route_adjustment 0.0
 set route_top_layer M7
 set fill_cells {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # Scan enable, test mode, the scan inputs and both resets are freed in layout,
 # so that shift paths get buffer trees and hold repair. Sign-off holds the
@@ -130,20 +129,287 @@ proc clear_port_rows {} {
   }
 }
 
-# mean arrival of clk at the top's registers and at the partitions' own
-# registers (pin arrival and the insertion that the view gives), by corner
+# the partition's insertion from its clk pin to its registers at a pin slew,
+# from the figures that its views session measured on the built partition:
+# mean, least and greatest arrival, and the register count
+proc partition_insertion {corner slew} {
+  set path $::env(PART_VIEW_DIR)/pvc_part_$corner.insertion
+  set file [open $path]
+  set points {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^([0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([0-9]+)$} $line -> point_slew mean low high count]} {
+      lappend points [list $point_slew $mean $low $high $count]
+    }
+  }
+  close $file
+  if {[llength $points] < 2} {
+    error "clock: $path gives no insertion figures"
+  }
+
+  # linear between the two points around the slew, or along the last two
+  set last [expr {[llength $points] - 2}]
+  for {set index 0} {$index < $last && $slew > [lindex $points $index+1 0]} {incr index} {}
+  set below [lindex $points $index]
+  set above [lindex $points $index+1]
+  set weight [expr {($slew - [lindex $below 0]) / double([lindex $above 0] - [lindex $below 0])}]
+  set figures {}
+  foreach field {1 2 3} {
+    lappend figures [expr {[lindex $below $field] + $weight * ([lindex $above $field] - [lindex $below $field])}]
+  }
+  lappend figures [lindex $below 4]
+  return $figures
+}
+
+# clock arrival at the partitions' registers: each clk pin's arrival, midway
+# between early and late, with the insertion at that pin's slew
+# {instance {mean least greatest registers}}
+proc partition_register_arrivals {corner} {
+  set found {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == pvc_part" *] -filter "name == clk"] {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "clock: no arrival of clk at [get_full_name $pin]"
+    }
+    with_output_to_variable text { report_slews -scenes $corner -digits 3 $pin }
+    if {![regexp {\^ ([-0-9.]+):([-0-9.]+)} $text -> least_slew slew]} {
+      error "clock: no slew at [get_full_name $pin]"
+    }
+    set arrival [expr {($early + $late) / 2.0}]
+    lassign [partition_insertion $corner $slew] mean low high count
+    dict set found [get_full_name [get_cells -of_objects $pin]] \
+      [list [expr {$arrival + $mean}] [expr {$arrival + $low}] [expr {$arrival + $high}] $count]
+  }
+  return $found
+}
+
+# the top's registers and every register of the hierarchy at one corner:
+# {top_mean hierarchy_mean least greatest partitions}
+proc clock_balance {corner} {
+  set top [register_clock_arrivals clk $corner]
+  set parts [partition_register_arrivals $corner]
+  set sum [tcl::mathop::+ {*}$top]
+  set count [llength $top]
+  set low [tcl::mathfunc::min {*}$top]
+  set high [tcl::mathfunc::max {*}$top]
+  dict for {name figures} $parts {
+    lassign $figures mean part_low part_high part_count
+    set sum [expr {$sum + $mean * $part_count}]
+    incr count $part_count
+    set low [expr {min($low, $part_low)}]
+    set high [expr {max($high, $part_high)}]
+  }
+  list [expr {[tcl::mathop::+ {*}$top] / [llength $top]}] [expr {$sum / $count}] $low $high $parts
+}
+
 proc report_clock_arrivals {label} {
   foreach corner $::corners {
-    set pins {}
-    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == pvc_part" *] -filter "name == clk"] {
-      with_output_to_variable text { report_arrival -scene $corner -digits 1 $pin }
-      if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        lappend pins $late
+    lassign [clock_balance $corner] top hierarchy low high parts
+    set part_means [lmap {name figures} $parts { lindex $figures 0 }]
+    puts [format "clock %s %s: top registers %.1f ps, hierarchy %.1f ps (top %+.1f ps), partition registers %.1f to %.1f ps, every register %.1f to %.1f ps" \
+      $label $corner $top $hierarchy [expr {$top - $hierarchy}] [tcl::mathfunc::min {*}$part_means] \
+      [tcl::mathfunc::max {*}$part_means] $low $high]
+  }
+}
+proc add_clock_buffer {load_pins name} {
+  global block clock_pad_buffer
+  set micron [$block getDbUnitsPerMicron]
+  set box [[$block findITerm [get_full_name [lindex $load_pins 0]]] getBBox]
+  set location [list [expr {double([$box xCenter]) / $micron}] [expr {double([$box yCenter]) / $micron}]]
+  set buffer [insert_buffer -load_pins $load_pins -buffer_cell $clock_pad_buffer -buffer_name $name -net_name $name \
+    -location $location]
+  set inst [$block findInst [get_full_name $buffer]]
+  [[$inst findITerm Y] getNet] setSigType CLOCK
+  return $inst
+}
+
+proc remove_clock_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# loads that lead to the top's registers alone, on each net of the trunk from
+# the clk port to the partitions
+proc top_branch_loads {} {
+  global block
+  set trunk {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set net [[$inst findITerm clk] getNet]
+    while {$net ne "NULL" && ![dict exists $trunk [$net getName]]} {
+      dict set trunk [$net getName] $net
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  set branches {}
+  dict for {name net} $trunk {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set on_trunk 0
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [dict exists $trunk [[$pin getNet] getName]]} {
+          set on_trunk 1
+        }
+      }
+      if {$on_trunk} {
+        continue
+      }
+      lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    if {[llength $loads]} {
+      lappend branches $loads
+    }
+  }
+  return $branches
+}
+
+# after an edit, parasitics from the placement, or none for an extracted
+# layout, whose new nets are short
+proc estimate_clock {source} {
+  if {$source ne "extraction"} {
+    estimate_parasitics -$source
+  }
+}
+
+# The partitions' registers are brought to the arrival of the top's own at SS,
+# on the placement's estimate or the extraction. An early partition gets a
+# buffer in front of its clk pin. When the partitions are late
+# on the whole, each branch of the top's tree gets one where it leaves the
+# partitions' trunk. Each new buffer stands beside the pin that it drives, and
+# is kept only if it brings them closer. The driver of each partition's clk
+# pin is then sized to bring it nearest.
+proc balance_clock_tree {source} {
+  global block
+  foreach inst [$block getInsts] {
+    if {[string match clock_balance* [$inst getName]]} {
+      unset_dont_touch [get_cells [$inst getName]]
+    }
+  }
+
+  for {set round 0} {$round < 8} {incr round} {
+    set changed 0
+    lassign [clock_balance SS] top hierarchy low high parts
+    dict for {name figures} $parts {
+      set gap [expr {$top - [lindex $figures 0]}]
+      if {$gap <= 0} {
+        continue
+      }
+      set inst [add_clock_buffer [get_pins $name/clk] clock_balance_part]
+      estimate_clock $source
+      set after [expr {$top - [lindex [dict get [partition_register_arrivals SS] $name] 0]}]
+      if {abs($after) < $gap} {
+        puts [format "clock: %s delayed by a buffer at its clk pin, from %+.1f to %+.1f ps against the top" $name $gap $after]
+        incr changed
+      } else {
+        remove_clock_buffer $inst
+        estimate_clock $source
       }
     }
-    set low [tcl::mathfunc::min {*}$pins]
-    set high [tcl::mathfunc::max {*}$pins]
-    puts [format "clock %s %s: top registers %.1f ps, partition clk pins %.1f to %.1f ps" \
-      $label $corner [mean_clock_arrival clk $corner] $low $high]
+
+    lassign [clock_balance SS] top hierarchy low high parts
+    set late [expr {[tcl::mathop::+ {*}[lmap {name figures} $parts { lindex $figures 0 }]] / [dict size $parts] - $top}]
+    if {$late > 0} {
+      set added {}
+      foreach loads [top_branch_loads] {
+        lappend added [add_clock_buffer [get_pins $loads] clock_balance_top]
+      }
+      estimate_clock $source
+      lassign [clock_balance SS] top hierarchy low high parts
+      set after [expr {[tcl::mathop::+ {*}[lmap {name figures} $parts { lindex $figures 0 }]] / [dict size $parts] - $top}]
+      if {abs($after) < $late} {
+        puts [format "clock: %d branches of the top delayed by a buffer, partitions from %+.1f to %+.1f ps against the top" \
+          [llength $added] $late $after]
+        incr changed
+      } else {
+        foreach inst $added {
+          remove_clock_buffer $inst
+        }
+        estimate_clock $source
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+
+  set sizes {}
+  foreach size {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f} {
+    if {[get_lib_cells -quiet */${size}_ASAP7_75t_L] ne ""} {
+      lappend sizes ${size}_ASAP7_75t_L
+    }
+  }
+  # the top's branch buffers together, then each partition's driver
+  set branch_buffers [lmap inst [$block getInsts] {
+    if {![string match clock_balance_top* [$inst getName]]} continue
+    get_cells [$inst getName]
+  }]
+  if {[llength $branch_buffers]} {
+    set best ""
+    set best_gap 0
+    foreach size $sizes {
+      foreach buffer $branch_buffers {
+        replace_cell $buffer $size
+      }
+      estimate_clock $source
+      lassign [clock_balance SS] top hierarchy low high parts
+      set gap [expr {abs([tcl::mathop::+ {*}[lmap {name figures} $parts { lindex $figures 0 }]] / [dict size $parts] - $top)}]
+      if {$best eq "" || $gap < $best_gap} {
+        set best $size
+        set best_gap $gap
+      }
+    }
+    foreach buffer $branch_buffers {
+      replace_cell $buffer $best
+    }
+    estimate_clock $source
+    puts [format "clock: %d branch buffers of the top sized to %s, partitions %.1f ps from the top" \
+      [llength $branch_buffers] $best $best_gap]
+  }
+
+  lassign [clock_balance SS] top hierarchy low high parts
+  dict for {name figures} $parts {
+    set net [[[$block findInst $name] findITerm clk] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {[llength [$net getITerms]] != 2 || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set before [[$driver getMaster] getName]
+    set best $before
+    set best_gap [expr {abs($top - [lindex $figures 0])}]
+    foreach size $sizes {
+      replace_cell [get_cells [$driver getName]] $size
+      estimate_clock $source
+      set gap [expr {abs($top - [lindex [dict get [partition_register_arrivals SS] $name] 0])}]
+      if {$gap < $best_gap} {
+        set best $size
+        set best_gap $gap
+      }
+    }
+    replace_cell [get_cells [$driver getName]] $best
+    puts [format "clock: %s driven by %s, was %s, %.1f ps from the top" $name $best $before $best_gap]
+  }
+  estimate_clock $source
+
+  foreach inst [$block getInsts] {
+    if {[string match clock_balance* [$inst getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+    }
   }
 }

@@ -6,11 +6,11 @@ TOP_LAYOUT := $(TOP)/layout
 PART_VIEW := $(BUILD)/pvc_part/views/pvc_part.lef
 PART_LEF := $(PART_VIEW)
 PART_VIEW_DIR := $(BUILD)/pvc_part/views
-PART_LIBS := $(foreach corner,SS TT FF,$(PART_VIEW_DIR)/pvc_part_$(corner).lib)
+PART_LIBS := $(foreach corner,SS TT FF,$(PART_VIEW_DIR)/pvc_part_$(corner).lib $(PART_VIEW_DIR)/pvc_part_$(corner).insertion)
 export PART_LEF PART_VIEW_DIR
 
 # flow files that every layout stage reads
-TOP_SETUP := flow/common/setup.tcl flow/pvc_top/setup.tcl tools/layout_hooks.tcl
+TOP_SETUP := flow/common/setup.tcl flow/common/extract.tcl flow/pvc_top/setup.tcl tools/layout_hooks.tcl
 
 top_layout = mkdir -p $(TOP_LAYOUT)/reports && \
   TOP_NETLIST=$(TOP)/synth/pvc_top.v TOP_SDC=$(TOP_SDC) TOP_OUT=$(TOP_LAYOUT) TOP_FINAL=$(TOP) \

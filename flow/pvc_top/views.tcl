@@ -25,9 +25,7 @@ if {[info exists ::env(VIEW_MODE)]} {
 
   # The kit's rules hold a single model, so every corner gets the same
   # extraction under its own name.
-  define_process_corner -ext_model_index 0 $corner
-  extract_parasitics -ext_model_file $extraction_rules
-  write_spef $views/pvc_top_$corner.spef
+  extract_layout $final/final.def $views/pvc_top_$corner.spef $::env(PART_LEF)
   read_spef $views/pvc_top_$corner.spef
 
   write_timing_model -library_name pvc_top_$corner $views/pvc_top_$corner.lib
