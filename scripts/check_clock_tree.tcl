@@ -1,6 +1,8 @@
 source scripts/flat_design.tcl
 read_mode constraints/pvc_top/func.sdc
 
+# the limits are those of the slow corner; the fast one is reported alone
+set judged [expr {$corner eq "SS"}]
 set hierarchy_limit 595.0
 set hierarchy_skew_limit 100.0
 set partition_limit 350.0
@@ -30,6 +32,13 @@ proc spread {values} {
   list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $low $high [expr {$high - $low}]
 }
 
+proc verdict {passed} {
+  if {!$::judged} {
+    return INFO
+  }
+  expr {$passed ? "PASS" : "FAIL"}
+}
+
 set failures 0
 set worst_mean 0.0
 set worst_skew 0.0
@@ -44,8 +53,8 @@ foreach partition $partitions {
   incr failures [expr {!$passed}]
   set worst_mean [expr {max($worst_mean, $mean)}]
   set worst_skew [expr {max($worst_skew, $skew)}]
-  set line [format "%s %s: %d registers, pin at %.1f ps, insertion mean %.1f ps (%.1f to %.1f), skew %.1f ps" \
-    [expr {$passed ? "PASS" : "FAIL"}] $partition [llength $values] $pin_arrival $mean $low $high $skew]
+  set line [format "%s %s %s: %d registers, pin at %.1f ps, insertion mean %.1f ps (%.1f to %.1f), skew %.1f ps" \
+    [verdict $passed] $corner $partition [llength $values] $pin_arrival $mean $low $high $skew]
   puts $line
   puts $out $line
 }
@@ -55,12 +64,14 @@ set values [concat {*}[dict values $arrivals]]
 lassign [spread $values] mean low high skew
 set passed [expr {$mean <= $hierarchy_limit && $skew <= $hierarchy_skew_limit}]
 incr failures [expr {!$passed}]
-set line [format "%s hierarchy: %d registers, insertion mean %.1f ps (%.1f to %.1f), skew %.1f ps" \
-  [expr {$passed ? "PASS" : "FAIL"}] [llength $values] $mean $low $high $skew]
+set line [format "%s %s hierarchy: %d registers, insertion mean %.1f ps (%.1f to %.1f), skew %.1f ps" \
+  [verdict $passed] $corner [llength $values] $mean $low $high $skew]
 puts $line
 puts $out $line
+set hierarchy_mean $mean
 lassign [spread [dict get $arrivals top]] mean low high skew
-set line [format "INFO top registers: %d, insertion mean %.1f ps (%.1f to %.1f)" [llength [dict get $arrivals top]] $mean $low $high]
+set line [format "INFO %s top registers: %d, insertion mean %.1f ps (%.1f to %.1f), %+.1f ps from the hierarchy's mean" \
+  $corner [llength [dict get $arrivals top]] $mean $low $high [expr {$mean - $hierarchy_mean}]]
 puts $line
 puts $out $line
 if {[llength $missing]} {
@@ -69,6 +80,9 @@ if {[llength $missing]} {
 }
 close $out
 
+if {!$judged} {
+  exit [expr {$failures > 0}]
+}
 lassign [spread $values] mean low high skew
 puts [format "%s check-clock-tree: partitions %.1f ps from their pins with %.1f ps skew (limits %.0f and %.0f), hierarchy %.1f ps from clk with %.1f ps skew (limits %.0f and %.0f)" \
   [expr {$failures ? "FAIL" : "PASS"}] $worst_mean $worst_skew $partition_limit $partition_skew_limit \

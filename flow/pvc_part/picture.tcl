@@ -18,3 +18,34 @@ set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set area [lmap edge [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($edge) / $micron} }]
 save_image -area $area -width 700 $::env(PICTURE_PNG)
+
+# close view of the west row end of bank 1's channel, with its strap pair
+if {[info exists ::env(PICTURE_ZOOM_PNG)]} {
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  set row_end [$die xMin]
+  set row_low [$die yMax]
+  set row_high [$die yMin]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > [[$block getCoreArea] xMin] && [$box xMin] < $middle} {
+      set row_end [expr {max($row_end, [$box xMin])}]
+    }
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] == $row_end} {
+      set row_low [expr {min($row_low, [$box yMin])}]
+      set row_high [expr {max($row_high, [$box yMax])}]
+    }
+  }
+  set x [expr {double($row_end) / $micron}]
+  set y [expr {double($row_low + $row_high) / 2 / $micron}]
+  gui::set_display_controls "Nets/Power" visible true
+  gui::set_display_controls "Nets/Ground" visible true
+  gui::set_display_controls "Nets/Signal" visible false
+  gui::set_display_controls "Nets/Clock" visible false
+  foreach layer {M1 M2 V1 V2 V3} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  save_image -area [list [expr {$x - 6}] [expr {$y - 6}] [expr {$x + 10}] [expr {$y + 6}]] -width 1200 $::env(PICTURE_ZOOM_PNG)
+}
