@@ -103,30 +103,33 @@ VIEW_CONTEXT_RESULTS := $(foreach corner,$(VIEW_TIMING_CORNERS),\
 view_context = VIEW_CONTEXT=1 FLAT_CORNER=$(1) FLAT_PART_NETLIST=$(PART)/final.v FLAT_PART_SPEF=$(PART)/final.spef \
   FLAT_TOP_NETLIST=$(TOP)/final.v FLAT_TOP_SPEF=$(TOP_HANDOFF)/pvc_top_$(1).spef
 
-$(VIEW_TIMING)/pvc_part_%_context_flat.result: $(PART)/final.v $(PART)/final.spef $(TOP)/final.v $(TOP_HANDOFF)/pvc_top_%.spef \
-  scripts/view_timing.tcl scripts/flat_design.tcl constraints/pvc_top/func.sdc
-	$(call view_timing,pvc_part,$*,flat,$(call view_context,$*) VIEW_SDC=constraints/pvc_top/func.sdc,$@)
+# the flat side launches the top's port delays from the register that the view side chose
+$(filter %_flat.result,$(VIEW_CONTEXT_RESULTS)): $(VIEW_TIMING)/pvc_part_%_context_flat.result: $(PART)/final.v $(PART)/final.spef $(TOP)/final.v $(TOP_HANDOFF)/pvc_top_%.spef \
+  $(VIEW_TIMING)/pvc_part_%_context_view.result scripts/view_timing.tcl scripts/flat_design.tcl constraints/pvc_top/func.sdc
+	$(call view_timing,pvc_part,$*,flat,$(call view_context,$*) VIEW_SDC=constraints/pvc_top/func.sdc \
+	  VIEW_REFERENCE=$(VIEW_TIMING)/pvc_part_$*_context_view.result,$@)
 
-$(VIEW_TIMING)/pvc_part_%_context_view.result: $(PART_HANDOFF)/pvc_part_%.lib $(TOP)/final.v $(TOP_HANDOFF)/pvc_top_%.spef \
+$(filter %_view.result,$(VIEW_CONTEXT_RESULTS)): $(VIEW_TIMING)/pvc_part_%_context_view.result: $(PART_HANDOFF)/pvc_part_%.lib $(TOP)/final.v $(TOP_HANDOFF)/pvc_top_%.spef \
   scripts/view_timing.tcl constraints/pvc_top/func.sdc
 	$(call view_timing,pvc_part,$*,view,$(call view_context,$*) VIEW_LIB=$< VIEW_SDC=constraints/pvc_top/func.sdc,$@)
 
 check_view_timing = python3 scripts/check_view_timing.py --limit $(VIEW_TIMING_LIMIT) $(1)
+check_view_context = $(call check_view_timing,$(1) --context constraints/pvc_part/func.sdc --levels pvc_part --corners $(2))
 
 # abstracts and timing views of both levels against their final layouts
 check_views = python3 scripts/check_views.py --design $(1) --def $(2) --lef $(3) \
   $(foreach corner,$(VIEW_CORNERS),--lib $(4)_$(corner).lib)
 
-.PHONY: check-views check-views-bad check-views-timing-bad
+.PHONY: check-views check-views-bad check-views-timing-bad check-views-context-bad
 check-views: $(PART_HANDOFF_VIEWS) $(TOP_HANDOFF_VIEWS) $(PART)/final.def $(TOP)/final.def scripts/check_views.py \
   $(VIEW_TIMING_RESULTS) $(VIEW_CONTEXT_RESULTS) scripts/check_view_timing.py
 	@status=0; \
 	$(call check_views,pvc_part,$(PART)/final.def,$(PART_HANDOFF)/pvc_part.lef,$(PART_HANDOFF)/pvc_part) || status=1; \
 	$(call check_views,pvc_top,$(TOP)/final.def,$(TOP_HANDOFF)/pvc_top.lef,$(TOP_HANDOFF)/pvc_top) || status=1; \
 	$(call check_view_timing,$(VIEW_TIMING) --levels pvc_part pvc_top --corners $(VIEW_TIMING_CORNERS)) || status=1; \
-	$(call check_view_timing,$(VIEW_TIMING) --context --levels pvc_part --corners $(VIEW_TIMING_CORNERS)) || status=1; \
+	$(call check_view_context,$(VIEW_TIMING),$(VIEW_TIMING_CORNERS)) || status=1; \
 	verdict=$$([ $$status -eq 0 ] && echo PASS || echo FAIL); \
-	echo "$$verdict check-views: LEF and Liberty of both levels against their layouts, arcs within $(VIEW_TIMING_LIMIT) ps of the flat netlists"; \
+	echo "$$verdict check-views: LEF and Liberty of both levels against their layouts, arcs within $(VIEW_TIMING_LIMIT) ps of the flat netlists, alone and in the top"; \
 	exit $$status
 
 # a top abstract 50 um narrower than the die, without its ground pin and with
@@ -161,3 +164,18 @@ check-views-timing-bad: $(PART_HANDOFF)/pvc_part_SS.lib $(VIEW_TIMING)/pvc_part_
 	  echo "the check passed a view with rd_ready[1] 20 ps faster"; cat $(VIEW_TIMING)/bad/check.log; exit 1; fi
 	@cat $(VIEW_TIMING)/bad/check.log
 	@grep -q '^  rd_ready\[1\] max_fall' $(VIEW_TIMING)/bad/check.log || { echo "the check did not name rd_ready[1]"; exit 1; }
+
+# the partition's view at SS with the setup of one read-return input 20 ps
+# shorter must fail in the top
+check-views-context-bad: $(PART_HANDOFF)/pvc_part_SS.lib $(VIEW_TIMING)/pvc_part_SS_context_flat.result \
+  $(TOP)/final.v $(TOP_HANDOFF)/pvc_top_SS.spef scripts/view_arc_faster.py scripts/check_view_timing.py
+	@rm -rf $(VIEW_TIMING)/context_bad && mkdir -p $(VIEW_TIMING)/context_bad
+	@python3 scripts/view_arc_faster.py --setup $< 'rd_data[13]' 20 $(VIEW_TIMING)/context_bad/pvc_part_SS.lib
+	@cp $(VIEW_TIMING)/pvc_part_SS_context_flat.result $(VIEW_TIMING)/context_bad/
+	@$(call view_timing,pvc_part,SS,view,$(call view_context,SS) VIEW_LIB=$(VIEW_TIMING)/context_bad/pvc_part_SS.lib \
+	  VIEW_SDC=constraints/pvc_top/func.sdc,$(VIEW_TIMING)/context_bad/pvc_part_SS_context_view.result)
+	@if $(call check_view_context,$(VIEW_TIMING)/context_bad,SS) > $(VIEW_TIMING)/context_bad/check.log; then \
+	  echo "the check passed a view with the setup of rd_data[13] 20 ps shorter"; cat $(VIEW_TIMING)/context_bad/check.log; exit 1; fi
+	@grep -E '^(PASS|FAIL)|optimistic' $(VIEW_TIMING)/context_bad/check.log | head -6
+	@grep -q '^  u_part[0-7]/rd_data\[13\] setup at top' $(VIEW_TIMING)/context_bad/check.log || \
+	  { echo "the check did not name rd_data[13]"; exit 1; }

@@ -25,12 +25,56 @@ if {[info exists ::env(VIEW_CONTEXT)]} {
     link_design pvc_top
     read_spef $::env(FLAT_TOP_SPEF)
   }
+  # The top's port delays count from the register nearest the mean clock
+  # arrival. The view hides the partition's registers, so the flat hierarchy
+  # would pick another register; it takes the view session's instead, which
+  # keeps that choice out of the comparison.
+  set references {}
+  if {$side eq "flat"} {
+    set file [open $::env(VIEW_REFERENCE)]
+    foreach line [split [read $file] \n] {
+      if {[lindex $line 0] eq "reference"} {
+        dict set references [lindex $line 1] [lindex $line 2]
+      }
+    }
+    close $file
+    if {![dict size $references]} {
+      puts "FAIL no launch reference in $::env(VIEW_REFERENCE)"
+      exit 1
+    }
+    foreach command {set_input_delay set_output_delay} {
+      rename $command top_$command
+      proc $command {args} [string map [list COMMAND top_$command] {
+        set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
+        set at [lsearch -exact $args -reference_pin]
+        if {$at >= 0 && [dict exists $::references $clock]} {
+          lset args [expr {$at + 1}] [get_pins [dict get $::references $clock]]
+        }
+        uplevel 1 [list COMMAND {*}$args]
+      }]
+    }
+  }
+
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
 
   set out [open $result w]
   puts $out "# $level $corner $side in pvc_top"
+  foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    set words [at_mean_arrival $clock]
+    set own [lindex $words [expr {[lsearch -exact $words -reference_pin] + 1}]]
+    if {$own eq ""} {
+      continue
+    }
+    set own [get_full_name [get_pins $own]]
+    set used [expr {[dict exists $references $clock] ? [dict get $references $clock] : $own}]
+    puts $out "reference $clock $used"
+    if {$used ne $own} {
+      set shift [expr {[get_property [get_pins $own] arrival_max_rise] - [get_property [get_pins $used] arrival_max_rise]}]
+      puts $out [format "# %s: the flat hierarchy's own reference %s is %+.1f ps from %s" $clock $own $shift $used]
+    }
+  }
   set count 0
   foreach pin [get_pins u_part*/*] {
     set name [get_full_name $pin]
@@ -38,6 +82,10 @@ if {[info exists ::env(VIEW_CONTEXT)]} {
       continue
     }
     if {[get_property $pin direction] eq "output"} {
+      # a pin that the top leaves open
+      if {![llength [get_fanout -from $pin -endpoints_only]]} {
+        puts $out "open top $name"
+      }
       set values {}
       # a pin that nothing drives has no arrival
       foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
