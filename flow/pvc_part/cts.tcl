@@ -15,6 +15,25 @@ set macro_clocks [detach_macro_clocks $sram_master $sram_clock_pin]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   {*}[clock_tree_bounds $clock_max_skew $clock_max_slew]
 attach_macro_clocks $macro_clocks $macro_halo $sram_clock_levels_up
+
+# clock entry
+# The root buffer stands at the centre of the tree, far from the pin. An entry
+# buffer right under the pin drives that wire, so the top sees one buffer input
+# at the pin and the wire's delay lies inside the timing view's arcs.
+set entry [insert_buffer -net clk -buffer_cell $clock_entry_buffer -buffer_name clock_entry -net_name clock_entry]
+set_dont_touch $entry
+set block [ord::get_db_block]
+set pin [[$block findBTerm clk] getBBox]
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+set inst [$block findInst [get_full_name $entry]]
+$inst setLocation [expr {[$pin xCenter] - [[$inst getMaster] getWidth] / 2}] [expr {[[$block getCoreArea] yMax] - $row_height}]
+$inst setPlacementStatus PLACED
+set trunk [[$inst findITerm Y] getNet]
+$trunk setSigType CLOCK
+set rule [[$block findNet clk] getNonDefaultRule]
+if {$rule ne "NULL"} {
+  $trunk setNonDefaultRule $rule
+}
 set_propagated_clock [all_clocks]
 
 # port budgets now count from the mean register arrival
