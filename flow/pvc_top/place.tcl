@@ -241,7 +241,7 @@ repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_design
 
 # Timing repair takes a port buffer out where it finds one in its way, but
-# every switching port must keep one. An input left without gets its buffer
+# every switching port must keep one. A port left without gets its buffer
 # back beside its pin, held from here on.
 set restored 0
 foreach bterm [$block getBTerms] {
@@ -260,9 +260,6 @@ foreach bterm [$block getBTerms] {
   set inst [[lindex $iterms 0] getInst]
   if {[llength $iterms] == 1 && [string match BUF* [[$inst getMaster] getName]]} {
     continue
-  }
-  if {[$bterm getIoType] ne "INPUT"} {
-    error "place: output [$bterm getName] is driven by [$inst getName] without a port buffer"
   }
   set name port_buffer_$restored
   set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name $name -net_name $name]
