@@ -19,5 +19,24 @@ global_connect
 check_constraints $asynchronous_inputs
 source flow/common/place.tcl
 
+# port buffers held beside their pins
+# Repair later moves cells off the most sagging rails, and a port buffer moved
+# away from its pin leaves a wire that the timing view can give only as a
+# lumped pin load. Each port keeps its buffer where it stands now.
+set block [ord::get_db_block]
+set held 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus FIRM
+    incr held
+  }
+}
+puts "place: $held port buffers held beside their pins"
+
 save_stage $results place
 write_verilog $results/place.v
