@@ -400,7 +400,14 @@ both levels with their final layouts: pin names, directions and bus widths,
 the macro size against the die, and ``VDD`` and ``VSS``. It also times every
 input and output arc of each Liberty view at SS and FF against the level's
 flat netlists with their extraction, and fails where a view is more than
-5 ps optimistic.
+5 ps optimistic. The same bound holds for the partition's views inside the
+top, timed under the top's own constraints against the flat hierarchy at every
+partition pin. There both sides count the top's port delays from the same
+register, the one that the top picks among its own registers, since the flat
+hierarchy would otherwise pick one inside a partition. A pin with a path on
+one side only passes only where the top leaves the pin open
+(``rec_data[2:0]``, whose partition index the top puts in itself) or where the
+partition's constraints take the check out (the hold of ``rst_n``).
 
 The chip times the block through its Liberty views. The SDC serves for timing
 the block flat inside the chip, where its reference pins take the instance
@@ -490,7 +497,10 @@ Known limits
   centre line and is an upper bound.
 * Each level's Liberty view agrees with its flat netlists within 5 ps on every
   arc at SS and FF (own-checks-4, ``check-views``). Inside the top, the
-  partition's views read the setup of its read-return inputs up to 7.1 ps
-  (SS) and 11.8 ps (FF) optimistic, because a view takes the wire from a pin
-  into the block as a lumped load. The top's own view carries that, and the
-  flat timing of the hierarchy (own-checks-4) is what covers it.
+  partition's views agree with the flat hierarchy within 2.8 ps (SS) and
+  2.1 ps (FF) since the clock pin drives an entry buffer and the port buffers
+  are held at their pins (views-2). The top's port delays count from the
+  register nearest the mean clock arrival, which is a top register when the
+  top is timed with these views and may be a partition register when the
+  hierarchy is timed flat. The two launch times differed by 10.5 ps at SS in
+  views-2.

@@ -499,6 +499,27 @@ root-gated clock after the register tree is built. The macros need about
 50 ps of hold at their inputs, and any offset given to their clock pins for
 this is entered in the table above with its cost in setup on the read path.
 
+Clock entry
+^^^^^^^^^^^
+
+The partition's ``clk`` pin drives only an entry buffer (BUFx8_ASAP7_75t_L,
+0.8 fF), placed in the top row right under the pin after the tree is built.
+The entry buffer drives the wire of about 86 um to the root buffer, which the
+tree builder places at the centre of its sinks. The top therefore sees one
+buffer input and a short wire at the pin, and the delay of the long wire,
+which depends on the slew at the pin, lies inside the arcs of the timing view.
+Without the entry buffer the view can give that wire only as a lumped pin
+capacitance (14.1 fF in release 1.0), into which the top's clock driver is
+slower than into the resistive wire, so the view read the clock at the pin
+4.0 ps later than the flat hierarchy at SS and was optimistic for hold at
+every output (views-1). The same holds for data pins: every port buffer is
+held at its pin (placement status FIRM) from placement on, because timing
+repair otherwise moves some of them away from the most sagging rails and
+leaves up to 33 um of wire between pin and buffer. The entry buffer adds
+about 26 ps to the partition's insertion (298 to 301 ps from the pin, with
+30.9 ps of skew), and the top's clock driver reaches the pin earlier by about
+as much, since it no longer drives the wire (views-2).
+
 Resets
 ------
 

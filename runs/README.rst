@@ -234,6 +234,14 @@ clock tree is built they are taken with ideal clocks.
      - not read
      - not read
      - not read
+   * - views-2
+     - partition's views judged in the top; clock entry buffer and held port buffers, top rebuilt
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read
    * - pvc_part-signoff-5
      - clean make signoff of 6b08dba, partition whole run with --record
      - +44.7
