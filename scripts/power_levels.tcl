@@ -6,7 +6,8 @@ set out $::env(POWER_OUT)
 set scene [sta::cmd_scene]
 
 # The SRAM view is typical only, so an active macro is counted at 1.8 mW in
-# place of its own figure.
+# place of its own figure. A second load file keeps the view's figure, so that
+# the drop can also be solved with it.
 set sram_active_w 1.8e-3
 set min_coverage 95.0
 
@@ -27,12 +28,14 @@ foreach level [concat top $partitions] {
   set sram_count($level) 0
   set sram_active($level) 0
   set sram_view_w($level) 0.0
+  set sram_active_view_w($level) 0.0
   set sram_model_w($level) 0.0
 }
 set outputs 0
 set annotated 0
 set unknown_enables {}
 set loads [open $out/$run.loads w]
+set view_loads [open $out/$run.view.loads w]
 foreach inst [get_cells -hierarchical *] {
   if {[get_property $inst is_hierarchical]} {
     continue
@@ -45,6 +48,7 @@ foreach inst [get_cells -hierarchical *] {
     set local $rest
   }
   set watts [lindex [sta::instance_power $inst $scene] 3]
+  set view_watts $watts
 
   set pins [get_pins -quiet -of_objects $inst -filter "direction == output"]
   set in_clock_tree [expr {[llength $pins] > 0}]
@@ -74,6 +78,7 @@ foreach inst [get_cells -hierarchical *] {
     }
     if {$duty > 0} {
       incr sram_active($level)
+      set sram_active_view_w($level) [expr {$sram_active_view_w($level) + $watts}]
       set watts $sram_active_w
     }
     set sram_model_w($level) [expr {$sram_model_w($level) + $watts}]
@@ -84,13 +89,16 @@ foreach inst [get_cells -hierarchical *] {
     }
   }
   puts $loads [format "%s\t%s\t%.6e" $level [string map {\\ {}} $local] $watts]
+  puts $view_loads [format "%s\t%s\t%.6e" $level [string map {\\ {}} $local] $view_watts]
 }
 
 # partitions load the top as blocks
 foreach copy $partitions {
   puts $loads [format "top\t%s\t%.6e" $copy [expr {$cells_w($copy) + $sram_model_w($copy)}]]
+  puts $view_loads [format "top\t%s\t%.6e" $copy [expr {$cells_w($copy) + $sram_view_w($copy)}]]
 }
 close $loads
+close $view_loads
 
 set coverage [expr {100.0 * $annotated / max($outputs, 1)}]
 
@@ -104,9 +112,9 @@ foreach group {total sequential combinational clock macro pad} index {3 7 11 15 
   puts $result [format "group %s %.6f" $group [expr {1e3 * [lindex $groups $index]}]]
 }
 foreach level [concat top $partitions] {
-  puts $result [format "level %s cells %.6f clock %.6f srams %d active %d view %.6f model %.6f" $level \
-    [expr {1e3 * $cells_w($level)}] [expr {1e3 * $clock_w($level)}] $sram_count($level) $sram_active($level) \
-    [expr {1e3 * $sram_view_w($level)}] [expr {1e3 * $sram_model_w($level)}]]
+  puts $result [format "level %s cells %.6f clock %.6f srams %d active %d view %.6f active_view %.6f model %.6f" \
+    $level [expr {1e3 * $cells_w($level)}] [expr {1e3 * $clock_w($level)}] $sram_count($level) $sram_active($level) \
+    [expr {1e3 * $sram_view_w($level)}] [expr {1e3 * $sram_active_view_w($level)}] [expr {1e3 * $sram_model_w($level)}]]
 }
 close $result
 

@@ -46,12 +46,12 @@ $(REPORTS)/ir/sources.txt: flow/pvc_top/bumps.toml scripts/power_reports.py
 	@mkdir -p $(@D)
 	@python3 scripts/power_reports.py sources $< $@
 
-# $(call ir_drop,LEVEL,LAYOUT,LOADS,RUN)
-ir_drop = IR_LEVEL=$(1) IR_LAYOUT=$(2) IR_LOAD_NAMES='$(3)' IR_LOADS=$(REPORTS)/power/$(4).loads \
-  IR_SCALES="$(call report_scales,$(4))" IR_KEEP_SCALE=$(IR_MARGIN) IR_SOURCES=$(REPORTS)/ir/sources.txt \
-  IR_RESULT=$(REPORTS)/ir/$(4).$(1).result \
-  openroad -threads 1 -no_splash -exit scripts/ir_drop.tcl > $(REPORTS)/ir/$(4).$(1).log 2>&1 || status=$$?; \
-  grep -h -E '^(ir|FAIL)' $(REPORTS)/ir/$(4).$(1).log || true
+# $(call ir_drop,LEVEL,LAYOUT,LOADS,RUN[,.view])
+ir_drop = IR_LEVEL=$(1) IR_LAYOUT=$(2) IR_LOAD_NAMES='$(3)' IR_LOADS=$(REPORTS)/power/$(4)$(5).loads \
+  IR_SCALES="$(call report_scales,$(4))" IR_KEEP_SCALE=$(if $(5),none,$(IR_MARGIN)) \
+  IR_SOURCES=$(REPORTS)/ir/sources.txt IR_RESULT=$(REPORTS)/ir/$(4).$(1)$(5).result \
+  openroad -threads 1 -no_splash -exit scripts/ir_drop.tcl > $(REPORTS)/ir/$(4).$(1)$(5).log 2>&1 || status=$$?; \
+  grep -h -E '^(ir|FAIL)' $(REPORTS)/ir/$(4).$(1)$(5).log | sed 's/^ir /ir$(5) /' || true
 
 $(REPORTS)/ir/%.part.result: $(REPORTS)/power/%.power $(OWN_PART_LAYOUT) scripts/ir_drop.tcl
 	@mkdir -p $(@D); rm -f $@; status=0; \
@@ -63,18 +63,32 @@ $(REPORTS)/ir/%.top.result: $(REPORTS)/power/%.power $(OWN_TOP_LAYOUT) $(REPORTS
 	$(call ir_drop,top,$(OWN_TOP_LAYOUT),top,$*); \
 	exit $$status
 
+# the same drops with every SRAM at its view's own power, reported beside the
+# judged ones
+$(REPORTS)/ir/%.part.view.result: $(REPORTS)/power/%.power $(OWN_PART_LAYOUT) scripts/ir_drop.tcl
+	@mkdir -p $(@D); rm -f $@; status=0; \
+	$(call ir_drop,part,$(OWN_PART_LAYOUT),u_part*,$*,.view); \
+	exit $$status
+
+$(REPORTS)/ir/%.top.view.result: $(REPORTS)/power/%.power $(OWN_TOP_LAYOUT) $(REPORTS)/ir/sources.txt scripts/ir_drop.tcl
+	@mkdir -p $(@D); rm -f $@; status=0; \
+	$(call ir_drop,top,$(OWN_TOP_LAYOUT),top,$*,.view); \
+	exit $$status
+
 # the simulations and power sessions take all threads each, the drop
 # solutions one each
 report_make = $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 power-reports: $(OWN_MODELS)
 	@$(report_make) -j 1 $(foreach run,$(REPORT_RUNS),$(REPORTS)/power/$(run).power)
-	@$(report_make) -j $(THREADS) $(foreach run,$(REPORT_RUNS),$(REPORTS)/ir/$(run).part.result $(REPORTS)/ir/$(run).top.result)
+	@$(report_make) -j $(THREADS) $(foreach run,$(REPORT_RUNS),$(foreach level,top part,\
+	  $(REPORTS)/ir/$(run).$(level).result $(REPORTS)/ir/$(run).$(level).view.result))
 	@python3 scripts/power_reports.py summary $(REPORTS) --runs $(REPORT_RUNS) \
 	  --full workload --margin $(IR_MARGIN)
 
-# a run log without its window, and a dump of the top's own nets alone,
-# must each give a FAIL line
+# a run log without its window, a dump of the top's own nets alone, and
+# reports that lack the full-load drop with the SRAM view's power must each
+# give a FAIL line
 power-reports-bad: $(REPORTS)/activity/idle.log
 	@rm -rf $(REPORTS)/bad && mkdir -p $(REPORTS)/bad
 	@grep -v '^FIGURE' $< > $(REPORTS)/bad/idle_without_window.log
@@ -90,3 +104,11 @@ power-reports-bad: $(REPORTS)/activity/idle.log
 	  echo "the report passed a dump of the top's nets alone"; exit 1; fi
 	@grep -h '^FAIL' $(REPORTS)/bad/idle_top_only.log
 	@grep -q '^FAIL idle: the activity covers' $(REPORTS)/bad/idle_top_only.log
+	@mkdir -p $(addprefix $(REPORTS)/bad/no_view/,activity power ir)
+	@cp $(foreach run,$(REPORT_RUNS),$(REPORTS)/activity/$(run).log) $(REPORTS)/bad/no_view/activity
+	@cp $(foreach run,$(REPORT_RUNS),$(REPORTS)/power/$(run).power) $(REPORTS)/bad/no_view/power
+	@cp $(REPORTS)/ir/*.result $(REPORTS)/bad/no_view/ir
+	@rm $(REPORTS)/bad/no_view/ir/workload.top.view.result
+	@if python3 scripts/power_reports.py summary $(REPORTS)/bad/no_view --runs $(REPORT_RUNS) --full workload \
+	  --margin $(IR_MARGIN) > $(REPORTS)/bad/no_view.log; then echo "the report passed without the view's drop"; exit 1; fi
+	@grep -h '^FAIL workload' $(REPORTS)/bad/no_view.log

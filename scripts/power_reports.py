@@ -95,9 +95,18 @@ def read_run(reports, run):
     for path in paths[2:]:
         read_drops(path, data["drops"], data["pins"])
 
+    # a missing solve with the view's SRAM power is reported by view_rows
+    data["view_drops"], data["view_pins"], data["view_missing"] = {}, {}, []
+    for level in ("part", "top"):
+        path = os.path.join(reports, "ir", f"{run}.{level}.view.result")
+        if os.path.exists(path):
+            read_drops(path, data["view_drops"], data["view_pins"])
+        else:
+            data["view_missing"].append(path)
+
     levels = data["power"]["levels"]
     data["copies"] = sorted(level for level in levels if level != "top")
-    for figure in ("cells", "clock", "active", "srams", "view", "model"):
+    for figure in ("cells", "clock", "active", "srams", "view", "active_view", "model"):
         values = {level: levels[level][figure] for level in levels}
         values["partitions"] = sum(values[copy] for copy in data["copies"])
         values["hierarchy"] = values["top"] + values["partitions"]
@@ -143,26 +152,28 @@ def power_lines(run, data, full, problems):
     return lines
 
 
-def drop_rows(run, data, problems):
+def drop_rows(run, data, problems, drops=None, pins=None, label=None):
     rows = []
-    drops = data["drops"]
+    drops = data["drops"] if drops is None else drops
+    pins = data["pins"] if pins is None else pins
+    label = label or run
     for scale in sorted({key[2] for key in drops}):
         for net in ("VDD", "VSS"):
             if ("top", "top", scale, net) not in drops:
-                problems.append(f"{run} has no drop of the top for {net} at {scale:g} times its power")
+                problems.append(f"{label} has no drop of the top for {net} at {scale:g} times its power")
                 continue
             sums = {}
             for copy in data["copies"]:
-                if ("part", copy, scale, net) not in drops or (copy, scale, net) not in data["pins"]:
-                    problems.append(f"{run} has no drop of {copy} for {net} at {scale:g} times its power")
+                if ("part", copy, scale, net) not in drops or (copy, scale, net) not in pins:
+                    problems.append(f"{label} has no drop of {copy} for {net} at {scale:g} times its power")
                     continue
-                sums[copy] = drops[("part", copy, scale, net)][0] + data["pins"][(copy, scale, net)]
+                sums[copy] = drops[("part", copy, scale, net)][0] + pins[(copy, scale, net)]
             if not sums:
                 continue
             worst = max(sums, key=sums.get)
             top_own, load_mw = drops[("top", "top", scale, net)]
             rows.append({"run": run, "scale": scale, "net": net, "load_mw": load_mw, "copy": worst,
-                         "partition": drops[("part", worst, scale, net)][0], "top": data["pins"][(worst, scale, net)],
+                         "partition": drops[("part", worst, scale, net)][0], "top": pins[(worst, scale, net)],
                          "sum": sums[worst], "top_own": top_own, "worst": max(sums[worst], top_own)})
     return rows
 
@@ -176,6 +187,53 @@ def drop_lines(rows):
                      f"{pct(row['worst']):>8.2f}%")
     return lines
 
+
+def view_rows(run, data, rows, problems):
+    label = f"{run} with the SRAM view's own power"
+    if data["view_missing"]:
+        problems.append(f"{label}: no drop, missing " + ", ".join(data["view_missing"]))
+        return []
+    view = drop_rows(run, data, problems, data["view_drops"], data["view_pins"], label)
+
+    # the solve must have taken the view's SRAM power, not the 1.8 mW
+    expected = data["cells"]["hierarchy"] + data["view"]["hierarchy"]
+    kept = []
+    for row in rows:
+        match = [other for other in view if (other["scale"], other["net"]) == (row["scale"], row["net"])]
+        if not match:
+            problems.append(f"{label}: no drop for {row['net']} at {row['scale']:g} times its power")
+            continue
+        load = row["scale"] * expected
+        if abs(match[0]["load_mw"] - load) > 1e-3 * load:
+            problems.append(f"{label}: the top was loaded with {match[0]['load_mw']:.3f} mW for {row['net']} at "
+                            f"{row['scale']:g} times, not the {load:.3f} mW of its cells and SRAM views")
+            continue
+        kept.append(dict(match[0], specified=row))
+    return kept
+
+
+def active_view_mw(data):
+    active = data["active"]["hierarchy"]
+    return data["active_view"]["hierarchy"] / active if active else None
+
+
+def view_lines(rows):
+    lines = [f"{'run':<10}{'power':>7}{'rail':>6}{'load mW':>9}{'partition':>11}{'its drop':>10}{'top to it':>11}"
+             f"{'sum':>9}{'top worst':>11}{'worst %':>9}{'at 1.8 mW':>11}"]
+    for row, text in zip(rows, drop_lines(rows)[1:]):
+        specified = row["specified"]
+        lines.append(f"{text}{pct(specified['worst']):>10.2f}%")
+    return lines
+
+
+VIEW_NOTE = [
+    "SRAM view sensitivity, reported and not judged",
+    "",
+    "The specification counts an active SRAM at 1.8 mW. Here every SRAM takes the power that the analysis",
+    "gives its view over the same window, and both levels are solved again with those loads. The last",
+    "column repeats the judged figure at 1.8 mW.",
+    "",
+]
 
 DROP_NOTE = [
     "Static drop per rail at SS, 0.63 V",
@@ -196,7 +254,9 @@ def summary(args):
     for run in args.runs:
         try:
             runs[run] = read_run(args.reports, run)
-        except (OSError, KeyError, ValueError, IndexError) as error:
+        except KeyError as error:
+            problems.append(f"{run}: its power results have no figure {error}")
+        except (OSError, ValueError, IndexError) as error:
             problems.append(f"{run}: {error}")
     full = runs.get(args.full)
     if full is None:
@@ -204,12 +264,17 @@ def summary(args):
 
     lines = []
     all_rows = []
+    all_view_rows = []
     for run, data in runs.items():
         rows = drop_rows(run, data, problems)
         all_rows += rows
+        rows_of_view = view_rows(run, data, rows, problems)
+        all_view_rows += rows_of_view
         if full is None:
             continue
         run_lines = power_lines(run, data, full, problems) + [""] + DROP_NOTE + drop_lines(rows)
+        if rows_of_view:
+            run_lines += [""] + VIEW_NOTE + view_lines(rows_of_view)
         with open(os.path.join(args.reports, f"{run}.txt"), "w") as out:
             out.write("\n".join(run_lines) + "\n")
 
@@ -230,6 +295,25 @@ def summary(args):
     if full is not None and not any(row["run"] == args.full and row["scale"] == args.margin for row in all_rows):
         problems.append(f"{args.full} has no drop at {args.margin:g} times its power")
     lines += DROP_NOTE + drop_lines(all_rows) + [""]
+    if all_view_rows:
+        lines += VIEW_NOTE + view_lines(all_view_rows) + [""]
+
+    # The requirements fix the SRAM at 1.8 mW, so the view's figures are notes.
+    # Only a figure that could not be computed fails.
+    full_view_rows = [row for row in all_view_rows if row["run"] == args.full]
+    if full is not None:
+        per_sram = active_view_mw(full)
+        if not per_sram:
+            problems.append(f"{args.full} gives no view power for its active SRAMs")
+            full_view_rows = []
+        elif not full_view_rows:
+            problems.append(f"{args.full} has no drop with the SRAM view's own power")
+        for row in full_view_rows:
+            specified = row["specified"]
+            lines.append(f"NOTE sram-view {row['run']} {row['scale']:.2f}x {row['net']}: {pct(specified['worst']):.2f}% "
+                         f"at {specified['load_mw']:.1f} mW with active SRAMs at the specified 1.8 mW, "
+                         f"{pct(row['worst']):.2f}% at {row['load_mw']:.1f} mW with the view's {per_sram:.3f} mW "
+                         f"each (sensitivity, not judged)")
 
     lines += [f"FAIL {problem}" for problem in problems]
     lines.append(f"{'FAIL' if problems else 'PASS'} power-reports: {len(runs)} runs, limits {RATIO_LIMITS['idle']:.0f}% "
