@@ -282,6 +282,14 @@ clock tree is built they are taken with ideal clocks.
      - not read
      - not read
      - not read
+   * - power-reports-4
+     - power-reports-3 again, with every drop also solved at the SRAM view's own power
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read
    * - pvc_part-release-1.0, pvc_top-release-1.0
      - signoff run --release at both levels on the build of the clean make signoff of 6b08dba
      - +44.7, +10.4
