@@ -335,7 +335,10 @@ whole block draw 86.3 mW (power-reports-3). The idle run draws 6.4% of that,
 and the partial run, with two partitions busy, 33.4%. The 48 SRAMs are counted
 at 1.8 mW each, 86.4 mW at full load. Their typical-only view gives 155.5 mW,
 so the SRAM figure is an estimate. ``make power-reports`` gives power by level
-and partition and the drop per rail for each bench window.
+and partition and the drop per rail for each bench window, and beside each
+drop the same figure with every SRAM at its view's power. At 1.25 times full
+load that reads 3.09% on VDD and 3.05% on VSS (power-reports-4), a sensitivity
+that is not judged.
 
 Views
 -----

@@ -108,7 +108,8 @@ Estimates
 The SRAM macro has a typical view only. Timing through the macros carries a
 10% derate and is an estimate at SS and FF. SRAM power is counted at 1.8 mW
 per active macro. The macro's own view gives 3.24 mW at full load, and with
-that figure the static drop at 1.25 times full load read 3.09% on VDD and
-3.06% on VSS against 3% on an earlier top layout (power-reports-1). The top's
+that figure the static drop at 1.25 times full load reads 3.09% on VDD and
+3.05% on VSS against 3% on the release layout (power-reports-4). The power
+reports print these figures beside the judged ones as notes. The top's
 drop in the power reports takes each partition as one load at its centre line,
 which bounds it from above.

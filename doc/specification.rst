@@ -966,10 +966,37 @@ The partition's drop at full load is 0.48% on VDD and 0.51% on VSS, within
 its 0.55% share, worst at the west row ends of bank 1's channel
 (x = 77.3 um). Sign-off's partition ``ir`` check, which takes the whole run's
 average power, reads 0.21%. The top's drop is an upper bound, because the solver takes each partition as one
-load whose current enters its M6 pins at the partition's centre line. The SRAM
-view gives 3.24 mW for an active macro at full load instead of 1.8 mW, and with
-that figure the drop at 1.25 times full load read 3.09% on VDD and 3.06% on VSS
-on the previous top layout (power-reports-1).
+load whose current enters its M6 pins at the partition's centre line.
+
+The reports also solve both levels again with every SRAM at the power that the
+analysis gives its view over the same window, and print those drops beside the
+figures at 1.8 mW. The drop target counts an active SRAM at 1.8 mW, so these
+figures are a sensitivity and are not judged, but a report that cannot compute
+them fails.
+The view gives 3.24 mW for an active macro at full load, and with it the drop
+at 1.25 times full load reads 3.09% on VDD and 3.05% on VSS, against 2.35% and
+2.34% at 1.8 mW (power-reports-4). The partition's own drop is the same with
+either figure, so the increase lies in the top's mesh.
+
+.. list-table:: Drop with the SRAM view's own power, full-load window (power-reports-4)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - case
+     - cells and SRAMs
+     - drop VDD
+     - drop VSS
+     - at 1.8 mW (VDD, VSS)
+   * - full load
+     - 241.7 mW
+     - 2.47%
+     - 2.44%
+     - 1.88%, 1.87%
+   * - 1.25 times full load
+     - 302.2 mW
+     - 3.09%
+     - 3.05%
+     - 2.35%, 2.34%
 
 Interface budgets
 -----------------
