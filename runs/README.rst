@@ -299,7 +299,7 @@ clock tree is built they are taken with ideal clocks.
      - 0
      - die 25,965 and 290,000
    * - lane-index-1
-     - proof of the lane's buffer and fetch-queue read indices at RB_DEPTH 24, and its two bad copies, 0ff2a03
+     - proof of the lane's buffer and fetch-queue read indices at RB_DEPTH 24, and its two bad copies, b485036
      - not timed
      - not timed
      - not timed

@@ -5,9 +5,10 @@ views 2: the partition's views in the top
 are timed under the top's own constraints, once with the partition's Liberty
 views and once flat with the partitions' netlists and extraction, and every
 partition pin must agree within 5 ps in the optimistic direction, as each
-level's views must alone. The layouts are those of commit 0f0ca08: the
-partition with its clock entry buffer and held port buffers, on its grid with
-the row-end strap pairs, and the top rebuilt on it with its current scripts.
+level's views must alone. The layouts were built from commit 71661c9 with
+the changes of this record: the partition with its clock entry buffer and held
+port buffers, on its grid with the row-end strap pairs, and the top rebuilt on
+it before its clock tree step followed the partitions' measured insertion.
 
 Causes in release 1.0
 ---------------------
