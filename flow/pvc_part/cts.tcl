@@ -17,23 +17,21 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 attach_macro_clocks $macro_clocks $macro_halo $sram_clock_levels_up
 
 # clock entry
-# The root buffer stands at the centre of the tree, far from the pin. An entry
-# buffer right under the pin drives that wire, so the top sees one buffer input
-# at the pin and the wire's delay lies inside the timing view's arcs.
-set entry [insert_buffer -net clk -buffer_cell $clock_entry_buffer -buffer_name clock_entry -net_name clock_entry]
-set_dont_touch $entry
+# The tree builder places the root buffer at the centre of its sinks, 86 um
+# from the pin, and a timing view can give that wire only as a lumped pin load.
+# The root buffer is moved under the pin, so the top sees one buffer input
+# there and the wire's delay lies inside the view's arcs.
 set block [ord::get_db_block]
+set loads [[[$block findBTerm clk] getNet] getITerms]
+set root [[lindex $loads 0] getInst]
+if {[llength $loads] != 1 || ![string match BUF* [[$root getMaster] getName]]} {
+  error "cts: the clk pin drives [llength $loads] cells rather than the root buffer alone"
+}
 set pin [[$block findBTerm clk] getBBox]
 set row_height [[[lindex [$block getRows] 0] getBBox] dy]
-set inst [$block findInst [get_full_name $entry]]
-$inst setLocation [expr {[$pin xCenter] - [[$inst getMaster] getWidth] / 2}] [expr {[[$block getCoreArea] yMax] - $row_height}]
-$inst setPlacementStatus PLACED
-set trunk [[$inst findITerm Y] getNet]
-$trunk setSigType CLOCK
-set rule [[$block findNet clk] getNonDefaultRule]
-if {$rule ne "NULL"} {
-  $trunk setNonDefaultRule $rule
-}
+$root setLocation [expr {[$pin xCenter] - [[$root getMaster] getWidth] / 2}] [expr {[[$block getCoreArea] yMax] - $row_height}]
+$root setPlacementStatus PLACED
+set_dont_touch [get_cells [$root getName]]
 set_propagated_clock [all_clocks]
 
 # port budgets now count from the mean register arrival

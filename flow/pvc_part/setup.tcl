@@ -50,7 +50,6 @@ set place_density 0.40
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_entry_buffer BUFx8_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 60
 set clock_max_slew 55
