@@ -17,32 +17,61 @@ read_spef $results/route.spef
 report_stage $results/reports eco_before
 report_clock_arrivals "routed"
 
-# Hold buffers on the read-ready outputs were put in while the tree was only
-# estimated, and the routed layout holds these ports by about 90 ps at FF
-# without them. In the flat hierarchy they cost the setup of the partitions'
-# reset-to-ready paths (-2.5 ps at rd_ready[1]), so they go, and hold repair
-# on the extracted layout puts back whatever is needed.
+# Hold buffers between the read-return ports and the partition pins were put
+# in while the tree was only estimated, and each later stage added more: on
+# one layout rd_valid[8] had five and held by 80 ps at FF while its setup
+# missed by 4 ps at SS. They go, and hold repair on the extracted and balanced
+# layout puts back whatever is needed.
 set block [ord::get_db_block]
 set ready_holds {}
 set ready_nets {}
 foreach bterm [$block getBTerms] {
-  if {![string match rd_ready* [$bterm getName]]} {
+  if {![string match rd_* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
     continue
   }
-  set net [$bterm getNet]
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(hold|output)} [[$driver getInst] getName] -> kind]} {
-      break
+  set forward [expr {[$bterm getIoType] eq "INPUT"}]
+  set queue [list [$bterm getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] == $forward || [$inst findITerm A] eq "NULL"
+          || ![regexp {^(hold|input|output)} [$inst getName] -> kind]} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      if {$kind eq "hold"} {
+        lappend ready_holds [$inst getName]
+        lappend ready_nets [$input getName] [$output getName]
+      }
+      lappend queue [expr {$forward ? $output : $input}]
     }
-    if {$kind eq "hold"} {
-      lappend ready_holds [[$driver getInst] getName]
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
   }
-  lappend ready_nets [$bterm getName]
 }
-puts "eco: [llength $ready_holds] hold buffers on the read-ready outputs"
+puts "eco: [llength $ready_holds] hold buffers between the read-return ports and the partitions"
+
+# Hold buffers on paths within the setup margin go as well, so that hold
+# repair puts back what is needed at the endpoints that need it, off the paths
+# that other endpoints share (rec_tready to the record buffer missed by 7 ps
+# at SS through three of them).
+set setup_holds 0
+foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $setup_margin] {
+  foreach point [get_property $path_end points] {
+    if {[catch {get_cells -of_objects [get_property $point pin]} inst] || $inst eq ""} {
+      continue
+    }
+    set name [get_full_name $inst]
+    if {[string match hold* $name] && [lsearch -exact $ready_holds $name] < 0} {
+      set odb_inst [$block findInst $name]
+      lappend ready_holds $name
+      lappend ready_nets [[[$odb_inst findITerm A] getNet] getName] [[[$odb_inst findITerm Y] getNet] getName]
+      incr setup_holds
+    }
+  }
+}
+puts "eco: $setup_holds hold buffers on paths within the setup margin"
 
 # One round of repair on the extracted layout. The placement's estimate of
 # the tree leaves the partitions' registers up to 16 ps late against the top's
@@ -61,16 +90,21 @@ if {$clock_changes || [llength $ready_holds] || [worst_slack_of max] < 0 || [wor
   if {[llength $ready_holds]} {
     remove_buffers {*}$ready_holds
     foreach name $ready_nets {
-      set driver [[[$block findBTerm $name] getNet] getFirstOutput]
-      set wire [[[[$driver getInst] findITerm A] getNet] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
       }
     }
   }
   repair_design
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+  # Hold repair takes setup slack down to a few picoseconds on port paths,
+  # which sign-off's extraction read 4.6 ps worse (rel_ready, -1.1 ps), so
+  # setup gets a second round.
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
   detailed_placement
   clear_port_rows
   unroute_changed $before

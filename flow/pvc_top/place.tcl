@@ -275,9 +275,41 @@ if {$restored} {
   repair_timing -setup -skip_pin_swap -repair_tns 100
 }
 
+# Every port buffer is then put beside its pin and held there once legal, as in
+# the partition. One that repair left far from its pin gives the timing view a
+# lumped wire: the buffer of rel_ready stood 100 um away and the view read its
+# setup 9.8 ps optimistic at FF.
+set held {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getName] in {clk pclk} || $net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set iterms [$net getITerms]
+  } else {
+    set iterms [list [$net getFirstOutput]]
+  }
+  if {[llength $iterms] != 1 || [lindex $iterms 0] eq "NULL"} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]] || [$inst getPlacementStatus] eq "FIRM"} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  $inst setLocation [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}] \
+    [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  lappend held $inst
+}
+
 detailed_placement
 clear_port_rows
 check_placement
+foreach inst $held {
+  $inst setPlacementStatus FIRM
+}
+puts "place: [llength $held] more port buffers held beside their pins"
 
 # placed timing at the slow corner, ideal clocks
 set reports $results/reports

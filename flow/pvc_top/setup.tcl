@@ -280,6 +280,29 @@ proc top_branch_loads {} {
   return $branches
 }
 
+# the top's mean register arrival and each partition's, averaged over the
+# session's corners, since the two trees do not scale alike from SS to FF
+proc corner_balance {} {
+  set top 0.0
+  set parts {}
+  foreach corner $::corners {
+    lassign [clock_balance $corner] corner_top hierarchy low high corner_parts
+    set top [expr {$top + $corner_top / [llength $::corners]}]
+    dict for {name figures} $corner_parts {
+      dict set parts $name [expr {([dict exists $parts $name] ? [dict get $parts $name] : 0.0) + [lindex $figures 0] / [llength $::corners]}]
+    }
+  }
+  list $top [dict map {name mean} $parts { list $mean }]
+}
+
+proc partition_mean {name} {
+  set mean 0.0
+  foreach corner $::corners {
+    set mean [expr {$mean + [lindex [dict get [partition_register_arrivals $corner] $name] 0] / [llength $::corners]}]
+  }
+  return $mean
+}
+
 # after an edit, parasitics from the placement, or none for an extracted
 # layout, whose new nets are short
 proc estimate_clock {source} {
@@ -288,13 +311,13 @@ proc estimate_clock {source} {
   }
 }
 
-# The partitions' registers are brought to the arrival of the top's own at SS,
-# on the placement's estimate or the extraction. An early partition gets a
-# buffer in front of its clk pin. When the partitions are late
-# on the whole, each branch of the top's tree gets one where it leaves the
-# partitions' trunk. Each new buffer stands beside the pin that it drives, and
-# is kept only if it brings them closer. The driver of each partition's clk
-# pin is then sized to bring it nearest.
+# The partitions' registers are brought to the arrival of the top's own, as a
+# mean over SS and FF, on the placement's estimate or the extraction. An early
+# partition gets a buffer in front of its clk pin. When the latest partition is
+# late by more than half a buffer, each branch of the top's tree gets one where
+# it leaves the partitions' trunk. Each new buffer stands beside the pin that it
+# drives, and is kept only if it brings them closer. The drivers are then sized
+# to bring them nearest.
 proc balance_clock_tree {source} {
   global block
   foreach inst [$block getInsts] {
@@ -305,7 +328,7 @@ proc balance_clock_tree {source} {
 
   for {set round 0} {$round < 8} {incr round} {
     set changed 0
-    lassign [clock_balance SS] top hierarchy low high parts
+    lassign [corner_balance] top parts
     dict for {name figures} $parts {
       set gap [expr {$top - [lindex $figures 0]}]
       if {$gap <= 0} {
@@ -313,7 +336,7 @@ proc balance_clock_tree {source} {
       }
       set inst [add_clock_buffer [get_pins $name/clk] clock_balance_part]
       estimate_clock $source
-      set after [expr {$top - [lindex [dict get [partition_register_arrivals SS] $name] 0]}]
+      set after [expr {$top - [partition_mean $name]}]
       if {abs($after) < $gap} {
         puts [format "clock: %s delayed by a buffer at its clk pin, from %+.1f to %+.1f ps against the top" $name $gap $after]
         incr changed
@@ -323,18 +346,18 @@ proc balance_clock_tree {source} {
       }
     }
 
-    lassign [clock_balance SS] top hierarchy low high parts
-    set late [expr {[tcl::mathop::+ {*}[lmap {name figures} $parts { lindex $figures 0 }]] / [dict size $parts] - $top}]
+    lassign [corner_balance] top parts
+    set late [expr {[tcl::mathfunc::max {*}[lmap {name figures} $parts { lindex $figures 0 }]] - $top}]
     if {$late > 0} {
       set added {}
       foreach loads [top_branch_loads] {
         lappend added [add_clock_buffer [get_pins $loads] clock_balance_top]
       }
       estimate_clock $source
-      lassign [clock_balance SS] top hierarchy low high parts
-      set after [expr {[tcl::mathop::+ {*}[lmap {name figures} $parts { lindex $figures 0 }]] / [dict size $parts] - $top}]
+      lassign [corner_balance] top parts
+      set after [expr {[tcl::mathfunc::max {*}[lmap {name figures} $parts { lindex $figures 0 }]] - $top}]
       if {abs($after) < $late} {
-        puts [format "clock: %d branches of the top delayed by a buffer, partitions from %+.1f to %+.1f ps against the top" \
+        puts [format "clock: %d branches of the top delayed by a buffer, the latest partition from %+.1f to %+.1f ps against the top" \
           [llength $added] $late $after]
         incr changed
       } else {
@@ -355,35 +378,48 @@ proc balance_clock_tree {source} {
       lappend sizes ${size}_ASAP7_75t_L
     }
   }
-  # the top's branch buffers together, then each partition's driver
+  # The top's branch buffers are sized together, or without them the first
+  # buffers of the top's branches, then each partition's driver.
   set branch_buffers [lmap inst [$block getInsts] {
     if {![string match clock_balance_top* [$inst getName]]} continue
     get_cells [$inst getName]
   }]
+  if {![llength $branch_buffers]} {
+    foreach loads [top_branch_loads] {
+      foreach load $loads {
+        set inst [$block findInst [file dirname $load]]
+        if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isFixed]} {
+          lappend branch_buffers [get_cells [$inst getName]]
+        }
+      }
+    }
+  }
   if {[llength $branch_buffers]} {
+    set originals [lmap buffer $branch_buffers { get_property $buffer ref_name }]
+    lassign [corner_balance] top parts
     set best ""
-    set best_gap 0
+    set best_gap [expr {abs([tcl::mathop::+ {*}[lmap {name figures} $parts { lindex $figures 0 }]] / [dict size $parts] - $top)}]
     foreach size $sizes {
       foreach buffer $branch_buffers {
         replace_cell $buffer $size
       }
       estimate_clock $source
-      lassign [clock_balance SS] top hierarchy low high parts
+      lassign [corner_balance] top parts
       set gap [expr {abs([tcl::mathop::+ {*}[lmap {name figures} $parts { lindex $figures 0 }]] / [dict size $parts] - $top)}]
-      if {$best eq "" || $gap < $best_gap} {
+      if {$gap < $best_gap} {
         set best $size
         set best_gap $gap
       }
     }
-    foreach buffer $branch_buffers {
-      replace_cell $buffer $best
+    foreach buffer $branch_buffers original $originals {
+      replace_cell $buffer [expr {$best eq "" ? $original : $best}]
     }
     estimate_clock $source
     puts [format "clock: %d branch buffers of the top sized to %s, partitions %.1f ps from the top" \
-      [llength $branch_buffers] $best $best_gap]
+      [llength $branch_buffers] [expr {$best eq "" ? "their own sizes" : $best}] $best_gap]
   }
 
-  lassign [clock_balance SS] top hierarchy low high parts
+  lassign [corner_balance] top parts
   dict for {name figures} $parts {
     set net [[[$block findInst $name] findITerm clk] getNet]
     set driver [[$net getFirstOutput] getInst]
@@ -396,7 +432,7 @@ proc balance_clock_tree {source} {
     foreach size $sizes {
       replace_cell [get_cells [$driver getName]] $size
       estimate_clock $source
-      set gap [expr {abs($top - [lindex [dict get [partition_register_arrivals SS] $name] 0])}]
+      set gap [expr {abs($top - [partition_mean $name])}]
       if {$gap < $best_gap} {
         set best $size
         set best_gap $gap
