@@ -493,32 +493,65 @@ buffer, which see the same clock 595 ps after its root.
      - 59.5 ps
 
 The trunk takes what the partitions leave of 595 ps, so a partition built
-below 350 ps lengthens the trunk. The registers of the top are brought to
-595 ps through their gate level. The SRAM clock pins are connected to the
+below 350 ps lengthens the trunk. The SRAM clock pins are connected to the
 root-gated clock after the register tree is built. The macros need about
 50 ps of hold at their inputs, and any offset given to their clock pins for
 this is entered in the table above with its cost in setup on the read path.
 
+The top's own registers must sit at the mean arrival of the whole hierarchy,
+because the top's sign-off counts its port budgets from the mean of its own
+registers while the chip and the flat hierarchy count them from the mean of
+all 77,718. The eight partitions hold 94% of them, so that mean is in effect
+theirs. The top's tree is therefore balanced against the
+insertion of the partition that was built in the same run, never against a
+figure of an earlier layout:
+
+* The partition's views step measures the mean, least and greatest arrival at
+  its registers from its ``clk`` pin on its routed and extracted layout, at
+  pin slews of 0, 20, 40 and 80 ps, and writes them beside the timing views.
+* After the top's tree is built, each partition's register arrival is taken
+  as the arrival at its ``clk`` pin plus that insertion at the pin's slew.
+  A partition that is early gets a buffer in front of its pin, and when the
+  latest partition is late by more than half a buffer, every branch of the
+  top's tree gets one where it leaves the partitions' trunk. The drivers are
+  then sized to the nearest match. The target is the top's mean averaged over
+  SS and FF, since the two trees do not scale alike between the corners.
+* The ECO stage repeats the step on the extracted layout, because the
+  placement's estimate of the tree left the top's registers 13 to 16 ps early
+  once routed, and the next routing round carries the change.
+
+Extraction in the flow runs in OpenROAD with the kit's via resistances, as
+sign-off's does. The layout tool's own extraction gave the top's registers
+26 ps less clock delay at SS than sign-off's, and a tree balanced on it came
+out 10 ps off in the flat hierarchy (pvc_top-clock-1).
+
 Clock entry
 ^^^^^^^^^^^
 
-The partition's ``clk`` pin drives only an entry buffer (BUFx8_ASAP7_75t_L,
-0.8 fF), placed in the top row right under the pin after the tree is built.
-The entry buffer drives the wire of about 86 um to the root buffer, which the
-tree builder places at the centre of its sinks. The top therefore sees one
-buffer input and a short wire at the pin, and the delay of the long wire,
-which depends on the slew at the pin, lies inside the arcs of the timing view.
-Without the entry buffer the view can give that wire only as a lumped pin
-capacitance (14.1 fF in release 1.0), into which the top's clock driver is
-slower than into the resistive wire, so the view read the clock at the pin
-4.0 ps later than the flat hierarchy at SS and was optimistic for hold at
-every output (views-1). The same holds for data pins: every port buffer is
-held at its pin (placement status FIRM) from placement on, because timing
-repair otherwise moves some of them away from the most sagging rails and
-leaves up to 33 um of wire between pin and buffer. The entry buffer adds
-about 26 ps to the partition's insertion (298 to 301 ps from the pin, with
-30.9 ps of skew), and the top's clock driver reaches the pin earlier by about
-as much, since it no longer drives the wire (views-2).
+The partition's ``clk`` pin drives only the root buffer of its tree
+(BUFx16f_ASAP7_75t_L), which is moved into the top row right under the pin
+once the tree is built. The tree builder places it at the centre of its
+sinks, about 86 um from the pin, and the wire between them is then driven by
+the root buffer inside the partition. The top therefore sees one buffer input
+and a short wire at the pin, and the delay of the long wire, which depends on
+the slew at the pin, lies inside the arcs of the timing view. With the wire
+at the pin the view can give it only as a lumped pin capacitance (14.1 fF in
+release 1.0), into which the top's clock driver is slower than into the
+resistive wire, so the view read the clock at the pin 4.0 ps later than the
+flat hierarchy at SS and was optimistic for hold at every output (views-1).
+
+The same holds for data pins: every port buffer of both levels is held at its
+pin (placement status FIRM) from placement on, because timing repair
+otherwise moves some of them away from the most sagging rails and leaves up
+to 100 um of wire between pin and buffer (views-2).
+
+A separate entry buffer under the pin, ahead of the root buffer, gave the
+same agreement but added about 26 ps to the partition's insertion, which took
+the hierarchy's mean arrival over its 595 ps. Moving the root buffer was
+tried before release 1.0 and taken back, because the in-context comparison
+then let the launch reference of the top's port delays follow the
+partition's registers in the flat hierarchy; the comparison now holds that
+reference equal on both sides (views-2).
 
 Resets
 ------
@@ -806,28 +839,25 @@ between them:
      - at 0.63 V
    * - ``pvc_part``
      - its M6 supply pins
-     - 0.55%
-     - 3.5 mV
+     - 0.5%
+     - 3.2 mV
    * - ``pvc_top``
      - the bumps to the partition pins
-     - 1.85%
-     - 11.7 mV
+     - 1.9%
+     - 12.0 mV
 
 The top takes the larger share because its M8 and M9 mesh carries the current
-of the macro rows. The split was first 0.5% and 1.9%, and the sign-off limits
-of the two levels keep those figures. In the full-load window the partition
-reads 0.51% on VSS, at the row ends beside the macros where the M5 pitch leaves
-up to 5.1 um of rail to the first via, while the top reads up to 1.39% to the
-partition pins (power-reports-3). Strap pairs at those row ends take the
-partition to 0.31% on VDD and 0.26% on VSS (pvc_part-grid-1), but the top
-rebuilt on that partition's views missed flat setup by 11.3 ps, so the
-signed-off grid is kept and 0.05% of the top's unused share goes to the
-partition. Each macro is counted at 1.8 mW, which is about
+of the macro rows. Each macro is counted at 1.8 mW, which is about
 1.3 W/mm\ :sup:`2` over its area and 10.8 mW per partition. Full-load power is
 the power over the workload window at SS.
 
 A partition has rails on M1 and M2, straps on M5 and M6 over the macros' M4
-supply pins, and supply pins on M6. The top has rails and M5 and M6 straps in
+supply pins, and supply pins on M6. The regular M5 pitch does not follow the
+macro pairs, so a row end beside a macro can lie several microns of thin rail
+from its first via. Where the nearest regular M5 pair lies more than 1.35 um
+(a quarter of the pitch) inside such a row end, a pair of its own is placed
+0.2 um inside it, over the rows of the macro band only. Five of the six row
+ends in the macro channels have one. The top has rails and M5 and M6 straps in
 its own rows, straps on M7 over the whole die joining the partitions' M6 pins,
 and a mesh on M8 and M9 fed from bumps. The vias between M6 and M7 and between
 M8 and M9 are spread to cut pitches of 0.078 um and 0.114 um, because the grid
@@ -852,6 +882,9 @@ them. It writes them as the power sources of the top's sign-off configuration
    * - partition straps, M5
      - 0.12 um
      - 5.4 um
+   * - partition straps at the row ends beside the macros, M5
+     - 0.12 um
+     - one pair at each of five row ends
    * - partition straps, M6 (supply pins)
      - 0.288 um
      - 5.4 um
