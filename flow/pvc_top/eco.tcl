@@ -98,13 +98,13 @@ if {$clock_changes || [llength $ready_holds] || [worst_slack_of max] < 0 || [wor
   }
   repair_design
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 
-  # Hold repair takes setup slack down to a few picoseconds on port paths,
-  # which sign-off's extraction read 4.6 ps worse (rel_ready, -1.1 ps), so
+  # Hold repair without a setup margin took port paths down to a few
+  # picoseconds, which sign-off read 4.6 ps worse (rel_ready, -1.1 ps), so
   # setup gets a second round.
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
   detailed_placement
   clear_port_rows
   unroute_changed $before

@@ -41,6 +41,10 @@ set clock_pad_buffer BUFx4_ASAP7_75t_L
 # margin of 5 ps (pvc_top-signoff-2)
 set setup_margin 25
 set hold_margin 20
+# Hold repair on the extracted layout may spend setup slack down to this. At
+# 25 ps rec_tready kept +25.0 ps of setup at SS and +6.7 ps of hold at FF,
+# being both the latest and the earliest input of the record buffer.
+set hold_setup_margin 12
 
 # routing
 set signal_layers M2-M7
