@@ -85,7 +85,7 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
 # extraction gave the top's clock tree up to 26 ps less delay at SS than
 # sign-off's, and a tree balanced on it was off by as much.
 proc extract_layout {def spef {lefs {}}} {
-  set log [file rootname $spef].log
+  set log [file rootname $spef]_extraction.log
   file delete $spef
   if {[catch {exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef EXTRACT_LEFS=$lefs \
       openroad -no_splash -threads 4 -exit flow/common/extract.tcl > $log 2>@1} message]} {
