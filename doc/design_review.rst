@@ -189,12 +189,11 @@ test or flow run that covers it.
        ``make check-fill-depth``
 
 Both levels are judged by one ``make signoff`` from a clean checkout (runs
-pvc_part-signoff-5 and pvc_top-signoff-4), which closes the shares of rows 9
+pvc_part-signoff-6 and pvc_top-signoff-5), which closes the shares of rows 9
 and 16 that sign-off measures. The project's own drop analysis of the bench
-windows gives the partition 0.48% on VDD and 0.51% on VSS at full load
-(power-reports-3). Row 9's split is restated in the specification as 0.55% for
-the partition and 1.85% for the top, with the sign-off limits at 0.5% and 1.9%
-(section "Power"). Every testbench run named
+windows gives the partition 0.31% on VDD and 0.25% on VSS at full load, within
+row 9's 0.5%, since strap pairs stand at the row ends beside the macros
+(power-reports-5, pvc_part-grid-2). Every testbench run named
 in the table passes on the RTL, on the synthesized and final netlists in both
 sign-off runs, and the four-state reset simulation passes on the RTL and the
-routed netlists (own-checks-4). The floorplan checks cover both levels.
+routed netlists (own-checks-5). The floorplan checks cover both levels.

@@ -479,18 +479,18 @@ buffer, which see the same clock 595 ps after its root.
    * - level
      - insertion
      - skew
-   * - partition, from its ``clk`` pin (pvc_part-signoff-3)
-     - 293.2 ps
-     - 32.8 ps
-   * - partition ``clk`` pins in the top (own-checks-4)
-     - 312 to 323 ps
+   * - partition, from its ``clk`` pin, each copy in the top (own-checks-5)
+     - 270.0 to 282.4 ps
+     - 29.6 ps
+   * - partition ``clk`` pins in the top (own-checks-5)
+     - 300.0 to 322.6 ps
      -
-   * - top registers, from the ``clk`` port (own-checks-4)
-     - 587.5 ps
-     - 33.7 ps
-   * - hierarchy, every register from the ``clk`` port (own-checks-4)
-     - 588.5 ps
-     - 59.5 ps
+   * - top registers, from the ``clk`` port (own-checks-5)
+     - 585.5 ps
+     - 33.4 ps
+   * - hierarchy, every register from the ``clk`` port (own-checks-5)
+     - 587.3 ps
+     - 47.9 ps
 
 The trunk takes what the partitions leave of 595 ps, so a partition built
 below 350 ps lengthens the trunk. The SRAM clock pins are connected to the
@@ -543,7 +543,7 @@ flat hierarchy at SS and was optimistic for hold at every output (views-1).
 The same holds for data pins: every port buffer of both levels is held at its
 pin (placement status FIRM) from placement on, because timing repair
 otherwise moves some of them away from the most sagging rails and leaves up
-to 100 um of wire between pin and buffer (views-2).
+to 100 um of wire between pin and buffer (views-2, views-3).
 
 A separate entry buffer under the pin, ahead of the root buffer, gave the
 same agreement but added about 26 ps to the partition's insertion, which took
@@ -917,7 +917,7 @@ of the same partition, and the two are added for the partition with the
 largest sum. All runs share the grid, the feed points and the resistances, so
 they differ only in current.
 
-.. list-table:: Standard-cell power and static drop at SS (power-reports-3)
+.. list-table:: Standard-cell power and static drop at SS (power-reports-5)
    :header-rows: 1
    :widths: 20 22 16 14 14 14
 
@@ -929,89 +929,92 @@ they differ only in current.
      - drop VSS
    * - ``idle``
      - ``pvc_top``
-     - 1.64 mW
-     - 15.5%
+     - 1.56 mW
+     - 14.8%
+     - 0.56 mV
      - 0.55 mV
-     - 0.54 mV
    * - ``idle``
      - ``pvc_part``, 8 copies
-     - 3.88 mW
-     - 5.1%
-     - 1.00 mV
-     - 0.98 mV
+     - 4.15 mW
+     - 5.5%
+     - 1.09 mV
+     - 1.21 mV
    * - ``idle``
      - hierarchy
-     - 5.52 mW
-     - 6.4% (limit 15%)
-     - 1.77 mV, 0.28%
-     - 2.08 mV, 0.33%
+     - 5.71 mW
+     - 6.6% (limit 15%)
+     - 1.65 mV, 0.26%
+     - 1.75 mV, 0.28%
    * - ``partial``
      - ``pvc_top``
-     - 5.91 mW
-     - 55.8%
-     - 8.88 mV
-     - 8.54 mV
+     - 5.83 mW
+     - 55.2%
+     - 8.89 mV
+     - 8.56 mV
    * - ``partial``
      - ``pvc_part``, 8 copies
-     - 22.86 mW
-     - 30.2%
-     - 3.08 mV
-     - 3.22 mV
+     - 23.21 mW
+     - 30.5%
+     - 1.98 mV
+     - 1.61 mV
    * - ``partial``
      - hierarchy
-     - 28.78 mW
-     - 33.4% (limit 40%)
-     - 11.95 mV, 1.90%
-     - 11.76 mV, 1.87%
+     - 29.04 mW
+     - 33.5% (limit 40%)
+     - 10.87 mV, 1.73%
+     - 10.17 mV, 1.61%
    * - ``workload``
      - ``pvc_top``
-     - 10.59 mW
+     - 10.57 mW
      - 100%
-     - 8.79 mV
-     - 8.57 mV
+     - 8.80 mV
+     - 8.59 mV
    * - ``workload``
      - ``pvc_part``, 8 copies
-     - 75.68 mW
+     - 76.07 mW
      - 100%
-     - 3.04 mV
-     - 3.21 mV
+     - 1.96 mV
+     - 1.60 mV
    * - ``workload``
      - hierarchy
-     - 86.27 mW
+     - 86.64 mW
      - 100%
-     - 11.83 mV, 1.88%
-     - 11.77 mV, 1.87%
+     - 10.76 mV, 1.71%
+     - 10.19 mV, 1.62%
    * - ``workload`` at 1.25 times
      - hierarchy
-     - 107.84 mW
+     - 108.30 mW
      -
-     - 14.79 mV, 2.35% (limit 3%)
-     - 14.72 mV, 2.34% (limit 3%)
+     - 13.45 mV, 2.13% (limit 3%)
+     - 12.74 mV, 2.02% (limit 3%)
 
 The hierarchy's drop is the larger of the worst partition's sum and the worst
-drop of the top's own cells, which decides only the idle figures. With SRAMs,
-the hierarchy draws 11.7 mW idle, 55.0 mW in ``partial``
-(12 of 48 SRAMs active) and 172.7 mW at full load, which is 215.8 mW at 1.25
-times. No SRAM of the six idle partitions is enabled in the ``partial``
-window. Both ratio limits and the drop limit at 1.25 times full load are met.
+drop of the top's own cells. With SRAMs, the hierarchy draws 11.9 mW idle,
+55.3 mW in ``partial`` (12 of 48 SRAMs active) and 173.0 mW at full load,
+which is 216.3 mW at 1.25 times. No SRAM of the six idle partitions is enabled
+in the ``partial`` window. Both ratio limits and the drop limit at 1.25 times
+full load are met.
 
-The partition's drop at full load is 0.48% on VDD and 0.51% on VSS, within
-its 0.55% share, worst at the west row ends of bank 1's channel
-(x = 77.3 um). Sign-off's partition ``ir`` check, which takes the whole run's
-average power, reads 0.21%. The top's drop is an upper bound, because the solver takes each partition as one
+The partition's drop at full load is 0.31% on VDD and 0.25% on VSS, within its
+0.5% share, worst at clock leaf buffers inside the bands. The top's drop to
+the partition pins is 1.40% on VDD and 1.36% on VSS, within its 1.9%. Before
+the strap pairs at the row ends, the partition read 0.48% and 0.51%, worst at
+the west row ends of bank 1's channel (pvc_part-grid-2). Sign-off's partition
+``ir`` check, which takes the whole run's average power, reads 0.19%. The
+top's drop is an upper bound, because the solver takes each partition as one
 load whose current enters its M6 pins at the partition's centre line.
 
 The reports also solve both levels again with every SRAM at the power that the
 analysis gives its view over the same window, and print those drops beside the
 figures at 1.8 mW. The drop target counts an active SRAM at 1.8 mW, so these
 figures are a sensitivity and are not judged, but a report that cannot compute
-them fails.
-The view gives 3.24 mW for an active macro at full load, and with it the drop
-at 1.25 times full load reads 3.09% on VDD and 3.05% on VSS, against 2.35% and
-2.34% at 1.8 mW (power-reports-4). The partition's own drop is the same with
+them fails. The view gives 3.24 mW for an active macro at full load instead of
+1.8 mW, and with it the drop at 1.25 times full load reads 2.88% on VDD and
+2.74% on VSS, against 2.13% and 2.02% at 1.8 mW (power-reports-5). That leaves
+0.12% (0.8 mV) of the 3% on VDD. The partition's own drop is the same with
 either figure, so the increase lies in the top's mesh.
 
-.. list-table:: Drop with the SRAM view's own power, full-load window (power-reports-4)
+.. list-table:: Drop with the SRAM view's own power, full-load window (power-reports-5)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -1021,15 +1024,15 @@ either figure, so the increase lies in the top's mesh.
      - drop VSS
      - at 1.8 mW (VDD, VSS)
    * - full load
-     - 241.7 mW
-     - 2.47%
-     - 2.44%
-     - 1.88%, 1.87%
+     - 242.1 mW
+     - 2.30%
+     - 2.19%
+     - 1.71%, 1.62%
    * - 1.25 times full load
-     - 302.2 mW
-     - 3.09%
-     - 3.05%
-     - 2.35%, 2.34%
+     - 302.6 mW
+     - 2.88%
+     - 2.74%
+     - 2.13%, 2.02%
 
 Interface budgets
 -----------------
