@@ -1,6 +1,132 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is commit de71ae4. It changes the layout only: the RTL and the
+testbench are those of release 1.0. One ``make signoff`` from a clean checkout
+gave SIGNOFF PASS at both levels with every own check passing (runs
+pvc_part-signoff-6, pvc_top-signoff-5, own-checks-5), and ``signoff run
+--release`` then passed at both levels on the same build (runs
+pvc_part-release-1.1 and pvc_top-release-1.1). The release record is
+``runs/release-1.1.rst``.
+
+* The partition's grid has strap pairs at the row ends beside the macros
+  (pvc_part-grid-2), and the specification's drop split is again 0.5% for the
+  partition and 1.9% for the top.
+* The top's clock tree step balances the partitions against the top's own
+  registers from the insertion that the partition's views step measures on
+  the partition built in the same run, and the ECO stage repeats that on the
+  extracted layout (pvc_top-clock-1). The flow's extraction runs in OpenROAD
+  with the kit's via resistances, as sign-off's does.
+* The partition's root clock buffer stands under its ``clk`` pin, and every
+  port buffer of both levels is held at its pin, so that the timing views
+  describe the clock and port entries (views-2, views-3). ``check-views``
+  judges the partition's views inside the top with the same 5 ps bound.
+* The ECO stage of the top takes out hold buffers that earlier stages put on
+  read-return and near-critical setup paths on estimated clocks, and repairs
+  hold again on the extraction.
+* The power reports give the drop with the SRAM view's own power beside the
+  specified figure (power-reports-5), and the integration notes give the
+  reason for the synthesis warning SV-276 with its proof (lane-index-1).
+
+.. list-table:: Release 1.1 against release 1.0
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - release 1.0
+     - release 1.1
+     - runs
+   * - partition drop at full load, VDD and VSS
+     - 0.48%, 0.51%
+     - 0.31%, 0.25%
+     - power-reports-3, power-reports-5
+   * - top drop to the partition pins at full load, VDD and VSS
+     - 1.39%, 1.36%
+     - 1.40%, 1.36%
+     - power-reports-3, power-reports-5
+   * - summed at full load, VDD and VSS
+     - 1.88%, 1.87%
+     - 1.71%, 1.62%
+     - power-reports-3, power-reports-5
+   * - summed at 1.25 times full load, VDD and VSS (limit 3%)
+     - 2.35%, 2.34%
+     - 2.13%, 2.02%
+     - power-reports-3, power-reports-5
+   * - the same with the SRAM view's own power (not judged)
+     - 3.09%, 3.05%
+     - 2.88%, 2.74%
+     - power-reports-4, power-reports-5
+   * - partition sign-off drop, VDD and VSS (limit 0.5%)
+     - 0.21%, 0.20%
+     - 0.18%, 0.19%
+     - pvc_part-signoff-5, pvc_part-signoff-6
+   * - partition setup and hold
+     - +44.7 ps, +16.4 ps
+     - +42.4 ps, +15.5 ps
+     - pvc_part-signoff-5, pvc_part-signoff-6
+   * - top setup and hold
+     - +10.4 ps, +18.0 ps
+     - +13.0 ps, +13.2 ps
+     - pvc_top-signoff-4, pvc_top-signoff-5
+   * - flat setup and hold
+     - +9.4 ps, +15.2 ps
+     - +7.7 ps, +15.4 ps
+     - own-checks-4, own-checks-5
+   * - top registers against the hierarchy's mean, SS and FF
+     - -1.0 ps, -6.5 ps
+     - -1.8 ps, -7.3 ps
+     - own-checks-4, own-checks-5
+   * - hierarchy insertion and spread, SS
+     - 588.5 ps, 59.5 ps
+     - 587.3 ps, 47.9 ps
+     - own-checks-4, own-checks-5
+   * - partition insertion and skew, SS
+     - 274.8 ps, 32.9 ps
+     - 282.4 ps, 29.6 ps
+     - own-checks-4, own-checks-5
+   * - partition views inside the top, most optimistic, SS and FF
+     - 7.1 ps, 11.8 ps (not judged)
+     - 2.0 ps, 1.4 ps (judged, 5 ps)
+     - own-checks-4, own-checks-5
+   * - each level's view alone, most optimistic
+     - partition 0.5 ps, top 4.6 ps
+     - partition 0.6 ps, top 4.3 ps
+     - own-checks-4, own-checks-5
+   * - full-load standard-cell power, with SRAMs at 1.8 mW
+     - 86.3 mW, 172.7 mW
+     - 86.6 mW, 173.0 mW
+     - power-reports-3, power-reports-5
+
+Open in release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+* The top's own registers sit 7.3 ps before the hierarchy's mean arrival at
+  FF (own-checks-5), because the top's tree and the partitions' trees do not
+  scale alike between SS and FF, and the balance aims at the mean of the two
+  corners. At SS they sit 1.8 ps before it. The copies at the ends of the
+  die, ``u_part0`` and ``u_part7``, come out of the tree builder up to 27 ps
+  after the top's registers, which a buffer cannot take back, and a buffer on
+  each of the top's branches delays them by 37 to 59 ps, more than the
+  hierarchy's 595 ps leaves. In the routed hierarchy they sit 10 ps after the
+  top's registers (pvc_top-clock-1, own-checks-5).
+* Flat setup is 1.7 ps lower than in release 1.0 (+7.7 ps on ``fill_tdata``
+  inputs) and the top's hold 4.8 ps lower (+13.2 ps), because the final hold
+  repair spends setup slack down to 12 ps on port paths that are both the
+  latest and the earliest input of their register (pvc_top-clock-1).
+* With the SRAM view's own power (3.24 mW per active macro against the
+  specified 1.8 mW) the drop at 1.25 times full load leaves 0.12% (0.8 mV)
+  of the 3% on VDD (power-reports-5). It is reported and not judged, since
+  the requirements fix the 1.8 mW.
+* The open items of release 1.0 on the fill-sink depth of macro 1 and the
+  surviving mutants stand unchanged, as the RTL and the testbench are
+  unchanged.
+
+Release 1.1 keeps every estimate of release 1.0. Release 1.0 stays buildable
+from commit 6b08dba with ``make signoff`` on a clean checkout.
+
 Release 1.0
 -----------
 

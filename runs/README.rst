@@ -306,3 +306,67 @@ clock tree is built they are taken with ideal clocks.
      - not read
      - not read
      - not read
+   * - pvc_top-clock-1
+     - the top's tree balanced against the built partitions, on the placement and again on the extraction; extraction as sign-off's
+     - +13.0 (top), +7.7 (flat)
+     - 0
+     - +13.2 (top, FF), +15.4 (flat, FF)
+     - 0
+     - not read
+     - die 290,000
+   * - views-3
+     - the partition's root buffer under its clock pin, the top's port buffers held at their pins
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read
+   * - pvc_part-grid-2
+     - the row-end strap pairs in the release layout, drop map before and after
+     - +42.4
+     - 0
+     - +15.5 (FF)
+     - 0
+     - 0
+     - die 25,965
+   * - power-reports-5
+     - power and drop of the bench windows on the layouts of release 1.1, with the SRAM view's own power beside
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read
+   * - pvc_part-signoff-6
+     - clean make signoff of de71ae4 (release 1.1), partition whole run with --record
+     - +42.4
+     - 0
+     - +15.5 (FF)
+     - 0
+     - 0
+     - die 25,965, cells 5,908
+   * - pvc_top-signoff-5
+     - clean make signoff of de71ae4 (release 1.1), top whole run with --record
+     - +13.0
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0
+     - die 290,000
+   * - own-checks-5
+     - own checks on the layouts of pvc_part-signoff-6 and pvc_top-signoff-5
+     - +7.7 (flat)
+     - 0
+     - +15.4 (flat)
+     - not read
+     - not read
+     - not read
+   * - port-budgets-2
+     - worst slack of each interface's port paths in pvc_part-signoff-6 and pvc_top-signoff-5
+     - +13.0 (top, fill_tdata)
+     - 0
+     - +13.2 (FF, fill_tdata)
+     - not read
+     - not read
+     - not read
