@@ -108,9 +108,10 @@ Open in release 1.1
   scale alike between SS and FF, and the balance aims at the mean of the two
   corners. At SS they sit 1.8 ps before it. The copies at the ends of the
   die, ``u_part0`` and ``u_part7``, come out of the tree builder up to 27 ps
-  after the top's registers, which a buffer cannot take back, and a buffer on
-  each of the top's branches delays them by 37 to 59 ps, more than the
-  hierarchy's 595 ps leaves. In the routed hierarchy they sit 10 ps after the
+  after the top's registers, which a buffer cannot take back. A buffer on
+  each of the top's branches, which would bring the top's registers to them,
+  delays those registers by 37 to 59 ps, more than the hierarchy's 595 ps
+  leaves. In the routed hierarchy they sit 10 ps after the
   top's registers (pvc_top-clock-1, own-checks-5).
 * Flat setup is 1.7 ps lower than in release 1.0 (+7.7 ps on ``fill_tdata``
   inputs) and the top's hold 4.8 ps lower (+13.2 ps), because the final hold
