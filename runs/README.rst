@@ -370,3 +370,11 @@ clock tree is built they are taken with ideal clocks.
      - not read
      - not read
      - not read
+   * - pvc_part-release-1.1, pvc_top-release-1.1
+     - signoff run --release at both levels on the build of the clean make signoff of de71ae4
+     - +42.4, +13.0
+     - 0
+     - +15.5, +13.2 (FF)
+     - 0
+     - 0
+     - die 25,965 and 290,000
