@@ -378,3 +378,11 @@ clock tree is built they are taken with ideal clocks.
      - 0
      - 0
      - die 25,965 and 290,000
+   * - power-breakdown-1
+     - full-load power of release 1.1 by group, clock tree section and unit
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read

@@ -86,6 +86,32 @@ power-reports: $(OWN_MODELS)
 	@python3 scripts/power_reports.py summary $(REPORTS) --runs $(REPORT_RUNS) \
 	  --full workload --margin $(IR_MARGIN)
 
+# full-load power by group, clock tree section and unit, from the same window
+# and activity as the power reports
+BREAKDOWN := $(REPORTS)/breakdown
+
+.PHONY: power-breakdown power-breakdown-bad
+power-breakdown: $(REPORTS)/activity/workload.log $(REPORT_INPUTS) scripts/power_breakdown.tcl \
+  scripts/power_breakdown.py scripts/flat_design.tcl
+	@mkdir -p $(BREAKDOWN)
+	@window=$$(python3 scripts/power_reports.py window $<) || { echo "$$window"; exit 1; }; \
+	$(call report_simulate,workload,+power_vcd=$(BREAKDOWN)/workload.vcd $$window) > $(BREAKDOWN)/workload_dump.log 2>&1 || true; \
+	status=0; \
+	$(call flat_inputs,SS) POWER_RUN=workload POWER_VCD=$(BREAKDOWN)/workload.vcd POWER_OUT=$(BREAKDOWN) \
+	  $(call layout,scripts/power_breakdown.tcl,$(BREAKDOWN)/workload.log) > /dev/null || status=$$?; \
+	rm -f $(BREAKDOWN)/workload.vcd; \
+	grep -h -E '^(breakdown|FAIL)' $(BREAKDOWN)/workload.log || true; \
+	[ $$status -eq 0 ] && python3 scripts/power_breakdown.py $(BREAKDOWN)/workload | tee $(BREAKDOWN)/workload.txt
+
+# cells of one partition copy left out must fail the sums
+power-breakdown-bad:
+	@rm -rf $(BREAKDOWN)/bad && mkdir -p $(BREAKDOWN)/bad
+	@grep -v '^u_part7' $(BREAKDOWN)/workload.cells > $(BREAKDOWN)/bad/workload.cells
+	@cp $(BREAKDOWN)/workload.pins $(BREAKDOWN)/workload.summary $(BREAKDOWN)/bad
+	@if python3 scripts/power_breakdown.py $(BREAKDOWN)/bad/workload > $(BREAKDOWN)/bad/workload.txt; then \
+	  echo "the breakdown passed without one partition copy"; exit 1; fi
+	@grep -h '^FAIL' $(BREAKDOWN)/bad/workload.txt
+
 # a run log without its window, a dump of the top's own nets alone, and
 # reports that lack the full-load drop with the SRAM view's power must each
 # give a FAIL line
