@@ -115,3 +115,102 @@ proc attach_macro_clocks {detached halo levels_up} {
       [$nearest getName] [expr {double($nearest_distance) / $micron}]]
   }
 }
+
+# source of a net through buffers and inverters, with the count of inversions
+proc net_source {net} {
+  set inversions 0
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return "[[lindex [$net getBTerms] 0] getName] [expr {$inversions % 2}]"
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return "[$net getName] [expr {$inversions % 2}]"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} {
+      return "[$inst getName] [expr {$inversions % 2}]"
+    }
+    if {[string match INV* $master]} {
+      incr inversions
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "NULL $inversions"
+}
+
+# buffers and inverters left driving nothing, up to the first net with other loads
+proc remove_unloaded_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      return
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# Synthesis splits the registers of one enable over gates of about a dozen
+# registers each. Gates that share the clock, the enable and the source of the
+# test enable are merged into one at the centre of its registers, and the tree
+# builder buffers below it. The part of the tree that runs every cycle then
+# reaches a third as many gates.
+proc merge_clock_gates {pattern} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    set key {}
+    foreach pin {CLK ENA} {
+      set net [[$inst findITerm $pin] getNet]
+      lappend key [expr {$net eq "NULL" ? "NULL" : [$net getName]}]
+    }
+    lappend key [net_source [[$inst findITerm SE] getNet]]
+    dict lappend groups $key $inst
+  }
+  set removed 0
+  dict for {key gates} $groups {
+    set kept [lindex $gates 0]
+    set kept_net [[$kept findITerm GCLK] getNet]
+    foreach gate [lrange $gates 1 end] {
+      set net [[$gate findITerm GCLK] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $gate} {
+          $iterm disconnect
+          $iterm connect $kept_net
+        }
+      }
+      set test_net [[$gate findITerm SE] getNet]
+      odb::dbInst_destroy $gate
+      odb::dbNet_destroy $net
+      remove_unloaded_drivers $test_net
+      incr removed
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$kept_net getITerms] {
+      if {[$iterm getInst] eq $kept} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    if {$count} {
+      $kept setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    }
+  }
+  puts "clock: [dict size $groups] clock gates kept, $removed merged into them"
+}

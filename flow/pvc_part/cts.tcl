@@ -8,6 +8,9 @@ load_stage $results/place.odb $sdc
 wire_values
 set_wire_rc -clock -layer $clock_wire_layer
 
+merge_clock_gates ICG*
+detailed_placement
+
 # The SRAMs would get a tree of their own, clocked well ahead of the registers
 # around them, so they are taken off until the register tree stands.
 set macro_clocks [detach_macro_clocks $sram_master $sram_clock_pin]

@@ -48,11 +48,14 @@ set sync_first_stage {*u_sync.stage1*}
 set place_density 0.40
 
 # clock tree
+# Leaves are built to 65 ps at SS, which is about 43 ps at TT against the
+# 60 ps limit there. Sharper edges cost buffers in the part of the tree that
+# runs every cycle.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 60
-set clock_max_slew 55
+set clock_max_slew 65
 set sram_clock_pin clk
 set sram_clock_levels_up 2
 
