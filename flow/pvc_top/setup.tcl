@@ -34,6 +34,10 @@ set clock_wire_layer M5
 set clock_max_skew 60
 set clock_max_slew 55
 set clock_target 595
+# The partitions follow the top's registers, so branch buffers that would put
+# those past the target less this are left out, and the latest partition stays
+# late instead.
+set clock_balance_headroom 5
 set clock_pad_buffer BUFx4_ASAP7_75t_L
 
 # repair, at both corners
@@ -360,7 +364,8 @@ proc balance_clock_tree {source} {
       estimate_clock $source
       lassign [corner_balance] top parts
       set after [expr {[tcl::mathfunc::max {*}[lmap {name figures} $parts { lindex $figures 0 }]] - $top}]
-      if {abs($after) < $late} {
+      set top_slow [lindex [clock_balance SS] 0]
+      if {abs($after) < $late && $top_slow <= $::clock_target - $::clock_balance_headroom} {
         puts [format "clock: %d branches of the top delayed by a buffer, the latest partition from %+.1f to %+.1f ps against the top" \
           [llength $added] $late $after]
         incr changed
