@@ -82,7 +82,7 @@ $(PART)/floorplan.odb: $(PART)/floorplan.stamp
 floorplan: $(PART)/floorplan.odb
 
 $(PART)/place.stamp: $(PART)/floorplan.odb FORCE
-	@$(call stamp,$@,$< constraints/pvc_part/func.sdc flow/common/setup.tcl flow/common/extract.tcl flow/common/place.tcl flow/common/scan.tcl flow/pvc_part/setup.tcl flow/pvc_part/place.tcl,$(PNR_VERSION))
+	@$(call stamp,$@,$< constraints/pvc_part/func.sdc flow/common/setup.tcl flow/common/extract.tcl flow/common/place.tcl flow/common/scan.tcl flow/common/spares.tcl flow/pvc_part/setup.tcl flow/pvc_part/place.tcl,$(PNR_VERSION))
 
 $(PART)/place.odb: $(PART)/place.stamp
 	$(call part_layout,place)
@@ -121,7 +121,7 @@ $(PART)/eco.odb: $(PART)/eco.stamp
 eco: $(PART)/eco.odb
 
 $(PART)/finish.stamp: $(PART)/eco.odb FORCE
-	@$(call stamp,$@,$< constraints/pvc_part/func.sdc flow/common/setup.tcl flow/common/extract.tcl flow/common/report.tcl flow/pvc_part/setup.tcl flow/pvc_part/finish.tcl,$(PNR_VERSION))
+	@$(call stamp,$@,$< constraints/pvc_part/func.sdc flow/common/setup.tcl flow/common/extract.tcl flow/common/report.tcl flow/common/spares.tcl flow/pvc_part/setup.tcl flow/pvc_part/finish.tcl,$(PNR_VERSION))
 
 $(PART)/final.odb $(PART)/final.def $(PART)/final.v $(PART)/final.spef &: $(PART)/finish.stamp
 	$(call part_layout,finish)

@@ -15,6 +15,9 @@ check_power_grid -net VSS
 save_stage $results final
 write_verilog $results/final.v
 
+source flow/common/spares.tcl
+spare_map $results/final_spares.csv $spare_reach
+
 extract_layout $results/final.def $results/final.spef
 read_spef $results/final.spef
 report_stage $results final

@@ -17,6 +17,11 @@ buffer_ports
 
 global_connect
 check_constraints $asynchronous_inputs
+
+# spare sets over the rows, kept out of the chains stitched above
+source flow/common/spares.tcl
+insert_spares $spare_pitch
+
 source flow/common/place.tcl
 
 # port buffers held beside their pins
@@ -37,6 +42,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "place: $held port buffers held beside their pins"
+
+hold_spares
+spare_map $results/place_spares.csv $spare_reach
 
 save_stage $results place
 write_verilog $results/place.v

@@ -46,6 +46,9 @@ set sync_first_stage {*u_sync.stage1*}
 
 # placement
 set place_density 0.40
+# spare sets: their largest grid pitch, and the farthest any row point may lie from one (um)
+set spare_pitch [expr {[info exists ::env(SPARE_PITCH)] ? $::env(SPARE_PITCH) : 40}]
+set spare_reach 50
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

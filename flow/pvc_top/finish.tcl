@@ -18,6 +18,9 @@ set final $::env(TOP_FINAL)
 save_stage $final final
 write_verilog $final/final.v
 
+source flow/common/spares.tcl
+spare_map $final/final_spares.csv $spare_reach
+
 extract_layout $final/final.def $final/final.spef $::env(PART_LEF)
 read_spef $final/final.spef
 report_stage $results/reports final

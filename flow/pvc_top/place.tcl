@@ -209,6 +209,10 @@ for {set chain 0} {$chain < 4} {incr chain} {
   lappend port_buffers [list $bterm [$block findInst [get_full_name $buffer]]]
 }
 
+# spare sets over the port rows and the strip, kept out of the chains stitched above
+source flow/common/spares.tcl
+insert_spares $spare_pitch
+
 foreach pair $port_buffers {
   lassign $pair bterm buffer
   set pin [$bterm getBBox]
@@ -228,6 +232,7 @@ foreach pair $port_buffers {
 foreach register $port_registers {
   $register setPlacementStatus FIRM
 }
+hold_spares
 clear_port_rows
 
 estimate_parasitics -placement
@@ -324,5 +329,6 @@ report_worst_slack -min -digits 1
 report_design_area
 
 global_connect
+spare_map $results/place_spares.csv $spare_reach
 save_stage $results place
 write_verilog $results/place.v

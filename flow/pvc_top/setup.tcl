@@ -27,6 +27,10 @@ set scan_test_mode test_mode
 set scan_buffer BUFx2_ASAP7_75t_R
 set sync_first_stage {*u_sync.stage1*}
 
+# spare sets: their largest grid pitch, and the farthest any row point may lie from one (um)
+set spare_pitch [expr {[info exists ::env(SPARE_PITCH)] ? $::env(SPARE_PITCH) : 140}]
+set spare_reach 100
+
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L

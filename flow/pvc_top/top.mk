@@ -45,7 +45,7 @@ $(TOP_LAYOUT)/bumps.toml $(TOP_LAYOUT)/VDD.vsrc $(TOP_LAYOUT)/VSS.vsrc &: $(TOP_
 
 # placement
 $(TOP)/place.stamp: $(TOP_LAYOUT)/pdn.odb $(PART_LIBS) FORCE
-	@$(call stamp,$@,$(filter-out FORCE,$^) $(TOP_SDC) $(TOP_SETUP) flow/common/scan.tcl flow/pvc_top/scan.tcl flow/pvc_top/place.tcl,$(PNR_VERSION))
+	@$(call stamp,$@,$(filter-out FORCE,$^) $(TOP_SDC) $(TOP_SETUP) flow/common/scan.tcl flow/common/spares.tcl flow/pvc_top/scan.tcl flow/pvc_top/place.tcl,$(PNR_VERSION))
 
 $(TOP_LAYOUT)/place.odb: $(TOP)/place.stamp
 	$(call top_layout,place)
@@ -75,7 +75,7 @@ $(TOP_LAYOUT)/eco.odb: $(TOP)/eco.stamp
 
 # final database, netlist and SPEF where the sign-off configuration reads them
 $(TOP)/finish.stamp: $(TOP_LAYOUT)/eco.odb $(PART_LIBS) FORCE
-	@$(call stamp,$@,$(filter-out FORCE,$^) $(TOP_SDC) $(TOP_SETUP) flow/common/report.tcl flow/pvc_top/finish.tcl,$(PNR_VERSION))
+	@$(call stamp,$@,$(filter-out FORCE,$^) $(TOP_SDC) $(TOP_SETUP) flow/common/report.tcl flow/common/spares.tcl flow/pvc_top/finish.tcl,$(PNR_VERSION))
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/finish.stamp
 	$(call top_layout,finish)
