@@ -74,7 +74,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
-  } elseif {[string match SDF* [$master getName]]} {
+  } elseif {[string match SDF* [$master getName]] && ![regexp {^spare_\d+_} [$inst getName]]} {
     set placed [expr {$placed || [$inst isPlaced]}]
     set stitched [expr {$stitched || [[$inst findITerm SI] getNet] ne "NULL"}]
   }
@@ -189,10 +189,17 @@ foreach inst [$block getInsts] {
 }
 verdict supplies [expr {$floating == 0}] "$floating supply pins on no net"
 
-# scan chains, traced from each scan input to its scan output
+# scan chains, traced from each scan input to its scan output; spare flops
+# stay off them, and a chain that reaches one counts as broken
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[regexp {^spare_\d+_} [$inst getName]]} {
+    incr spare_flops
+  } else {
     dict set scan_flops [$inst getName] 0
   }
 }
@@ -233,7 +240,7 @@ if {!$stitched} {
   }
   set unchained [llength [lsearch -all [dict values $scan_flops] 0]]
   verdict chains [expr {[llength $broken] == 0 && $unchained == 0}] \
-    "lengths $lengths, $unchained flops on no chain, broken chains: [lsort -unique $broken]"
+    "lengths $lengths, $unchained flops on no chain, broken chains: [lsort -unique $broken], $spare_flops spare flops kept off"
 
   # one clock per chain: every scan flop is clocked from the clk port through gates and buffers
   set foreign 0

@@ -7,7 +7,7 @@ import sys
 from collections import Counter
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist_stats import PHYSICAL, count_gated_flops, read_instances  # noqa: E402
+from netlist_stats import PHYSICAL, count_gated_flops, is_flop, is_spare, read_instances  # noqa: E402
 
 PARTITION_COPIES = 8
 
@@ -16,11 +16,14 @@ def level_figures(path):
     instances = read_instances(path)
     cells = [cell for cell, _, _ in instances if "_ASAP7_" in cell and not cell.startswith(PHYSICAL)]
     flops, gated = count_gated_flops(instances)
+    spares = [cell for cell, name, _ in instances if is_spare(name)]
     return {
         "cells": len(cells),
         "slvt": Counter(cell.rsplit("_", 1)[1] for cell in cells)["SL"],
         "flops": flops,
         "gated": gated,
+        "spare_cells": len(spares),
+        "spare_flops": sum(1 for cell in spares if is_flop(cell)),
     }
 
 
@@ -55,8 +58,10 @@ def main():
     else:
         passed = all(value <= limit for value in figures.values())
 
+    spare_key = "spare_flops" if args.check == "gating" else "spare_cells"
     for name, level in (("partition", partition), ("top", top), ("hierarchy", hierarchy)):
-        print(f"{name}: {level[numerator]} of {level[denominator]} {denominator}")
+        print(f"{name}: {level[numerator]} of {level[denominator]} {denominator}, "
+              f"{level[spare_key]} of them {spare_key.replace('_', ' ')}")
     verdict = "PASS" if passed else "FAIL"
     print(f"{verdict} check-{args.check}: partition {figures['partition']:.1f}%, top {figures['top']:.1f}%, "
           f"hierarchy {figures['hierarchy']:.1f}% {unit}, limit {limit:.0f}%")

@@ -80,7 +80,7 @@ foreach row [$block getRows] {
 verdict channels [expr {$widest <= $target_channel && $plain}] \
   [format "widest channel %.2f um, limit %.0f um, %s" $widest $target_channel [expr {$plain ? "no rows beside the partitions" : "rows beside the partitions"}]]
 
-# south edge: below the partitions only the port rows, holding the rd_* buffers, taps and fill
+# south edge: below the partitions only the port rows, holding the rd_* buffers, spare sets, taps and fill
 set row_bottom [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
 set row_top [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
 set port_nets {}
@@ -114,6 +114,7 @@ while {[llength $pending]} {
 set strangers 0
 set stranger_names {}
 set port_buffers 0
+set spares 0
 set between 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -131,6 +132,10 @@ foreach inst [$block getInsts] {
   if {[$master getType] ne "CORE" || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     continue
   }
+  if {[regexp {^spare_\d+_} [$inst getName]]} {
+    incr spares
+    continue
+  }
   set serves_port 0
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [dict exists $port_nets [[$iterm getNet] getName]]} {
@@ -145,8 +150,8 @@ foreach inst [$block getInsts] {
   }
 }
 verdict south_edge [expr {$strangers == 0 && $between == 0 && $port_buffers > 0}] \
-  [format "partitions %.2f um above the die's south edge, %d port buffers below them, %d other cells below%s, %d cells level with them" \
-  [um [expr {$row_bottom - [$die yMin]}]] $port_buffers $strangers \
+  [format "partitions %.2f um above the die's south edge, %d port buffers and %d spare cells below them, %d other cells below%s, %d cells level with them" \
+  [um [expr {$row_bottom - [$die yMin]}]] $port_buffers $spares $strangers \
   [expr {$strangers ? " ([join [lrange $stranger_names 0 2] {, }])" : ""}] $between]
 
 # pins on their edges, each read-return port over its own partition

@@ -10,6 +10,7 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg"}
+SPARE = re.compile(r"^spare_\d+_")
 
 
 def read_instances(path):
@@ -42,6 +43,10 @@ def is_clock_gate(cell):
 
 def is_repeater(cell):
     return cell.startswith(("BUF", "INV", "CKINV", "HB"))
+
+
+def is_spare(name):
+    return SPARE.match(name) is not None
 
 
 def count_gated_flops(instances):
@@ -86,14 +91,18 @@ def main():
     flops, gated_flops = count_gated_flops(instances)
     gates = sum(1 for cell in cells if is_clock_gate(cell))
     macros = sum(1 for cell, _, _ in instances if "_ASAP7_" not in cell)
+    spares = [cell for cell, name, _ in instances if is_spare(name)]
 
     slvt_pct = 100.0 * flavours["SL"] / max(len(cells), 1)
     gated_pct = 100.0 * gated_flops / max(flops, 1)
     print(f"cells {len(cells)}")
     print(f"macros {macros}")
+    print(f"spare_cells {len(spares)} ({100.0 * len(spares) / max(len(cells), 1):.2f}%)")
     for flavour, name in (("R", "rvt"), ("L", "lvt"), ("SL", "slvt")):
         print(f"{name}_cells {flavours[flavour]} ({100.0 * flavours[flavour] / max(len(cells), 1):.1f}%)")
     print(f"flops {flops}")
+    # spare flops have their clock pin tied, so they count as flops without a gate
+    print(f"spare_flops {sum(1 for cell in spares if is_flop(cell))}")
     print(f"clock_gates {gates}")
     print(f"gated_flops {gated_flops} ({gated_pct:.1f}%)")
 
