@@ -518,4 +518,5 @@ check-power-bad:
 	  --workload $(OWN)/power/workload.result --partial-log $(OWN)/power/workload.log --busy $(POWER_BUSY); then \
 	  echo "the check passed full-load activity as idle"; exit 1; fi
 include flow/views.mk
+include flow/spares.mk
 include scripts/power_reports.mk

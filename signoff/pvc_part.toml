@@ -92,6 +92,11 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# the spare map handed off with the views
+[[rebuilt]]
+committed = "handoff/pvc_part_spares.csv"
+built = "build/pvc_part/final_spares.csv"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]

@@ -26,6 +26,11 @@ lef = "build/pvc_part/views/pvc_part.lef"
 gds = "build/pvc_part/final.gds"
 lib = { slow = "build/pvc_part/views/pvc_part_SS.lib", typical = "build/pvc_part/views/pvc_part_TT.lib", fast = "build/pvc_part/views/pvc_part_FF.lib" }
 
+# the spare map handed off with the views
+[[rebuilt]]
+committed = "handoff/pvc_top_spares.csv"
+built = "build/pvc_top/final_spares.csv"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
