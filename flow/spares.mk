@@ -29,3 +29,23 @@ check-spares-bad: $(PART)/floorplan.odb
 	  echo "the place stage passed spare sets at a pitch of $(SPARSE_PITCH) um"; exit 1; fi
 	grep -E '^spares: ' $(SPARSE)/place.log
 	grep -q 'over the limit' $(SPARSE)/place.log
+
+# Metal-only ECO on spare cells, on a scratch copy of the routed partition. It
+# is no part of the release build. The edits are a Tcl file that calls
+# spare_connect, and sign-off's frozen check then compares the result with the
+# routed partition.
+SPARE_TRIAL := $(BUILD)/spare_trial
+SPARE_EDITS ?= tests/cases/spare_trial/edits.tcl
+
+.PHONY: spare-trial
+spare-trial: $(PART)/final.odb $(PART)/final.def
+	rm -rf $(SPARE_TRIAL) && mkdir -p $(SPARE_TRIAL)
+	cp $(PART)/final.odb $(SPARE_TRIAL)/start.odb
+	ECO_SETUP=flow/pvc_part/setup.tcl ECO_DB=$(SPARE_TRIAL)/start.odb ECO_EDITS=$(SPARE_EDITS) ECO_OUT=$(SPARE_TRIAL) \
+	  RESULTS_DIR=$(SPARE_TRIAL) $(call layout,flow/common/spare_eco.tcl,$(SPARE_TRIAL)/spare_eco.log) > /dev/null
+	grep -E '^spare eco: ' $(SPARE_TRIAL)/spare_eco.log
+	sed -e 's|^def = .*|def = "$(SPARE_TRIAL)/spare_eco.def"|' -e '/^gds = /d' -e 's|^\[files\]|name = "pvc_part-spare-trial"\n\n[files]|' \
+	  signoff/pvc_part.toml > $(SPARE_TRIAL)/frozen.toml
+	printf '\n[frozen]\nstart = "$(PART)/final.def"\nkeep = ["base_layers"]\nreason = "%s"\n' \
+	  "a metal-only ECO on spare cells leaves every cell and the fill in place" >> $(SPARE_TRIAL)/frozen.toml
+	signoff run $(SPARE_TRIAL)/frozen.toml --only frozen --out $(SPARE_TRIAL)/signoff
