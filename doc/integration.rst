@@ -389,6 +389,10 @@ the level, and the corner or mode where there is one.
      - ``pvc_top_func.sdc``, ``pvc_top_shift.sdc``
      - the constraints of each mode as read on the final layout, with every
        port delay bound to the register at the mean clock arrival
+   * - spare map
+     - ``pvc_top_spares.csv``
+     - every spare cell of the top's own rows: instance, cell, lower-left
+       corner in um and set (Specification, section "Spare cells")
 
 .. list-table::
    :header-rows: 1
@@ -408,7 +412,8 @@ the level, and the corner or mode where there is one.
      - 0.77 V, 0 C; hold
 
 The partition's views in ``build/views/pvc_part`` have the same names with
-``pvc_part``. Its SPEF is the extraction of its final stage, and its SDC files
+``pvc_part``. Its spare map gives the cells of one copy, in the partition's
+own coordinates. Its SPEF is the extraction of its final stage, and its SDC files
 are the sign-off sources, which take their port delays from the clock tree
 through procedures of the sign-off command and so can be read only together
 with them. ``make check-views`` compares the abstract and the timing views of

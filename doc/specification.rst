@@ -822,6 +822,114 @@ The size follows from the partition's outline:
    * - taps
      - every 25 um, 5,017 taps and 338 end caps
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry sets of spare cells spread over their rows, so that a small
+logic fix can be made in metal alone. Every set contains the cells below, in
+RVT and at the smallest full drive that has a layout in the kit. Their inputs
+are tied low and their outputs are left open.
+
+.. list-table:: One spare set
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - cell
+     - count
+     - note
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     -
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     -
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     -
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     -
+   * - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     -
+   * - ``XNOR2x1_ASAP7_75t_R``
+     - 1
+     -
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - the kit's smallest buffer
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - the scan flop that every register of the design becomes, with ``SE``
+       and ``SI`` tied low, so it acts as a D flop with a ``QN`` output
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 2
+     - one holds the inputs of the gates, one the pins of the flops
+
+Sets are created after the scan chains are stitched at global placement, so no
+spare flop is on a chain. The rows of a level fall into bands, each a run of
+adjacent rows whose free extent is the same. These are the lane band, the
+three pair channels and the north band of the partition, and the port rows and
+the strip of the top. Each band gets a regular grid of sets no more than 40 um
+(partition) or 140 um (top) apart in either direction. A set is first put down
+as a cluster over three rows at its grid point, then legalized by detailed
+placement and held in place from there on. The spare cells and the tie nets
+are ``dont_touch``, so repair neither resizes nor removes a spare and never
+buffers a tie net.
+
+A row point's distance to a set is the Manhattan distance to the centre of the
+set's farthest cell, so that the whole set lies within it. The place and
+finish stages sample every row at 1 um steps and fail when a point lies more
+than 50 um (partition) or 100 um (top) from its nearest complete set.
+
+.. list-table:: Spare sets on the final layouts
+   :header-rows: 1
+   :widths: 16 10 14 24 18 18
+
+   * - level
+     - sets
+     - cells
+     - share of placed cells
+     - farthest row point
+     - limit
+   * - ``pvc_part``
+     - 19
+     - 266
+     - 0.81% of 33,010
+     - 36.8 um
+     - 50 um
+   * - ``pvc_top``
+     - 22
+     - 308
+     - 0.95% of 32,269
+     - 87.8 um
+     - 100 um
+
+The clock pins of the spare flops are tied low, so the flops are not on the
+clock tree. A spare flop on the tree would draw clock power in every cycle
+while unused and add a sink that the tree has to balance. A fix that uses one
+connects its clock pin to the nearest leaf net of the tree, in metal like its
+other pins. Sign-off's structure, equivalence, constraint, clock and
+electrical checks pass with the clock pins tied (spares-1).
+
+The spares are counted with the other cells. In the SLVT share they are RVT
+cells, and in the gating share the spare flops count as flops without a clock
+gate. The finish stage of each level writes the spare map
+``final_spares.csv`` beside its final database, with one line for every spare
+cell: instance, cell, lower-left corner in um, and set. ``make views`` copies it
+to the hand-off views as ``pvc_part_spares.csv`` and ``pvc_top_spares.csv``,
+and the committed copies in ``handoff/`` are checked against the build by
+sign-off.
+
+A fix on spares runs as ``flow/common/spare_eco.tcl`` on a copy of the routed
+database. A Tcl file of edits calls ``spare_connect`` for each spare pin that
+is moved from its tie net onto a design net or a new one. The touched nets lose
+their wires, the incremental global route and the detailed router lay them
+again, and the stage fails if any cell was added, removed, moved or resized.
+``make spare-trial`` runs it on the partition with the edits in
+``tests/cases/spare_trial`` and compares the result with the routed partition
+by sign-off's frozen check. It is no part of the release build.
+
 Power
 -----
 

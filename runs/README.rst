@@ -378,3 +378,19 @@ clock tree is built they are taken with ideal clocks.
      - 0
      - 0
      - die 25,965 and 290,000
+   * - spares-1
+     - spare sets at both levels, built to the final stage
+     - +29.6, +4.8
+     - 0
+     - +13.8, +17.5
+     - not read
+     - not read
+     - not read
+   * - spare-trial-1
+     - metal-only ECO on two spares of the routed partition
+     - +29.6
+     - 0
+     - +13.8
+     - not read
+     - 0
+     - unchanged
