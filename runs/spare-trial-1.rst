@@ -18,13 +18,12 @@ stays open, so the design's function is unchanged.
   spare eco: spare_0_flop_0/D onto spare_trial_data
   spare eco: spare_0_flop_0/CLK onto clknet_0__10416_
   spare eco: 5 nets to route again
-  [INFO DRT-0199]   Number of violations = 0.
-  [INFO ANT-0001] Found 0 pin violations.
   spare eco: every cell where it stood
 
 The five nets are the two design nets, the new net and the two tie nets that
 lost a pin. Their wires were destroyed inside an incremental global route and
-laid again by the detailed router in under a second.
+laid again by the detailed router in under a second, with no DRC or antenna
+violation.
 
 The result was compared with the routed partition by sign-off's frozen check,
 from a scratch configuration that the target writes

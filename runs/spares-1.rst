@@ -24,7 +24,7 @@ a pitch of 120 um, and the place stage stops:
 
   spares: 7 complete sets of 7, 98 cells, 0.37% of 26271 placed cells
   spares: farthest row point (173.4, 0.7) um is 62.7 um from a complete set, limit 50 um
-  Error: place.tcl, 47 spares: a row point lies 62.7 um from the nearest complete set, over the limit of 50 um
+  spares: a row point lies 62.7 um from the nearest complete set, over the limit of 50 um
 
 A first attempt put the sets down before the incremental global placement
 that follows scan stitching, so that the placer could make room for them. The
@@ -53,8 +53,7 @@ passed, so the flops stay off the tree:
   PASS  clocks       10 of 10 items passed, 1445 s
 
 gatesim had not ended when this record was written. The tie nets hold 21 and 8
-pins. Repair warns about them (RSZ-9918) and leaves them, since they are
-``dont_touch``.
+pins. Repair warns about them and leaves them, since they are ``dont_touch``.
 
 Timing
 ------
