@@ -37,8 +37,8 @@ Spare flop clocks
 The clock pins of the spare flops are tied low. The partition with spares was
 built to its final stage and judged by sign-off on the checks that a tied
 clock could upset (``structure, equiv, rtl, constrained, clocks, crossings,
-electrical, placement, gatesim``, run spares-early). Every one that finished
-passed, so the flops stay off the tree:
+electrical, placement, gatesim``, run spares-early). All nine passed, so the
+flops stay off the tree:
 
 ::
 
@@ -51,9 +51,10 @@ passed, so the flops stay off the tree:
   PASS  rtl          7 of 7 items passed, 1105 s
   PASS  constrained  19 of 19 items passed, 1445 s
   PASS  clocks       10 of 10 items passed, 1445 s
+  PASS  gatesim      24 of 24 items passed, 2091 s
+  SIGNOFF PARTIAL pvc_part (not signed off): 9 passed; not run: ...
 
-gatesim had not ended when this record was written. The tie nets hold 21 and 8
-pins. Repair warns about them and leaves them, since they are ``dont_touch``.
+The tie nets hold 21 and 8 pins. Repair warns about them and leaves them, since they are ``dont_touch``.
 
 Timing
 ------
@@ -86,6 +87,44 @@ the record buffer's valid flags. Its slack at placement was the same
 that stage's repair). No path of the final reports passes through a spare
 cell, so the difference comes from the placement around the sets. The setup
 losses of 8.5 ps and 5.4 ps were not recovered.
+
+Sign-off on the same build, logic, layout and timing groups (runs
+spares-part and spares-top), against the release runs recorded in
+``runs/signoff.csv``:
+
+::
+
+  pvc_part: SIGNOFF PARTIAL (not signed off): 19 passed; not applicable: frozen, antenna; not run: lock, design, bench, ...
+  pvc_top:  SIGNOFF PARTIAL (not signed off): 19 passed; not applicable: frozen, antenna; not run: lock, design, bench, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - pvc_part, recorded
+     - pvc_part, spares
+     - pvc_top, recorded
+     - pvc_top, spares
+   * - setup slack
+     - +42.4 ps
+     - +19.9 ps
+     - +13.0 ps
+     - +9.4 ps
+   * - hold slack
+     - +15.5 ps
+     - +13.9 ps
+     - +13.2 ps
+     - +18.1 ps
+   * - cell area
+     - 5,907.7 um2
+     - 5,983.2 um2
+     - 4,147.0 um2
+     - 4,171.0 um2
+
+The partition's setup slack moved by 22.5 ps, more than the 2% of the period
+that sign-off's record check allows, so the next whole run fails that check
+until it is run with ``--record``. The rebuilt check passes at both levels with
+the committed spare maps.
 
 The own shares on the final netlists of this build:
 
