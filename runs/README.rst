@@ -386,3 +386,19 @@ clock tree is built they are taken with ideal clocks.
      - not read
      - not read
      - not read
+   * - spares-1
+     - spare sets at both levels, built to the final stage
+     - +29.6, +4.8
+     - 0
+     - +13.8, +17.5
+     - not read
+     - not read
+     - not read
+   * - spare-trial-1
+     - metal-only ECO on two spares of the routed partition
+     - +29.6
+     - 0
+     - +13.8
+     - not read
+     - 0
+     - unchanged
