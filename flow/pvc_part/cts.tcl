@@ -51,7 +51,7 @@ report_worst_slack -min -digits 1
 # setup first, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 detailed_placement
 global_connect
 check_placement -verbose

@@ -14,14 +14,15 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 read_spef $results/route.spef
 report_stage $results eco_before
 
-# one round of repair on the extracted layout, only where something fails
-if {[worst_slack_of max] < 0 || [worst_slack_of min] < 0 || [electrical_violations] > 0} {
+# one round of repair on the extracted layout, where something fails or hold
+# is short of the floor
+if {[worst_slack_of max] < 0 || [worst_slack_of min] < $eco_hold_floor || [electrical_violations] > 0} {
   set before [cell_snapshot]
   remove_fillers
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
   detailed_placement
   unroute_changed $before
   global_route -end_incremental

@@ -20,7 +20,7 @@ report_stage $results groute
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/route_congestion_repaired.rpt
 

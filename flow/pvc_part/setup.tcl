@@ -65,6 +65,11 @@ set sram_clock_levels_up 2
 # repair, at both corners
 set setup_margin 5
 set hold_margin 20
+# Hold repair keeps this much setup slack. Without it, hold buffers on the
+# rec_ready and rel_ready input paths, which the record buffer and the slot
+# table share, left those paths 7 ps of setup.
+set hold_setup_margin 20
+set eco_hold_floor 12
 
 # routing
 set route_adjustment 0.25
