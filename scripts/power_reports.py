@@ -10,6 +10,7 @@ import tomllib
 SUPPLY_V = 0.63
 RATIO_LIMITS = {"idle": 15.0, "partial": 40.0}
 DROP_LIMIT_PCT = 3.0
+VIEW_TARGET_PCT = 2.5
 MIN_COVERAGE = 95.0
 
 
@@ -231,7 +232,8 @@ VIEW_NOTE = [
     "",
     "The specification counts an active SRAM at 1.8 mW. Here every SRAM takes the power that the analysis",
     "gives its view over the same window, and both levels are solved again with those loads. The last",
-    "column repeats the judged figure at 1.8 mW.",
+    f"column repeats the judged figure at 1.8 mW. With the view's power the drop is held to {VIEW_TARGET_PCT:.1f}% per rail",
+    "at the margin, as a note beside the judged figures.",
     "",
 ]
 
@@ -310,10 +312,15 @@ def summary(args):
             problems.append(f"{args.full} has no drop with the SRAM view's own power")
         for row in full_view_rows:
             specified = row["specified"]
+            target = ""
+            if row["scale"] == args.margin:
+                verdict = "within" if pct(row["worst"]) <= VIEW_TARGET_PCT else "over"
+                target = (f", {verdict} the {VIEW_TARGET_PCT:.1f}% target ({row['copy']} {pct(row['sum']):.2f}%, "
+                          f"the top's own cells {pct(row['top_own']):.2f}%)")
             lines.append(f"NOTE sram-view {row['run']} {row['scale']:.2f}x {row['net']}: {pct(specified['worst']):.2f}% "
                          f"at {specified['load_mw']:.1f} mW with active SRAMs at the specified 1.8 mW, "
                          f"{pct(row['worst']):.2f}% at {row['load_mw']:.1f} mW with the view's {per_sram:.3f} mW "
-                         f"each (sensitivity, not judged)")
+                         f"each{target} (sensitivity, not judged)")
 
     lines += [f"FAIL {problem}" for problem in problems]
     lines.append(f"{'FAIL' if problems else 'PASS'} power-reports: {len(runs)} runs, limits {RATIO_LIMITS['idle']:.0f}% "
