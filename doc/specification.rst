@@ -859,7 +859,11 @@ from its first via. Where the nearest regular M5 pair lies more than 1.35 um
 0.2 um inside it, over the rows of the macro band only. Five of the six row
 ends in the macro channels have one. The top has rails and M5 and M6 straps in
 its own rows, straps on M7 over the whole die joining the partitions' M6 pins,
-and a mesh on M8 and M9 fed from bumps. The vias between M6 and M7 and between
+and a mesh on M8 and M9 fed from bumps. The M7 pitch divides the partition
+pitch, so every partition sees the same straps, with a VDD and VSS pair astride
+its centre line, where the drop analysis takes in its current. M8 alone carries
+current east and west to that line, so its straps are 2.0 um wide, the layer's
+limit. The vias between M6 and M7 and between
 M8 and M9 are spread to cut pitches of 0.078 um and 0.114 um, because the grid
 generator's default via arrays break the deck's cut spacing there.
 
@@ -872,7 +876,7 @@ own net under its 20 um pad and puts a feed point at four heights on each of
 them. It writes them as the power sources of the top's sign-off configuration
 (``make top-bumps``), and it stops if a pad covers no strap of its net.
 
-.. list-table:: Power grid (pvc_part-floorplan-1, pvc_top-floorplan-1)
+.. list-table:: Power grid (pvc_part-floorplan-1, pvc_top-floorplan-1, pvc_top-grid-1)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -895,9 +899,12 @@ them. It writes them as the power sources of the top's sign-off configuration
      - 0.288 um
      - 4.32 um
    * - top straps over the whole die, M7
-     - 0.544 um
-     - 10 um
-   * - mesh, M8 and M9
+     - 0.544 um, 0.224 um apart
+     - 9.984 um
+   * - mesh, M8
+     - 2.0 um
+     - 6.08 um
+   * - mesh, M9
      - 1.6 um
      - 10 um
    * - bumps
