@@ -378,3 +378,11 @@ clock tree is built they are taken with ideal clocks.
      - 0
      - 0
      - die 25,965 and 290,000
+   * - pvc_top-grid-1
+     - M8 widened and M7 pairs astride the partitions' centre lines, floorplan to final, sign-off grid, ir, routing, placement, macros, slack, electrical
+     - +18.6
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0 (router), DRC not run
+     - die 290,000
