@@ -379,7 +379,7 @@ clock tree is built they are taken with ideal clocks.
      - 0
      - die 25,965 and 290,000
    * - pvc_top-grid-1
-     - M8 widened and M7 pairs astride the partitions' centre lines, floorplan to final, sign-off grid, ir, routing, placement, macros, slack, electrical
+     - M8 widened and M7 pairs astride the partitions' centre lines, floorplan to final, sign-off grid, ir, routing, placement, macros, slack, clocks, electrical
      - +18.6
      - 0
      - +12.2 (FF)

@@ -159,6 +159,7 @@ Sign-off on this layout:
   signoff run signoff/pvc_top.toml --only slack,clocks,electrical --out build/signoff/grid-top-timing
   PASS  electrical   13 of 13 items passed, 190 s
   PASS  slack        36 of 36 items passed, 190 s
+  PASS  clocks       16 of 16 items passed, 895 s
   func SS setup +18.6 ps (release 1.1: +11.0), func FF hold +12.2 ps (release 1.1: +21.0)
 
 ``make port-budgets`` on that run gives a positive slack for every interface;
