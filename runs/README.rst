@@ -402,3 +402,11 @@ clock tree is built they are taken with ideal clocks.
      - not read
      - 0
      - unchanged
+   * - pvc_top-grid-1
+     - M8 widened and M7 pairs astride the partitions' centre lines, floorplan to final, sign-off grid, ir, routing, placement, macros, slack, clocks, electrical
+     - +18.6
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0 (router), DRC not run
+     - die 290,000
