@@ -383,6 +383,17 @@ instantiates, and 9,118 of the 9,170 flops (99.4%) sit behind a gate
 (pvc_part-synth-1). The placed partition keeps the same share
 (pvc_part-place-1).
 
+Synthesis splits the registers of one enable over gates of about a dozen
+registers each, so 839 gates served 261 enables, and the part of the tree that
+runs every cycle had to reach every one of them. Before the tree is built, the
+partition's gates that share the clock net, the enable net and the source of
+the test enable are merged into one, placed at the centre of its registers,
+and the tree builder buffers below it. This leaves 253 gates and halves the
+partition's clock power (pvc_part-clock-2). The merged gate is logically the
+same gate, so no register changes its gating. The top keeps its 388 gates,
+because its groups span the strip and merged gates put the top's registers
+47 ps later.
+
 Strip gates
 ^^^^^^^^^^^
 
@@ -519,6 +530,14 @@ figure of an earlier layout:
 * The ECO stage repeats the step on the extracted layout, because the
   placement's estimate of the tree left the top's registers 13 to 16 ps early
   once routed, and the next routing round carries the change.
+* Branch buffers that would bring the top's registers past the 595 ps target
+  less 5 ps are left out, since every partition then follows them. The latest
+  partition stays late by up to a buffer's delay instead.
+
+The partition's leaves are built to 65 ps of slew at SS, which is about 43 ps
+at TT against sign-off's limit of 60 ps there, with BUFx4, BUFx8 and BUFx12f in
+the tree. Sharper leaves cost buffers in the part of the tree that runs every
+cycle (pvc_part-clock-2).
 
 Extraction in the flow runs in OpenROAD with the kit's via resistances, as
 sign-off's does. The layout tool's own extraction gave the top's registers
