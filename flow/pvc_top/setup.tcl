@@ -49,10 +49,12 @@ set clock_pad_buffer BUFx4_ASAP7_75t_L
 # margin of 5 ps (pvc_top-signoff-2)
 set setup_margin 25
 set hold_margin 20
-# Hold repair on the extracted layout may spend setup slack down to this. At
-# 25 ps rec_tready kept +25.0 ps of setup at SS and +6.7 ps of hold at FF,
-# being both the latest and the earliest input of the record buffer.
-set hold_setup_margin 12
+# Hold repair on the extracted layout may spend setup slack down to this.
+# Sign-off counts the fill inputs' budgets from a register about 15 ps later
+# than the flow's timer picks, and read them 15.5 ps short of the flow's
+# figure: at 12 ps the eighth hold buffer on fill_tdata left -3.8 ps at
+# sign-off, at 30 ps +11.0 ps (pvc_top-clock-2).
+set hold_setup_margin 30
 
 # routing
 set signal_layers M2-M7
