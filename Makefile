@@ -151,10 +151,11 @@ gds: $(PART)/final.gds
 # picture of the routed partition
 $(PART)/final.png: $(PART)/final.def flow/pvc_part/picture.tcl scripts/shrink_png.py
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PART)/final.def PICTURE_PNG=$(PART)/final_full.png \
-	  PICTURE_ZOOM_PNG=$(PART)/final_row_end_full.png \
+	  PICTURE_ZOOM_PNG=$(PART)/final_row_end_full.png PICTURE_SPARE_PNG=$(PART)/final_spare_full.png \
 	  openroad -no_splash -gui -exit flow/pvc_part/picture.tcl > $(PART)/final_picture.log 2>&1
 	python3 scripts/shrink_png.py $(PART)/final_full.png $@
 	python3 scripts/shrink_png.py $(PART)/final_row_end_full.png $(PART)/final_row_end.png
+	python3 scripts/shrink_png.py $(PART)/final_spare_full.png $(PART)/final_spare.png
 
 .PHONY: final-picture
 final-picture: $(PART)/final.png
