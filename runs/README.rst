@@ -395,10 +395,10 @@ clock tree is built they are taken with ideal clocks.
      - not read
      - not read
    * - spare-trial-1
-     - metal-only ECO on two spares of the routed partition
-     - +29.6
+     - metal-only ECO on two spares of the routed partition of release 1.2
+     - +11.4
      - 0
-     - +13.8
+     - +12.3
      - not read
      - 0
      - unchanged

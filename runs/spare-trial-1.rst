@@ -1,9 +1,9 @@
 spare trial 1: a metal-only ECO on the partition's spares
 =========================================================
 
-The first use of the spare cells, on a scratch copy of the routed partition
-(``build/pvc_part/final.odb`` of the spares build), so that the next fix starts
-from a tested path. ``make spare-trial`` ran ``flow/common/spare_eco.tcl`` with
+The first use of the spare cells, on a scratch copy of the routed partition of
+release 1.2 (``build/pvc_part/final.odb``, whose DEF is byte-equal to that of
+the release build), so that the next fix starts from a tested path. ``make spare-trial`` ran ``flow/common/spare_eco.tcl`` with
 the edits in ``tests/cases/spare_trial/edits.tcl``. Set 0's first NAND2 takes
 both inputs from the ``QN`` net of the design register nearest to set 0's
 first flop, and drives that flop's ``D`` through a new net. The flop's clock
@@ -16,7 +16,7 @@ stays open, so the design's function is unchanged.
   spare eco: spare_0_nand2_0/B onto _02225_
   spare eco: spare_0_nand2_0/Y onto spare_trial_data
   spare eco: spare_0_flop_0/D onto spare_trial_data
-  spare eco: spare_0_flop_0/CLK onto clknet_0__10416_
+  spare eco: spare_0_flop_0/CLK onto clknet_leaf_1__10413_
   spare eco: 5 nets to route again
   spare eco: every cell where it stood
 
@@ -33,7 +33,7 @@ DEF and ``keep = ["base_layers"]``).
 
 ::
 
-  PASS  frozen       1 of 1 items passed, 82 s
+  PASS  frozen       1 of 1 items passed, 92 s
   SIGNOFF PARTIAL pvc_part-spare-trial (not signed off): 1 passed; not run: ...
 
   base_layers: 0 changes
@@ -46,11 +46,11 @@ DEF and ``keep = ["base_layers"]``).
      - routed partition
      - after the trial
    * - setup WNS
-     - +29.6 ps
-     - +29.6 ps
+     - +11.4 ps
+     - +11.4 ps
    * - hold WNS
-     - +13.8 ps
-     - +13.8 ps
+     - +12.3 ps
+     - +12.3 ps
    * - router DRC, antenna violations
      - 0, 0
      - 0, 0
@@ -62,4 +62,7 @@ No neighbour's wire was moved, since sign-off counts five rerouted nets. Not
 checked: the other sign-off checks on the trial layout (no DRC deck, LVS,
 equivalence or timing run beyond the flow's own report), and whether the metal
 layers themselves are unchanged outside the five nets (the ``[frozen]`` table
-kept ``base_layers`` alone). The trial layout is no part of any release.
+kept ``base_layers`` alone). The trial layout is no part of any release. The same trial on the partition
+of the spares build, before the clock tree of pvc_part-clock-2, gave the same
+result: five nets routed again, ``base_layers`` unchanged, and +29.6 ps of
+setup and +13.8 ps of hold before and after.
