@@ -155,7 +155,7 @@ $(PART)/final.png: $(PART)/final.def flow/pvc_part/picture.tcl scripts/shrink_pn
 	  openroad -no_splash -gui -exit flow/pvc_part/picture.tcl > $(PART)/final_picture.log 2>&1
 	python3 scripts/shrink_png.py $(PART)/final_full.png $@
 	python3 scripts/shrink_png.py $(PART)/final_row_end_full.png $(PART)/final_row_end.png
-	python3 scripts/shrink_png.py $(PART)/final_spare_full.png $(PART)/final_spare.png
+	cp $(PART)/final_spare_full.png $(PART)/final_spare.png
 
 .PHONY: final-picture
 final-picture: $(PART)/final.png

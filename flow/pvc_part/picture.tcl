@@ -85,5 +85,5 @@ if {[info exists ::env(PICTURE_SPARE_PNG)]} {
   gui::set_display_controls "Instances/Physical/*" visible false
   select -type Inst -name "spare_${nearest}_*" -highlight 0
   puts "picture: spare set $nearest at ($x_low, $y_low) to ($x_high, $y_high) um"
-  save_image -area [list [expr {$x_low - 4}] [expr {$y_low - 3}] [expr {$x_high + 4}] [expr {$y_high + 3}]] -width 1200 $::env(PICTURE_SPARE_PNG)
+  save_image -area [list [expr {$x_low - 4}] [expr {$y_low - 3}] [expr {$x_high + 4}] [expr {$y_high + 3}]] -width 600 $::env(PICTURE_SPARE_PNG)
 }
