@@ -410,3 +410,75 @@ clock tree is built they are taken with ideal clocks.
      - 0
      - 0 (router), DRC not run
      - die 290,000
+   * - pvc_part-clock-2
+     - partition clock tree trials: merged gates, leaf slew, buffers, hold repair with setup kept
+     - +11.4 (flow)
+     - 0
+     - +12.3 (flow)
+     - 0
+     - 0 (router)
+     - cells of one copy 26,439 placed
+   * - pvc_top-clock-2
+     - setup slack kept by the top's hold repair, 12 to 35 ps, judged by sign-off slack
+     - +11.0
+     - 0
+     - +21.4 (FF)
+     - 0
+     - 0 (router)
+     - die 290,000
+   * - pvc_part-signoff-7
+     - clean make signoff of 8530fe3 (release 1.2 candidate), partition whole run with --record
+     - +10.6
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - die 25,965, cells 5,895
+   * - pvc_top-signoff-6
+     - clean make signoff of 8530fe3 (release 1.2 candidate), top whole run with --record
+     - +11.0
+     - 0
+     - +21.4 (FF)
+     - 0
+     - 0
+     - die 290,000
+   * - own-checks-6
+     - own checks on the layouts of pvc_part-signoff-7 and pvc_top-signoff-6; check-views fails
+     - +14.4 (flat)
+     - 0
+     - +12.3 (flat)
+     - not read
+     - not read
+     - not read
+   * - port-budgets-3
+     - worst slack of each interface's port paths in pvc_part-signoff-7 and pvc_top-signoff-6
+     - +11.0 (fill, SS)
+     - 0
+     - +22.4 (rec, FF)
+     - not read
+     - not read
+     - not read
+   * - pvc_part-release-1.2, pvc_top-release-1.2
+     - signoff run --release at both levels on the build of the clean make signoff of 8530fe3
+     - +10.6, +11.0
+     - 0
+     - +12.2, +21.4 (FF)
+     - 0
+     - 0
+     - die 25,965 and 290,000
+   * - power-reports-6
+     - power and drop of the bench windows on the layouts of the release 1.2 candidate, the SRAM view's power judged against 2.5% in a note
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read
+   * - power-breakdown-2
+     - full-load power of the release 1.2 candidate by group, clock tree section and unit
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read
