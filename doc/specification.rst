@@ -1051,7 +1051,7 @@ of the same partition, and the two are added for the partition with the
 largest sum. All runs share the grid, the feed points and the resistances, so
 they differ only in current.
 
-.. list-table:: Standard-cell power and static drop at SS (power-reports-5)
+.. list-table:: Standard-cell power and static drop at SS (power-reports-6)
    :header-rows: 1
    :widths: 20 22 16 14 14 14
 
@@ -1063,92 +1063,96 @@ they differ only in current.
      - drop VSS
    * - ``idle``
      - ``pvc_top``
-     - 1.56 mW
-     - 14.8%
-     - 0.56 mV
-     - 0.55 mV
+     - 1.51 mW
+     - 15.2%
+     - 0.28 mV
+     - 0.27 mV
    * - ``idle``
      - ``pvc_part``, 8 copies
-     - 4.15 mW
+     - 3.47 mW
      - 5.5%
-     - 1.09 mV
-     - 1.21 mV
+     - 0.87 mV
+     - 1.25 mV
    * - ``idle``
      - hierarchy
-     - 5.71 mW
-     - 6.6% (limit 15%)
-     - 1.65 mV, 0.26%
-     - 1.75 mV, 0.28%
+     - 4.97 mW
+     - 6.8% (limit 15%)
+     - 1.52 mV, 0.24%
+     - 1.63 mV, 0.26%
    * - ``partial``
      - ``pvc_top``
-     - 5.83 mW
-     - 55.2%
-     - 8.89 mV
-     - 8.56 mV
+     - 5.52 mW
+     - 55.8%
+     - 4.31 mV
+     - 3.86 mV
    * - ``partial``
      - ``pvc_part``, 8 copies
-     - 23.21 mW
-     - 30.5%
-     - 1.98 mV
-     - 1.61 mV
+     - 19.39 mW
+     - 30.9%
+     - 1.74 mV
+     - 1.72 mV
    * - ``partial``
      - hierarchy
-     - 29.04 mW
-     - 33.5% (limit 40%)
-     - 10.87 mV, 1.73%
-     - 10.17 mV, 1.61%
+     - 24.91 mW
+     - 34.3% (limit 40%)
+     - 6.05 mV, 0.96%
+     - 5.57 mV, 0.88%
    * - ``workload``
      - ``pvc_top``
-     - 10.57 mW
+     - 9.90 mW
      - 100%
-     - 8.80 mV
-     - 8.59 mV
+     - 4.21 mV
+     - 4.08 mV
    * - ``workload``
      - ``pvc_part``, 8 copies
-     - 76.07 mW
+     - 62.83 mW
      - 100%
-     - 1.96 mV
-     - 1.60 mV
+     - 1.74 mV
+     - 1.70 mV
    * - ``workload``
      - hierarchy
-     - 86.64 mW
+     - 72.73 mW
      - 100%
-     - 10.76 mV, 1.71%
-     - 10.19 mV, 1.62%
+     - 5.94 mV, 0.94%
+     - 5.78 mV, 0.92%
    * - ``workload`` at 1.25 times
      - hierarchy
-     - 108.30 mW
+     - 90.91 mW
      -
-     - 13.45 mV, 2.13% (limit 3%)
-     - 12.74 mV, 2.02% (limit 3%)
+     - 7.43 mV, 1.18% (limit 3%)
+     - 7.23 mV, 1.15% (limit 3%)
 
 The hierarchy's drop is the larger of the worst partition's sum and the worst
-drop of the top's own cells. With SRAMs, the hierarchy draws 11.9 mW idle,
-55.3 mW in ``partial`` (12 of 48 SRAMs active) and 173.0 mW at full load,
-which is 216.3 mW at 1.25 times. No SRAM of the six idle partitions is enabled
+drop of the top's own cells. With SRAMs, the hierarchy draws 11.2 mW idle,
+51.2 mW in ``partial`` (12 of 48 SRAMs active) and 159.1 mW at full load,
+which is 198.9 mW at 1.25 times. No SRAM of the six idle partitions is enabled
 in the ``partial`` window. Both ratio limits and the drop limit at 1.25 times
-full load are met.
+full load are met. The clock tree takes 21.3 mW of the full load, against
+35.1 mW in release 1.1 (power-reports-5). ``make power-breakdown`` splits the
+full load by group, clock-tree section and unit (power-breakdown-2).
 
-The partition's drop at full load is 0.31% on VDD and 0.25% on VSS, within its
-0.5% share, worst at clock leaf buffers inside the bands. The top's drop to
-the partition pins is 1.40% on VDD and 1.36% on VSS, within its 1.9%. Before
-the strap pairs at the row ends, the partition read 0.48% and 0.51%, worst at
-the west row ends of bank 1's channel (pvc_part-grid-2). Sign-off's partition
-``ir`` check, which takes the whole run's average power, reads 0.19%. The
+The partition's drop at full load is 0.28% on VDD and 0.27% on VSS, within its
+0.5% share. The top's drop to the partition pins is 0.67% on VDD and 0.65% on
+VSS, within its 1.9%. Before the top's M8 straps were widened and the M7 pairs
+placed over the partitions' centre lines, the top read 1.40% and 1.36%
+(power-reports-5, pvc_top-grid-1). Sign-off's partition ``ir`` check, which
+takes the whole run's average power, reads 0.20%, and the top's 0.83%. The
 top's drop is an upper bound, because the solver takes each partition as one
 load whose current enters its M6 pins at the partition's centre line.
 
 The reports also solve both levels again with every SRAM at the power that the
 analysis gives its view over the same window, and print those drops beside the
-figures at 1.8 mW. The drop target counts an active SRAM at 1.8 mW, so these
+figures at 1.8 mW. The drop limit counts an active SRAM at 1.8 mW, so these
 figures are a sensitivity and are not judged, but a report that cannot compute
-them fails. The view gives 3.24 mW for an active macro at full load instead of
-1.8 mW, and with it the drop at 1.25 times full load reads 2.88% on VDD and
-2.74% on VSS, against 2.13% and 2.02% at 1.8 mW (power-reports-5). That leaves
-0.12% (0.8 mV) of the 3% on VDD. The partition's own drop is the same with
-either figure, so the increase lies in the top's mesh.
+them fails. They are held in a note to 2.5% per rail at 1.25 times full load,
+which leaves 0.5% under the 3%, both for the worst partition with the top's
+drop to it and for the top's own cells. The view gives 3.24 mW for an active
+macro at full load instead of 1.8 mW, and with it the drop at 1.25 times full
+load reads 1.56% on VDD and 1.52% on VSS (power-reports-6), against 2.88% and
+2.74% in release 1.1 (power-reports-5). The top's own cells read 0.81% and
+0.80%.
 
-.. list-table:: Drop with the SRAM view's own power, full-load window (power-reports-5)
+.. list-table:: Drop with the SRAM view's own power, full-load window (power-reports-6)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -1158,15 +1162,15 @@ either figure, so the increase lies in the top's mesh.
      - drop VSS
      - at 1.8 mW (VDD, VSS)
    * - full load
-     - 242.1 mW
-     - 2.30%
-     - 2.19%
-     - 1.71%, 1.62%
+     - 228.2 mW
+     - 1.25%
+     - 1.21%
+     - 0.94%, 0.92%
    * - 1.25 times full load
-     - 302.6 mW
-     - 2.88%
-     - 2.74%
-     - 2.13%, 2.02%
+     - 285.2 mW
+     - 1.56% (target 2.5%)
+     - 1.52% (target 2.5%)
+     - 1.18%, 1.15%
 
 Interface budgets
 -----------------

@@ -482,3 +482,11 @@ clock tree is built they are taken with ideal clocks.
      - not read
      - not read
      - not read
+   * - own-checks-7
+     - own checks on the clean build of 262d4ac, byte-equal in DEF, GDS and netlists to that of 8530fe3; all eleven pass
+     - +14.4 (flat)
+     - 0
+     - +12.3 (flat)
+     - not read
+     - not read
+     - not read
