@@ -490,3 +490,11 @@ clock tree is built they are taken with ideal clocks.
      - not read
      - not read
      - not read
+   * - pvc_part-signoff-8
+     - whole partition sign-off on the clean build of 262d4ac, after its make signoff's run ended in ERROR on a full disk
+     - +10.6
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - die 25,965, cells 5,895
