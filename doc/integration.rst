@@ -9,9 +9,9 @@ consumer (``rec_*``). The APB and test ports enter on the west edge. Ports and
 registers are defined in Interface, and the budgets and floorplan in the
 Specification.
 
-Both levels are signed off by one ``make signoff`` from a clean checkout
-(pvc_part-signoff-7 and pvc_top-signoff-6), and the known limits at the end of
-this manual apply. Every figure below names the run that measured it.
+Both levels are signed off by one ``make signoff`` from a clean checkout of
+release 1.2, commit c59a51d (pvc_part-signoff-9 and pvc_top-signoff-7), and
+the known limits at the end of this manual apply. Every figure below names the run that measured it.
 
 Instantiation
 -------------
@@ -33,7 +33,7 @@ The pins lie on the die edge, on M5 for the north and south edges and on M4 for
 the west edge. A pin shape is 0.024 x 0.084 um, and the centres of neighbouring
 pins are at least 0.096 um apart on the south edge and 0.192 um on the north
 and west edges. The positions below are the centres on the final layout of
-pvc_top-signoff-6, in um from the die's south-west corner. The exact shapes are
+pvc_top-signoff-7, in um from the die's south-west corner. The exact shapes are
 in the abstract.
 
 .. list-table::
@@ -99,37 +99,37 @@ they do.
      - SS
      - TT
      - FF
-   * - every register of the hierarchy, mean (own-checks-6)
+   * - every register of the hierarchy, mean (own-checks-8)
      - 576.6
      - not measured
      - 369.4
-   * - every register of the hierarchy, range (own-checks-6)
+   * - every register of the hierarchy, range (own-checks-8)
      - 551.5 to 611.9
      - not measured
      - 341.1 to 392.6
-   * - the top's own registers, mean (pvc_top-signoff-6)
+   * - the top's own registers, mean (pvc_top-signoff-7)
      - 581.3
      - 439.9
      - 359.5
-   * - partition ``clk`` pins (own-checks-6)
+   * - partition ``clk`` pins (own-checks-8)
      - 307.7 to 319.4
      - not measured
      - 193.2 to 210.9
 
 The skew over the hierarchy is 60.3 ps against the limit of 100 ps
-(own-checks-6). Inside each partition the registers sit 261.5 to 268.5 ps
-after its ``clk`` pin with 31.4 ps of skew (own-checks-6). The sign-off of the
+(own-checks-8). Inside each partition the registers sit 261.5 to 268.5 ps
+after its ``clk`` pin with 31.4 ps of skew (own-checks-8). The sign-off of the
 top counts the port budgets from the mean arrival at the top's own registers,
 581.3 ps at SS, 4.9 ps after the hierarchy's mean and 13.7 ps before the
 595 ps target, and its port registers lie within 14.8 ps of that mean at every
-corner (pvc_top-signoff-6). At FF the top's registers sit 9.8 ps before the
-hierarchy's mean (own-checks-6), so against neighbours clocked at the
+corner (pvc_top-signoff-7). At FF the top's registers sit 9.8 ps before the
+hierarchy's mean (own-checks-8), so against neighbours clocked at the
 hierarchy's mean the block's outputs change up to 9.8 ps earlier at FF than
 its own sign-off assumes. The flat timing check counts the budgets from the
-hierarchy's mean and holds them (own-checks-6).
+hierarchy's mean and holds them (own-checks-8).
 
 ``pclk`` (100 MHz) has no phase relation to ``clk``. Its registers sit 131.1 ps
-after the ``pclk`` pin at SS (pvc_top-signoff-6), and the APB budget of 4 ns
+after the ``pclk`` pin at SS (pvc_top-signoff-7), and the APB budget of 4 ns
 leaves that arrival no weight. In ``shift`` both clocks run at 10 ns.
 
 Port budgets
@@ -274,7 +274,7 @@ Test
      - yes
 
 The lengths and inversions were traced on the final netlists, and every chain
-shifted through in simulation (own-checks-6). The kit's scan flop has only an
+shifted through in simulation (own-checks-8). The kit's scan flop has only an
 inverted output, so a chain of an odd number of flops inverts. The longest
 chain takes 2,293 shift cycles, 22.9 us at 10 ns.
 
@@ -318,40 +318,40 @@ workload run over the whole run, with each partition at its own run's power.
      - share
      - ``VDD``
      - ``VSS``
-   * - partition, sign-off (pvc_part-signoff-7)
+   * - partition, sign-off (pvc_part-signoff-9)
      - 0.5% (limit)
      - 0.16%
      - 0.20%
-   * - top with the partitions loaded, sign-off (pvc_top-signoff-6)
+   * - top with the partitions loaded, sign-off (pvc_top-signoff-7)
      - 1.9% (limit)
      - 0.83%
      - 0.82%
-   * - partition, full-load window (power-reports-6)
+   * - partition, full-load window (power-reports-7)
      - 0.5%
      - 0.28%
      - 0.27%
-   * - top to the partition pins, full-load window (power-reports-6)
+   * - top to the partition pins, full-load window (power-reports-7)
      - 1.9%
      - 0.67%
      - 0.65%
-   * - worst partition and the top to it, full-load window (power-reports-6)
+   * - worst partition and the top to it, full-load window (power-reports-7)
      - 2.4%
      - 0.94%
      - 0.92%
-   * - the same at 1.25 times full-load power (power-reports-6)
+   * - the same at 1.25 times full-load power (power-reports-7)
      - 3%
      - 1.18%
      - 1.15%
 
 Over the full-load window of the workload run at SS, the standard cells of the
-whole block draw 72.7 mW (power-reports-6), 21.3 mW of it in the clock tree.
+whole block draw 72.7 mW (power-reports-7), 21.3 mW of it in the clock tree.
 The idle run draws 6.8% of that, and the partial run, with two partitions
 busy, 34.3%. The 48 SRAMs are counted
 at 1.8 mW each, 86.4 mW at full load. Their typical-only view gives 155.5 mW,
 so the SRAM figure is an estimate. ``make power-reports`` gives power by level
 and partition and the drop per rail for each bench window, and beside each
 drop the same figure with every SRAM at its view's power. At 1.25 times full
-load that reads 1.56% on VDD and 1.52% on VSS (power-reports-6), within the
+load that reads 1.56% on VDD and 1.52% on VSS (power-reports-7), within the
 2.5% that the reports hold it to in a note. It is not judged, since the
 requirements fix the 1.8 mW.
 
@@ -514,19 +514,20 @@ Known limits
   While the partition's fill sink is backed up, a slot was seen FILLING 26
   cycles after its last fill beat.
 * The partition's own static drop over the full-load window is 0.28% on
-  ``VDD`` and 0.27% on ``VSS`` (power-reports-6), within its 0.5% share, with
+  ``VDD`` and 0.27% on ``VSS`` (power-reports-7), within its 0.5% share, with
   strap pairs at the row ends beside the macros (pvc_part-grid-2).
 * The top's drop in the power reports takes each partition as one load at its
   centre line and is an upper bound.
 * Each level's Liberty view agrees with its flat netlists within 5 ps on every
   arc at SS and FF: the partition's within 0.6 ps and the top's within 0.3 ps
-  (own-checks-7). The timing model leaves out a full adder's arc from its
+  (own-checks-8). The timing model leaves out a full adder's arc from its
   carry output to its sum, so the top's views give each adder's sum arcs their
   delay through the carry before the model is written. Without that the top's
   FF view gave ``rel_ready`` 5.9 ps more setup time than its flat netlists
-  (own-checks-6). Inside the top, the partition's views agree with the flat
-  hierarchy within 1.9 ps (SS) and 1.7 ps (FF), since the clock pin drives the
-  root buffer under it and the port buffers are held at their pins (views-3).
+  in the candidate of release 1.2 (own-checks-6). Inside the top, the
+  partition's views agree with the flat hierarchy within 1.9 ps (SS) and
+  1.7 ps (FF), since the clock pin drives the root buffer under it and the
+  port buffers are held at their pins (views-3).
   The top's port delays count from the register nearest the mean clock
   arrival, which is a top register when the top is timed with these views and
   may be a partition register when the hierarchy is timed flat. The two launch

@@ -4,32 +4,27 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 is not yet declared. It is the base for metal-only changes: it
+Release 1.2 is commit c59a51d. It is the base for metal-only changes: it
 lowers full-load power, leaves margin in the static drop with the SRAM view's
 own power, and carries spare cells at both levels. The RTL and the testbench
 are those of release 1.0.
 
-The candidate at commit 8530fe3 passed sign-off at both levels in one
-``make signoff`` from a clean checkout (pvc_part-signoff-7, pvc_top-signoff-6),
-and ``signoff run --release`` passed at both levels on the same build
-(pvc_part-release-1.2, pvc_top-release-1.2). Ten of its eleven own checks
-passed; ``check-views`` found the top's FF timing view 5.9 ps optimistic on
-the setup of ``rel_ready``, against 5 ps (own-checks-6). Commit 262d4ac
-corrects the view writer and changes nothing else that is built: a clean
-``make signoff`` of 262d4ac gave final DEF files of both levels byte-equal to
-those of the candidate, and all eleven own checks passed on it (own-checks-7).
-That run did not complete its sign-off of both levels, because this machine
-ran out of disk and memory beside the candidate's release run (see
-``runs/release-1.2.rst``), so a clean ``make signoff`` of 262d4ac with both
-release runs on its build is still to be done before release 1.2 is
-declared. The record is
-``runs/release-1.2.rst``.
+One ``make signoff`` from a clean checkout of c59a51d gave SIGNOFF PASS at
+both levels with all eleven own checks passing (runs pvc_part-signoff-9,
+pvc_top-signoff-7, own-checks-8), and ``signoff run --release`` then passed
+at both levels on the same build (runs pvc_part-release-1.2 and
+pvc_top-release-1.2). The release record is ``runs/release-1.2.rst``. The
+design, flow and testbench files of c59a51d are those of 262d4ac, which
+corrects the top's view writer. The candidate before it, 8530fe3, built the
+same final DEF, GDS and netlists and passed both release runs, but its top
+FF timing view was 5.9 ps optimistic on the setup of ``rel_ready``, against
+the 5 ps of ``check-views`` (own-checks-6).
 
 * Before the partition's clock tree is built, its clock gates that share the
   clock, the enable and the source of the test enable are merged, which
   leaves 253 of 839 gates, and its leaves are built to 65 ps at SS
   (pvc_part-clock-2). One copy's clock buffers and gates take 2.36 mW
-  against 3.99 mW in release 1.1 (power-breakdown-1, power-breakdown-2).
+  against 3.99 mW in release 1.1 (power-breakdown-1, power-breakdown-3).
 * Hold repair keeps setup slack, 20 ps in the partition and 30 ps in the
   top's repair on the extraction, because sign-off counts the fill inputs'
   budget from a register about 15 ps later than the flow (pvc_top-clock-2).
@@ -42,124 +37,128 @@ declared. The record is
   of two NAND2, two NOR2, two inverters, AOI22, OAI22, XNOR2, a buffer and
   two scan flops with tied inputs, on no chain and off the clock tree. The
   flow hands off a spare map for each level, and ``make spare-trial`` runs
-  the metal-only ECO stage for the next job (spare-trial-1).
+  the metal-only ECO stage for the next change (spare-trial-1).
 * ``make power-breakdown`` splits full-load power by group, clock-tree
-  section and unit (power-breakdown-1, power-breakdown-2), and the power
+  section and unit (power-breakdown-1, power-breakdown-3), and the power
   reports hold the drop with the SRAM view's own power to 2.5% in a note
   beside the specified figures.
 * The top's timing view gives each full adder's sum arcs their delay through
   the carry output, which the timing model otherwise leaves out (262d4ac).
 
-.. list-table:: Release 1.2 candidate against release 1.1
+.. list-table:: Release 1.2 against release 1.1
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - figure
      - release 1.1
-     - release 1.2 candidate
+     - release 1.2
      - runs
    * - full-load standard-cell power (target 78.0 mW)
      - 86.6 mW
      - 72.7 mW
-     - power-reports-5, power-reports-6
+     - power-reports-5, power-reports-7
    * - of which the top, the partitions
      - 10.6 mW, 76.1 mW
      - 9.9 mW, 62.8 mW
-     - power-reports-5, power-reports-6
+     - power-reports-5, power-reports-7
    * - clock tree
      - 35.1 mW
      - 21.3 mW
-     - power-reports-5, power-reports-6
+     - power-reports-5, power-reports-7
    * - partitions by group: clock buffers, clock gates, register clock
        pins, rest of registers, combinational, leakage
      - 24.9, 7.0, 12.5, 11.5, 17.5, 2.6 mW
      - 17.0, 1.8, 12.5, 11.5, 17.9, 2.0 mW
-     - power-breakdown-1, power-breakdown-2
+     - power-breakdown-1, power-breakdown-3
    * - top by group, in the same order
      - 2.0, 0.3, 0.8, 0.7, 6.3, 0.5 mW
      - 1.7, 0.3, 0.8, 0.7, 6.0, 0.5 mW
-     - power-breakdown-1, power-breakdown-2
+     - power-breakdown-1, power-breakdown-3
    * - idle and partial load, share of full load (limits 15%, 40%)
      - 6.6%, 33.5%
      - 6.8%, 34.3%
-     - power-reports-5, power-reports-6
+     - power-reports-5, power-reports-7
    * - drop at full load, partition and top to it, VDD
      - 0.31%, 1.40%
      - 0.28%, 0.67%
-     - power-reports-5, power-reports-6
+     - power-reports-5, power-reports-7
    * - drop at 1.25 times full load, SRAMs at 1.8 mW, VDD and VSS (limit 3%)
      - 2.13%, 2.02%
      - 1.18%, 1.15%
-     - power-reports-5, power-reports-6
+     - power-reports-5, power-reports-7
    * - the same with the SRAM view's power (target 2.5%)
      - 2.88%, 2.74%
      - 1.56%, 1.52%
-     - power-reports-5, power-reports-6
+     - power-reports-5, power-reports-7
    * - sign-off drop, partition and top
      - 0.19%, 1.64%
      - 0.20%, 0.83%
-     - pvc_part-signoff-6/7, pvc_top-signoff-5/6
+     - pvc_part-signoff-6/9, pvc_top-signoff-5/7
    * - partition setup and hold
      - +42.4 ps, +15.5 ps
      - +10.6 ps, +12.2 ps
-     - pvc_part-signoff-6, pvc_part-signoff-7
+     - pvc_part-signoff-6, pvc_part-signoff-9
    * - top setup and hold
      - +13.0 ps, +13.2 ps
      - +11.0 ps, +21.4 ps
-     - pvc_top-signoff-5, pvc_top-signoff-6
+     - pvc_top-signoff-5, pvc_top-signoff-7
    * - flat setup and hold
      - +7.7 ps, +15.4 ps
      - +14.4 ps, +12.3 ps
-     - own-checks-5, own-checks-6
+     - own-checks-5, own-checks-8
    * - partition insertion and skew, SS
      - 282.4 ps, 29.6 ps
      - 268.5 ps, 31.4 ps
-     - own-checks-5, own-checks-6
+     - own-checks-5, own-checks-8
    * - hierarchy insertion and spread, SS
      - 587.3 ps, 47.9 ps
      - 576.6 ps, 60.3 ps
-     - own-checks-5, own-checks-6
+     - own-checks-5, own-checks-8
    * - top registers against the hierarchy's mean, SS and FF
      - -1.8 ps, -7.3 ps
      - +4.9 ps, -9.8 ps
-     - own-checks-5, own-checks-6
+     - own-checks-5, own-checks-8
    * - flops behind clock gates, hierarchy; SLVT share
      - 99.6%; 6.4%
      - 99.1%; 5.4%
-     - own-checks-5, own-checks-6
+     - own-checks-5, own-checks-8
    * - placed cells and cell area, partition
      - 32,382, 5,907.7 um2
      - 33,825, 5,895.5 um2
-     - pvc_part-signoff-6, pvc_part-signoff-7
+     - pvc_part-signoff-6, pvc_part-signoff-9
    * - placed cells and cell area, top
      - 31,761, 4,147.0 um2
      - 31,607, 4,095.9 um2
-     - pvc_top-signoff-5, pvc_top-signoff-6
+     - pvc_top-signoff-5, pvc_top-signoff-7
    * - spare sets and cells, partition; farthest row point (limit 50 um)
      - none
      - 19 sets, 266 cells (0.79%); 36.8 um
-     - flow logs of pvc_part-signoff-7
+     - flow logs of pvc_part-signoff-9
    * - spare sets and cells, top; farthest row point (limit 100 um)
      - none
      - 22 sets, 308 cells (0.97%); 87.8 um
-     - flow logs of pvc_top-signoff-6
+     - flow logs of pvc_top-signoff-7
    * - timing views against the flat netlists, most optimistic
      - partition 0.6 ps, top 4.3 ps
-     - 8530fe3: partition 0.6 ps, top 5.9 ps (missed); 262d4ac: 0.6 ps, 0.3 ps
-     - own-checks-5, own-checks-6, own-checks-7
+     - partition 0.6 ps, top 0.3 ps (5.9 ps at FF in the candidate 8530fe3)
+     - own-checks-5, own-checks-8 (own-checks-6)
 
 Open in release 1.2
 ~~~~~~~~~~~~~~~~~~~
 
-* Release 1.2 itself: a clean ``make signoff`` of 262d4ac and the release
-  runs at both levels on its build. The candidate's build passed both
-  release runs and failed only ``check-views``, which 262d4ac corrects.
 * The top's own registers sit 9.8 ps before the hierarchy's mean arrival at
-  FF (own-checks-6), 2.5 ps further than in release 1.1, and 4.9 ps after it
+  FF (own-checks-8), 2.5 ps further than in release 1.1, and 4.9 ps after it
   at SS. The causes are those of release 1.1: the two trees scale unlike
   between SS and FF, and branch buffers that would bring the top's
   registers to the latest partition are now left out where they would take
   the hierarchy past its target.
+* Sign-off reads the setup of the top's fill inputs about 15 ps lower than
+  the flow's own timing: both count the inputs' 450 ps budget from the
+  register whose clock arrival lies nearest the mean, but sign-off takes one
+  that is clocked about 15 ps later at SS (pvc_top-clock-2). The top's hold
+  repair on the extraction now keeps 30 ps of setup slack to absorb it, and
+  sign-off reads +11.0 ps on these inputs (pvc_top-signoff-7,
+  port-budgets-4); the flow's own figure is not a safe guide for them.
 * The partition's setup slack is +10.6 ps against +42.4 ps in release 1.1.
   It was spent on clock power: a tree held to 30 ps of skew gave +39 ps but
   cost 0.7 mW a copy (pvc_part-clock-2).

@@ -1051,7 +1051,7 @@ of the same partition, and the two are added for the partition with the
 largest sum. All runs share the grid, the feed points and the resistances, so
 they differ only in current.
 
-.. list-table:: Standard-cell power and static drop at SS (power-reports-6)
+.. list-table:: Standard-cell power and static drop at SS (power-reports-7)
    :header-rows: 1
    :widths: 20 22 16 14 14 14
 
@@ -1129,7 +1129,7 @@ which is 198.9 mW at 1.25 times. No SRAM of the six idle partitions is enabled
 in the ``partial`` window. Both ratio limits and the drop limit at 1.25 times
 full load are met. The clock tree takes 21.3 mW of the full load, against
 35.1 mW in release 1.1 (power-reports-5). ``make power-breakdown`` splits the
-full load by group, clock-tree section and unit (power-breakdown-2).
+full load by group, clock-tree section and unit (power-breakdown-3).
 
 The partition's drop at full load is 0.28% on VDD and 0.27% on VSS, within its
 0.5% share. The top's drop to the partition pins is 0.67% on VDD and 0.65% on
@@ -1148,11 +1148,11 @@ them fails. They are held in a note to 2.5% per rail at 1.25 times full load,
 which leaves 0.5% under the 3%, both for the worst partition with the top's
 drop to it and for the top's own cells. The view gives 3.24 mW for an active
 macro at full load instead of 1.8 mW, and with it the drop at 1.25 times full
-load reads 1.56% on VDD and 1.52% on VSS (power-reports-6), against 2.88% and
+load reads 1.56% on VDD and 1.52% on VSS (power-reports-7), against 2.88% and
 2.74% in release 1.1 (power-reports-5). The top's own cells read 0.81% and
 0.80%.
 
-.. list-table:: Drop with the SRAM view's own power, full-load window (power-reports-6)
+.. list-table:: Drop with the SRAM view's own power, full-load window (power-reports-7)
    :header-rows: 1
    :widths: 28 18 18 18 18
 

@@ -458,8 +458,8 @@ clock tree is built they are taken with ideal clocks.
      - not read
      - not read
      - not read
-   * - pvc_part-release-1.2, pvc_top-release-1.2
-     - signoff run --release at both levels on the build of the clean make signoff of 8530fe3
+   * - pvc_part-release-1.2-candidate, pvc_top-release-1.2-candidate
+     - signoff run --release at both levels on the build of the clean make signoff of 8530fe3 (release 1.2 candidate)
      - +10.6, +11.0
      - 0
      - +12.2, +21.4 (FF)
@@ -498,3 +498,59 @@ clock tree is built they are taken with ideal clocks.
      - 0
      - 0
      - die 25,965, cells 5,895
+   * - pvc_part-signoff-9
+     - clean make signoff of c59a51d (release 1.2), partition whole run with --record
+     - +10.6
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - die 25,965, cells 5,895
+   * - pvc_top-signoff-7
+     - clean make signoff of c59a51d (release 1.2), top whole run with --record
+     - +11.0
+     - 0
+     - +21.4 (FF)
+     - 0
+     - 0
+     - die 290,000
+   * - own-checks-8
+     - own checks on the layouts of pvc_part-signoff-9 and pvc_top-signoff-7 (release 1.2); all eleven pass
+     - +14.4 (flat)
+     - 0
+     - +12.3 (flat)
+     - not read
+     - not read
+     - not read
+   * - port-budgets-4
+     - worst slack of each interface's port paths in pvc_part-signoff-9 and pvc_top-signoff-7
+     - +11.0 (fill, SS)
+     - 0
+     - +22.4 (rec, FF)
+     - not read
+     - not read
+     - not read
+   * - pvc_part-release-1.2, pvc_top-release-1.2
+     - signoff run --release at both levels on the build of the clean make signoff of c59a51d (release 1.2)
+     - +10.6, +11.0
+     - 0
+     - +12.2, +21.4 (FF)
+     - 0
+     - 0
+     - die 25,965 and 290,000
+   * - power-reports-7
+     - power and drop of the bench windows on the release 1.2 layouts, the SRAM view's power judged against 2.5% in a note
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read
+   * - power-breakdown-3
+     - full-load power of release 1.2 by group, clock tree section and unit
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read

@@ -1,19 +1,36 @@
-Release 1.2, not yet declared
-=============================
+Release 1.2
+===========
 
-Candidate 8530fe3
+Release 1.2 is commit c59a51d. Its design, flow, constraint, testbench and
+script files are those of commit 262d4ac, which corrects the top's view
+writer; the commits after 262d4ac change only documents and records:
+
+::
+
+  $ git diff --stat 262d4ac c59a51d -- . ':!runs' ':!doc' ':!README.rst'
+  (no output)
+  $ git diff --name-only 262d4ac c59a51d | sed 's|/.*||' | sort | uniq -c
+        1 README.rst
+        3 doc
+       18 runs
+
+The release build
 -----------------
 
-A clean checkout of commit 8530fe3 was built from an empty build folder with
-``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 THREADS=8``, and the two
-release runs judged the same build. The partition's release run started once
-the ``make signoff`` had judged the partition and written its figures, and
-the top's once the ``make signoff`` had ended. ``make power-reports`` and then
-``make power-breakdown`` ran on the same build beside the top's release run.
+Before the build, the earlier trial and candidate build folders were
+removed, leaving 99 GB free on the file system of the build cache and
+46 GiB of memory available. One clean build of both levels with its
+``make signoff`` runs takes 15 GB; with both release runs and the power
+reports, about 21 GB.
 
-Both levels pass sign-off and both release runs pass, but one of the eleven
-own checks fails: ``check-views`` finds the top's FF timing view 5.9 ps
-optimistic on the setup of ``rel_ready``, against its limit of 5 ps.
+A clean checkout of c59a51d was built from an empty build folder with
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 THREADS=8``. The
+partition's release run started once the ``make signoff`` had judged the
+partition and written its figures, and ran beside the ``make signoff``'s
+top sign-off (12 jobs and 3 jobs). The top's release run started when the
+``make signoff`` had ended and ran alone. ``make power-reports`` and then
+``make power-breakdown`` ran on the same build after the top's release run.
+Nothing else ran on the machine meanwhile.
 
 .. list-table::
    :header-rows: 1
@@ -22,29 +39,32 @@ optimistic on the setup of ``rel_ready``, against its limit of 5 ps.
      - command
      - verdict
      - time
-   * - pvc_part-signoff-7, pvc_top-signoff-6, own-checks-6
+   * - pvc_part-signoff-9, pvc_top-signoff-7, own-checks-8
      - ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 THREADS=8``
-     - exit 2: both levels SIGNOFF PASS, 10 of 11 own checks pass,
-       ``check-views`` fails
-     - 5,144 s, both levels built to GDS and judged, then 11 own checks
+     - exit 0: SIGNOFF PASS at both levels, 11 of 11 own checks pass
+     - 5,491 s, both levels built to GDS and judged, then 11 own checks
    * - pvc_part-release-1.2
      - ``signoff run signoff/pvc_part.toml -j 3 --release``
      - SIGNOFF PASS
-     - 2,776 s, beside the ``make signoff``
+     - 3,103 s, beside the ``make signoff``'s top sign-off
    * - pvc_top-release-1.2
-     - ``signoff run signoff/pvc_top.toml -j 11 --release``
+     - ``signoff run signoff/pvc_top.toml -j 12 --release``
      - SIGNOFF PASS
-     - 4,418 s, of which 4,321 s to the end of DRC on 580 windows, beside the power reports and the run of 262d4ac below
-   * - power-reports-6
-     - ``make power-reports THREADS=3``
+     - 3,448 s alone, of which 3,342 s to the end of DRC on 580 windows
+   * - power-reports-7
+     - ``make power-reports THREADS=6``
      - PASS
-     - about 4,000 s, beside the top's release run
-   * - power-breakdown-2
-     - ``make power-breakdown THREADS=3``
+     - 1,919 s alone, after the top's release run
+   * - power-breakdown-3
+     - ``make power-breakdown THREADS=6``
      - exit 0
-     - about 280 s, after the power reports
+     - 325 s alone, after the power reports
+   * - port-budgets-4
+     - ``make port-budgets``
+     - exit 0
+     - a few seconds, beside the top's release run
 
-Verdict lines of the sign-off runs of the ``make signoff`` and of the release
+Verdict lines of the ``make signoff``'s sign-off runs and of the release
 runs:
 
 ::
@@ -54,37 +74,7 @@ runs:
   SIGNOFF PASS pvc_part: 31 passed; not applicable: frozen, antenna, levels
   SIGNOFF PASS pvc_top: 32 passed; not applicable: frozen, antenna
 
-Verdict lines of the own checks are in own-checks-6.
-
-Correction 262d4ac
-------------------
-
-The timing model leaves out the full adder's arc from its carry output to
-its sum, so the top's view took ``rel_ready``'s path to the action queue's
-count straight to the sum, 5.9 ps shorter than the timer's path through the
-carry at FF. Commit 262d4ac gives each adder's sum arcs their delay through
-the carry where that is longer, before the model is written. Written again
-from the candidate's top, the views agreed with the flat netlists within
-0.2 ps at SS and 0.3 ps at FF.
-
-A clean checkout of 262d4ac was built from an empty build folder with the
-same ``make signoff`` while the candidate's top release run and power reports
-were running. Its final DEF files of both levels are byte-equal to the
-candidate's. The run did not give a sign-off verdict at both levels, for two
-causes of this machine's load and not of the design:
-
-* The partition's ``faults`` check could not copy the project to a scratch
-  folder, because the disk was full of earlier trial builds (``[Errno 28] No
-  space left on device``), and ended in ERROR. The trial builds were removed,
-  and a whole sign-off of the partition on the same build then gave SIGNOFF
-  PASS with 31 checks passed, the faults check and the record check among
-  them (pvc_part-signoff-8, ``signoff run signoff/pvc_part.toml -j 3``,
-  3,133 s).
-* The top's sign-off was stopped by the kernel's out-of-memory killer
-  (11.5 GB resident) after 613 s, with 19 checks passed and none failed,
-  while the candidate's top release run shared the memory.
-
-Its own checks ran on the complete build (own-checks-7):
+Verdict lines of the own checks (own-checks-8):
 
 ::
 
@@ -100,6 +90,90 @@ Its own checks ran on the complete build (own-checks-7):
   PASS check-fill-depth: no fill-sink queue above 15 (macro 0) or 13 (macro 1) of 16 entries and no overflow in 12 runs, highest macro 0 15 (backlog), macro 1 1 (workload)
   PASS check-views: LEF and Liberty of both levels against their layouts, arcs within 5 ps of the flat netlists, alone and in the top
 
-Still to do before release 1.2 is declared: one clean ``make signoff`` of
-262d4ac with nothing else on the machine, and ``signoff run --release`` at
-both levels on its build.
+The record run wrote ``runs/signoff.csv`` again at both levels; its
+figures are those written by the candidate's run, so the file is unchanged.
+The power reports and the power breakdown give every figure of
+power-reports-6 and power-breakdown-2 again (72.726 mW at full load, the drop
+with the SRAM view's power 1.56% on VDD and 1.52% on VSS at 1.25 times), and
+the port budgets every figure of port-budgets-3.
+
+The layout pictures in ``runs/`` were drawn from the candidate's build. Drawn
+again from the release build, the top's two pictures and the partition's
+overview and row-end pictures are byte-equal to them; the close view of the
+spare set shows the same cells with the pin shapes drawn, since the viewer's
+display settings differed, and was not replaced.
+
+Checksums against the candidate's build
+---------------------------------------
+
+SHA-256, first 16 digits, of the final files of each level in the build of
+the candidate 8530fe3 and in the release build. The SPEF files differ only in
+their ``*DATE`` line, so they are compared without it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - 8530fe3
+     - release 1.2
+   * - pvc_part final DEF
+     - 3e76a8cadee8af76
+     - 3e76a8cadee8af76
+   * - pvc_part final GDS
+     - 6c60a965ed43bea0
+     - 6c60a965ed43bea0
+   * - pvc_part final netlist
+     - 41d484fb5d732d3a
+     - 41d484fb5d732d3a
+   * - pvc_part final SPEF without its date
+     - f2d351596fb66c7a
+     - f2d351596fb66c7a
+   * - pvc_top final DEF
+     - 4c1c09a77e2ba726
+     - 4c1c09a77e2ba726
+   * - pvc_top final GDS
+     - 386bb5c511b253bf
+     - 386bb5c511b253bf
+   * - pvc_top final netlist
+     - b7c7047baf3fc0e0
+     - b7c7047baf3fc0e0
+   * - pvc_top final SPEF without its date
+     - 8aeaaa50ee1a1871
+     - 8aeaaa50ee1a1871
+
+The hand-off views of both levels equal those of the clean build of 262d4ac
+(own-checks-7) byte for byte, the SPEF files but for their date line. Against
+the candidate, only the top's three Liberty views differ, by the correction
+of 262d4ac.
+
+The candidate and its correction
+--------------------------------
+
+The candidate, commit 8530fe3, was built the same way. Both levels passed
+sign-off (pvc_part-signoff-7, pvc_top-signoff-6) and both release runs
+passed on its build (``pvc_part-release-1.2-candidate.txt``,
+``pvc_top-release-1.2-candidate.txt``: 2,776 s and 4,418 s), with
+power-reports-6 and power-breakdown-2 on the same build. Ten of its eleven
+own checks passed: ``check-views`` found the top's FF timing view 5.9 ps
+optimistic on the setup of ``rel_ready``, against its limit of 5 ps
+(own-checks-6), because the timing model leaves out the full adder's arc
+from its carry output to its sum. Commit 262d4ac gives each adder's sum
+arcs their delay through the carry where that is longer, before the model is
+written.
+
+A first clean ``make signoff`` of 262d4ac built the same final DEF, GDS and
+netlists and passed all eleven own checks (own-checks-7), but gave no
+verdict at both levels: the partition's ``faults`` check ended in ERROR on a
+full disk (``[Errno 28] No space left on device``), and the kernel's
+out-of-memory killer stopped the top's sign-off after 613 s while the
+candidate's top release run shared the memory. A whole partition sign-off
+on that build passed afterwards (pvc_part-signoff-8). The release build above
+was then run with the machine to itself.
+
+The whole runs are in ``pvc_part-release-1.2.txt`` and
+``pvc_top-release-1.2.txt``, those of the ``make signoff`` in
+``pvc_part-signoff-9.txt``, ``pvc_top-signoff-7.txt`` and
+``own-checks-8.txt``. The release notes give the table against release 1.1,
+what stays open and what rests on estimates.
+
+CI_LINE
