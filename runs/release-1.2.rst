@@ -30,7 +30,9 @@ partition and written its figures, and ran beside the ``make signoff``'s
 top sign-off (12 jobs and 3 jobs). The top's release run started when the
 ``make signoff`` had ended and ran alone. ``make power-reports`` and then
 ``make power-breakdown`` ran on the same build after the top's release run.
-Nothing else ran on the machine meanwhile.
+Nothing else heavy ran meanwhile: beside the top's release run only
+``make port-budgets`` and the redrawing of the layout pictures ran, each a
+few minutes on one core. The CI trial below ran after the power breakdown.
 
 .. list-table::
    :header-rows: 1
@@ -176,4 +178,6 @@ The whole runs are in ``pvc_part-release-1.2.txt`` and
 ``own-checks-8.txt``. The release notes give the table against release 1.1,
 what stays open and what rests on estimates.
 
-CI_LINE
+CI was tried on a clean clone of b3e9da3, whose files differ from the
+release commit only in documents and records, with an empty home folder:
+``.ci/run`` ended with 10 checks passed and none failed in 533 s.
