@@ -6,6 +6,7 @@ TOP_LAYOUT := $(TOP)/layout
 PART_VIEW := $(BUILD)/pvc_part/views/pvc_part.lef
 PART_LEF := $(PART_VIEW)
 PART_VIEW_DIR := $(BUILD)/pvc_part/views
+PART_GDS := $(BUILD)/pvc_part/final.gds
 PART_LIBS := $(foreach corner,SS TT FF,$(PART_VIEW_DIR)/pvc_part_$(corner).lib $(PART_VIEW_DIR)/pvc_part_$(corner).insertion)
 export PART_LEF PART_VIEW_DIR
 
@@ -82,14 +83,14 @@ $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/fin
 
 # GDS: the routed DEF with the kit's cell layouts and the partition's own GDS;
 # the SRAM inside the partition has no layout in the kit
-$(TOP)/gds.stamp: $(TOP)/final.def $(BUILD)/pvc_part/final.gds $(PART_LEF) FORCE
+$(TOP)/gds.stamp: $(TOP)/final.def $(PART_GDS) $(PART_LEF) FORCE
 	@$(call stamp,$@,$(filter-out FORCE,$^) $(GDS_INPUTS),$(shell klayout -v))
 
 $(TOP)/final.gds: $(TOP)/gds.stamp
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(TOP)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PART_LEF) --reference-dir $(TOP)
 	cd $(TOP) && GDS_ALLOW_EMPTY=fakeram_256x128 klayout -zz -rd design_name=pvc_top -rd in_def=final.def \
-	  -rd in_files="$(CELL_GDS) $(abspath $(BUILD)/pvc_part/final.gds)" -rd seal_file= -rd layer_map= -rd tech_file=klayout.lyt \
+	  -rd in_files="$(CELL_GDS) $(abspath $(PART_GDS))" -rd seal_file= -rd layer_map= -rd tech_file=klayout.lyt \
 	  -rd out_file=final.gds -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee gds.log
 	python3 scripts/gds_clear_dates.py $@
 
