@@ -242,8 +242,16 @@ extract_layout $out/$stage.def $out/$stage.spef
 read_spef $out/$stage.spef
 report_stage $out $stage
 
-# each rerouted net: routed length and the worst setup slack at SS and hold
-# slack at FF through it
+# each rerouted net: routed length, and the worst setup and hold slack
+# through it at each corner
+proc slack_through {net side corner} {
+  set paths [find_timing_paths -through [get_nets $net] -path_delay $side -scenes $corner]
+  if {![llength $paths]} {
+    return "none"
+  }
+  return [format "%.1f" [get_property [lindex $paths 0] slack]]
+}
+
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set lines {}
 dict for {name net} $touched {
@@ -252,11 +260,8 @@ dict for {name net} $touched {
   }
   set wire [$net getWire]
   set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / $micron}]
-  set path [find_timing_paths -through [get_nets $name] -path_delay max -scenes SS]
-  set setup [expr {[llength $path] ? [get_property [lindex $path 0] slack] : "none"}]
-  set path [find_timing_paths -through [get_nets $name] -path_delay min -scenes FF]
-  set hold [expr {[llength $path] ? [get_property [lindex $path 0] slack] : "none"}]
-  lappend lines [format "spare eco: net %s %.1f um, setup SS %s ps, hold FF %s ps" $name $length $setup $hold]
+  lappend lines [format "spare eco: net %s %.1f um, setup SS %s FF %s ps, hold SS %s FF %s ps" $name $length \
+    [slack_through $name max SS] [slack_through $name max FF] [slack_through $name min SS] [slack_through $name min FF]]
 }
 puts [join $lines \n]
 
