@@ -105,7 +105,7 @@ SATURATED_MAKE = $(MAKE) --no-print-directory $(addprefix -o ,$(SATURATED_GIVEN)
 SATURATED_LAYOUTS := $(SATURATED_PART)/final.gds $(SATURATED_PART)/views/pvc_part.lef \
   $(foreach corner,SS TT FF,$(SATURATED_PART)/views/pvc_part_$(corner).lib) $(SATURATED_TOP)/final.gds
 
-.PHONY: saturated-layouts saturated-signoff saturated-views saturated-power-reports saturated-port-budgets saturated-spare-map
+.PHONY: saturated-layouts saturated-signoff saturated-views saturated-power-reports saturated-port-budgets saturated-spare-map saturated-paths
 saturated-layouts: $(SATURATED_GIVEN) $(SATURATED_PART)/final_spares.csv $(SATURATED_TOP)/base.odb
 	$(SATURATED_MAKE) $(SATURATED_LAYOUTS)
 
@@ -133,3 +133,12 @@ saturated-port-budgets:
 # the change's spare map in handoff/, beside the base's
 saturated-spare-map: $(SATURATED_PART)/final_spares.csv
 	cp $< handoff/pvc_part_$(SATURATED_NAME)_spares.csv
+
+# slack through the change's nets on the partition's sign-off netlist and
+# extraction, one session a corner
+saturated-paths:
+	@for corner in SS FF; do \
+	  RESULTS_DIR=$(SATURATED) PATHS_CORNER=$$corner PATHS_NETLIST=$(SATURATED_PART_SIGNOFF)/layout/final.v \
+	    PATHS_SPEF=$(SATURATED_PART_SIGNOFF)/parasitics/$$corner.spef PATHS_NETS='saturated_relocate_*' \
+	    $(call layout,scripts/eco_paths.tcl,$(SATURATED)/paths_$$corner.log) | grep -E '^(paths|FAIL)'; \
+	done
