@@ -4,7 +4,8 @@ Design review
 The plan was reviewed by working concrete cases through it. The first review
 found rows 1 to 12 and a second review of the revised plan found rows 13 to 16.
 Each fault was fixed in the plan, and each row names the testbench run, model
-test or flow run that covers it.
+test or flow run that covers it. The review of release 1.3's change, in which
+a saturated count relocates whatever the check mask, found rows 18 to 22.
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +188,57 @@ test or flow run that covers it.
        one cycle before that edge (not ready), at it (not ready) and one cycle
        after it (READY, 21 cycles after the last fill beat);
        ``make check-fill-depth``
+   * - 18
+     - The verdict registers' next state must change, but ``spare_connect``
+       moves only spare pins and cannot take a design cell's pin off its net.
+     - serious
+     - The ECO stage gains ``design_pin_connect``, which moves an input pin of
+       a design cell onto a new net and routes both nets again. The stage
+       still fails if any cell was added, removed, moved or resized.
+     - sign-off's frozen check (no cell changed) and equiv against the
+       patched copy's synthesis on the patched partition
+   * - 19
+     - The model, the cases and the bench expect "saturated and masked gives
+       pass": the limits case with 1,100 flips in masked state 6, its
+       assertion that some saturated record passes, the model's test of a
+       saturated unchecked state, and the bench's check-mask case with mask 0
+       and an erased page fully flipped.
+     - moderate
+     - The change's patch moves each expectation to the new rule, the limits
+       case's expected records are generated again from the model, and the
+       assertion now requires a masked, unsaturated state over its thresholds
+       that passes.
+     - the patched model's tests and the patched bench at the partition
+       configuration, in CI; ``hazards`` and ``vectors`` fail on release
+       1.2's RTL
+   * - 20
+     - A change made in ``rtl/`` itself resynthesizes the partition, so there
+       is no base layout to patch, and CI's proof of the placed netlist
+       against the RTL fails.
+     - serious
+     - The frozen files stay as they are. The change is a patch that make
+       applies to a copy under ``build/``, with its own synthesis and
+       sign-off configurations.
+     - the base's checksums against release 1.2 (``runs/release-1.3.rst``),
+       CI's present checks on the frozen files
+   * - 21
+     - The base's committed spare map is checked against the base build, and
+       a spare that the change takes still counts in the base's reach figure.
+     - moderate
+     - The change writes its own map from the patched layout, with the spares
+       it took marked, and the reach is measured over complete unused sets
+       only.
+     - ``handoff/pvc_part_saturated_relocate_spares.csv``, checked by the
+       change's partition configuration (rebuilt); the reach figure in the
+       ECO stage's log
+   * - 22
+     - The rows are filled, so new cells for a fallback patch would need fill
+       taken out, which the frozen check counts.
+     - minor
+     - A fallback places its cells in its own script, after taking out fill
+       locally, and lists the removed fill under ``except``. It was not
+       needed, because the metal-only patch met timing and routed.
+     - the frozen check on the patched partition, base_layers kept
 
 Both levels are judged by one ``make signoff`` from a clean checkout (runs
 pvc_part-signoff-6 and pvc_top-signoff-5), which closes the shares of rows 9

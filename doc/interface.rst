@@ -357,15 +357,25 @@ a relocate threshold (10 bits each), and a check-mask bit. A checked state
 exceeds a threshold ``T`` when its count is strictly greater than ``T``, or when
 the count is saturated. A codeword's verdict is:
 
-* relocate (2), if any checked state exceeds its relocate threshold;
+* relocate (2), if any state, checked or not, has a saturated count, or if any
+  checked state exceeds its relocate threshold;
 * otherwise reprogram (1), if any checked state exceeds its reprogram threshold;
 * otherwise pass (0).
 
 So a threshold of 0 is exceeded by one flip, and a threshold of 1023 only by a
-saturated count. A state with its mask bit at 0 is counted and reported but
-never sets the verdict. The verdict is formed from the threshold copy that the
-partition holds when the codeword's counts are final. A configuration write that
-meets a codeword in flight may or may not apply to it.
+saturated count. A state with its mask bit at 0 is counted and reported, and
+sets the verdict only when its count is saturated. A saturated count means that
+more than 1,023 of the codeword's 8,192 bits flipped in one written state. The
+data read back is then not the data that was programmed (a wrong wordline or a
+failed program), no correction recovers it, and no mask may hide it. A count of
+exactly 1023 is not saturated. The verdict is formed from the threshold copy
+that the partition holds when the codeword's counts are final. A configuration
+write that meets a codeword in flight may or may not apply to it.
+
+This is the rule of release 1.3. Releases 1.0 to 1.2 have the rule without the
+saturated count in an unchecked state: there a state with its mask bit at 0
+never sets the verdict, so a codeword whose only saturated count lies in a
+masked state can pass.
 
 Slot states and completion
 --------------------------
