@@ -13,6 +13,30 @@ Both levels are signed off by one ``make signoff`` from a clean checkout of
 release 1.2, commit c59a51d (pvc_part-signoff-9 and pvc_top-signoff-7), and
 the known limits at the end of this manual apply. Every figure below names the run that measured it.
 
+Release 1.3
+-----------
+
+Release 1.3 changes the verdict rule: a saturated count in any state, checked
+or not, makes the codeword's verdict relocate (Interface, section "Verdict
+rule"). Releases 1.0 to 1.2 let a codeword whose only saturated count lies in
+a masked state pass. Firmware that masks a state to ignore it now sees
+relocate for such a codeword, in its record and in its slot's action.
+
+The change is made in metal alone on the partition's spare cells, so for the
+chip:
+
+* The partition's GDS, netlist, SPEF and Liberty views change, and so does the
+  top's GDS, which merges the partition's. They are written by ``make
+  saturated-views`` into ``build/eco/saturated_relocate/views``.
+* The partition's LEF and pins, and the top's LEF, pins, netlist, layout and
+  bump map, do not change.
+* The partition's spare map among the change's views gains a last column that
+  names the change on the seven spares that it took (committed as
+  ``handoff/pvc_part_saturated_relocate_spares.csv``); the top's map is
+  unchanged.
+
+The sections below give release 1.2's figures where release 1.3 has the same.
+
 Instantiation
 -------------
 
