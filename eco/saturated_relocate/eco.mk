@@ -105,7 +105,7 @@ SATURATED_MAKE = $(MAKE) --no-print-directory $(addprefix -o ,$(SATURATED_GIVEN)
 SATURATED_LAYOUTS := $(SATURATED_PART)/final.gds $(SATURATED_PART)/views/pvc_part.lef \
   $(foreach corner,SS TT FF,$(SATURATED_PART)/views/pvc_part_$(corner).lib) $(SATURATED_TOP)/final.gds
 
-.PHONY: saturated-layouts saturated-signoff saturated-views saturated-power-reports saturated-port-budgets saturated-spare-map saturated-paths
+.PHONY: saturated-layouts saturated-signoff saturated-views saturated-power-reports saturated-port-budgets saturated-spare-map saturated-paths saturated-picture
 saturated-layouts: $(SATURATED_GIVEN) $(SATURATED_PART)/final_spares.csv $(SATURATED_TOP)/base.odb
 	$(SATURATED_MAKE) $(SATURATED_LAYOUTS)
 
@@ -142,3 +142,10 @@ saturated-paths:
 	    PATHS_SPEF=$(SATURATED_PART_SIGNOFF)/parasitics/$$corner.spef PATHS_NETS='saturated_relocate_*' \
 	    $(call layout,scripts/eco_paths.tcl,$(SATURATED)/paths_$$corner.log) | grep -E '^(paths|FAIL)'; \
 	done
+
+# picture of the change: its spares, the cells whose pins it moved, its nets
+$(SATURATED_PART)/change.png: $(SATURATED_PART)/final.def flow/pvc_part/change_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_NETS='saturated_relocate_*' PICTURE_PNG=$@ \
+	  openroad -no_splash -gui -exit flow/pvc_part/change_picture.tcl > $(SATURATED_PART)/change_picture.log 2>&1
+
+saturated-picture: $(SATURATED_PART)/change.png
