@@ -39,9 +39,13 @@ gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Nets/Clock" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Instances/StdCells/*" visible false
+foreach layer {M1 M2 M3 V1 V2 V3} {
+  gui::set_display_controls "Layers/$layer" visible false
+}
 foreach inst $cells {
   select -type Inst -name [$inst getName] -highlight 0
 }
 select -type Net -name $pattern -highlight 1
 puts [format "picture: %d cells from (%.1f, %.1f) to (%.1f, %.1f) um" [llength [lsort -unique $cells]] $x_low $y_low $x_high $y_high]
-save_image -area [list [expr {$x_low - 5}] [expr {$y_low - 5}] [expr {$x_high + 5}] [expr {$y_high + 5}]] -width 800 $::env(PICTURE_PNG)
+save_image -area [list [expr {$x_low - 5}] [expr {$y_low - 5}] [expr {$x_high + 5}] [expr {$y_high + 5}]] -width 600 $::env(PICTURE_PNG)
