@@ -9,9 +9,13 @@ consumer (``rec_*``). The APB and test ports enter on the west edge. Ports and
 registers are defined in Interface, and the budgets and floorplan in the
 Specification.
 
-Both levels are signed off by one ``make signoff`` from a clean checkout of
-release 1.2, commit c59a51d (pvc_part-signoff-9 and pvc_top-signoff-7), and
-the known limits at the end of this manual apply. Every figure below names the run that measured it.
+Release 1.3 is signed off at both levels by one ``make signoff`` from a clean
+checkout (pvc_part-signoff-10 and pvc_top-signoff-8, own-checks-9), and the
+known limits at the end of this manual apply. Every figure below names the run
+that measured it. Most name the runs of release 1.2, commit c59a51d
+(pvc_part-signoff-9, pvc_top-signoff-7, own-checks-8, power-reports-7), whose
+layouts release 1.3 keeps but for the partition's metal-only change; where
+release 1.3's runs give another figure, the next section says so.
 
 Release 1.3
 -----------
@@ -35,7 +39,13 @@ chip:
   ``handoff/pvc_part_saturated_relocate_spares.csv``); the top's map is
   unchanged.
 
-The sections below give release 1.2's figures where release 1.3 has the same.
+Release 1.3's runs repeat release 1.2's figures in the sections below, with
+these exceptions: flat setup across the hierarchy is +14.7 ps against +14.4 ps
+(own-checks-9), and full-load standard-cell power is 72.6 mW against
+72.7 mW, and the drop at 1.25 times full load on VSS 1.14% against 1.15%
+(power-reports-8). Its own paths, through the spares it took, have +23.0 ps of
+setup at SS and +49.9 ps of hold at FF on the partition's sign-off
+extraction (``runs/release-1.3.rst``).
 
 Instantiation
 -------------

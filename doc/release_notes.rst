@@ -1,6 +1,136 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 25fa4d8. It changes the verdict rule: a saturated
+count in any state, at either reference, checked or not, makes the codeword's
+verdict relocate (Interface, section "Verdict rule"). Under releases 1.0 to
+1.2 a state whose check-mask bit is 0 never set the verdict, so a codeword
+with more than 1,023 flips in a masked state could pass. The change is made as
+a taped-out block takes one, in metal alone on the spare cells of release
+1.2's routed partition, and lives in ``eco/saturated_relocate``
+(Specification, section "Saturated count relocates (release 1.3)").
+
+One ``make signoff`` from a clean checkout of a524d1a, whose build files
+release 1.3 keeps, built release 1.2's layouts from the frozen files,
+applied the change, and gave SIGNOFF PASS with the change's configurations
+at both levels, with all eleven own checks passing on the patched build (runs
+pvc_part-signoff-10, pvc_top-signoff-8, own-checks-9). ``signoff run
+--release`` then passed at both levels on the same build (runs
+pvc_part-release-1.3 and pvc_top-release-1.3). The release record is
+``runs/release-1.3.rst``.
+
+* The frozen RTL, bench, model, cases, flow scripts and sign-off
+  configurations are release 1.2's, and ``make`` builds release 1.2's
+  partition and top from them, byte-equal in final DEF, GDS and netlist to
+  the release 1.2 build (``runs/release-1.3.rst``). ``make signoff-base``
+  signs them off as release 1.2.
+* The change's patch moves the verdict unit, the reference model, the cases
+  and the bench to the new rule in a copy under ``build/``. The bench gains
+  directed tests on both lanes and both references and a coverage bin for a
+  saturated masked state; its ``hazards`` and ``vectors`` runs fail on release
+  1.2's RTL and pass on the patched RTL.
+* The ECO stage gains ``design_pin_connect``, which moves an input pin of a
+  design cell. The change takes seven spare cells in sets 7 and 14 and moves
+  four design pins, and sign-off counts no cell added, removed, moved or
+  resized, and 22 nets rerouted.
+* The change's own spare map marks the seven spares, and the farthest row
+  point from a complete unused set is 65.1 um, over the base's 50 um.
+
+.. list-table:: Release 1.3 against release 1.2
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - release 1.2
+     - release 1.3
+     - runs
+   * - verdict rule
+     - a masked state never sets the verdict
+     - a saturated count in any state relocates
+     - Interface, section "Verdict rule"
+   * - partition cells added, removed, moved, resized; nets rerouted
+     - (base)
+     - 0, 0, 0, 0; 22
+     - pvc_part-signoff-10 (frozen)
+   * - top cells and nets changed
+     - (base)
+     - none
+     - pvc_top-signoff-8 (frozen)
+   * - spares taken; complete unused sets; farthest row point (limit 50 um)
+     - none; 19; 36.8 um
+     - 7; 17; 65.1 um
+     - flow logs of pvc_part-signoff-9, ECO stage log of the release build
+   * - worst patched path, setup at SS and hold at FF
+     - +54.9 ps, +47.1 ps (lane 0's relocate bit)
+     - +23.0 ps, +49.9 ps
+     - pvc_part-signoff-9, ``make saturated-paths`` on pvc_part-signoff-10
+   * - partition setup and hold
+     - +10.6 ps, +12.2 ps
+     - +10.6 ps, +12.2 ps
+     - pvc_part-signoff-9, pvc_part-signoff-10
+   * - top setup and hold
+     - +11.0 ps, +21.4 ps
+     - +11.0 ps, +21.4 ps
+     - pvc_top-signoff-7, pvc_top-signoff-8
+   * - flat setup and hold
+     - +14.4 ps, +12.3 ps
+     - +14.7 ps, +12.3 ps
+     - own-checks-8, own-checks-9
+   * - full-load standard-cell power; idle and partial load shares
+     - 72.7 mW; 6.8%, 34.3%
+     - 72.6 mW; 6.8%, 34.3%
+     - power-reports-7, power-reports-8
+   * - drop at 1.25 times full load, SRAMs at 1.8 mW, VDD and VSS
+     - 1.18%, 1.15%
+     - 1.18%, 1.14%
+     - power-reports-7, power-reports-8
+   * - sign-off drop, partition and top
+     - 0.20%, 0.83%
+     - 0.20%, 0.83%
+     - pvc_part-signoff-9/10, pvc_top-signoff-7/8
+   * - mutants caught, partition and top
+     - 29 of 30, 15 of 20; 28 of 30, 19 of 20
+     - the same, with the same survivors
+     - pvc_part-signoff-9/10, pvc_top-signoff-7/8
+   * - partition lines and branches covered
+     - 452 of 452, 213 of 214
+     - 452 of 452, 213 of 214
+     - pvc_part-signoff-9/10
+   * - timing views against the flat netlists, most optimistic
+     - partition 0.6 ps, top 0.3 ps
+     - partition 0.6 ps, top 0.3 ps
+     - own-checks-8, own-checks-9
+
+Open in release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+* The farthest row point of the partition from a complete unused spare set is
+  65.1 um (at its west edge), over the 50 um that release 1.2 keeps, because
+  the change took sets 7 and 14 (ECO stage log, ``runs/release-1.3.rst``).
+* Sign-off's draw of mutants put none on the changed line of the verdict unit.
+  Three faults plant that line wrong in the patched copy (the old rule, both
+  terms required, the other lane's counts), and the bench catches each
+  (faults check of the change's partition configuration).
+* The old hold gates of the two relocate bits and their hold buffers stay in
+  the layout without a load, since a metal-only change removes no cell.
+* The patch's hunk of ``tests/cases/README.rst`` says that the ``vectors``
+  run reads ``tests/cases/`` under its working folder by default. In the
+  patched copy the default is the copy's own case folder, as the bench's
+  source gives it.
+* The make rules that build the change's folders through the frozen rules
+  see the change's synthesis targets twice, once from the frozen rules, and
+  make warns that it overrides those recipes. It keeps the change's own,
+  which it reads last, and those targets are already built when the rules
+  run, so the warnings change nothing.
+* The open items of release 1.2 stand: the top's registers against the
+  hierarchy's mean arrival, the sign-off offset of the fill inputs, the
+  partition's setup margin spent on clock power, the fill-sink depth of macro
+  1 that the bench reaches, and the surviving mutants (partition 9, 94, 99,
+  100, 110, 111 and top 11, 26, 98, outside the change's lines).
+
 Release 1.2
 -----------
 

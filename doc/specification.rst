@@ -1053,9 +1053,11 @@ the hold gate behind each D pin), which gives:
      - ``_00015_``
    * - moved pins
      - ``u_verdict.verdict[1]`` D, AOI21 ``_26592_`` B (from ``net116``)
-     - ``u_verdict.verdict[3]`` D, AO32 ``_26945_`` A3 (from ``_12402_``) A valid result with a
-saturated count therefore loads 1 into the relocate bit and 0 into the
-reprogram bit. A valid result without one loads what release 1.2 loads. While
+     - ``u_verdict.verdict[3]`` D, AO32 ``_26945_`` A3 (from ``_12402_``)
+
+A valid result with a saturated count therefore loads 1 into the relocate
+bit and 0 into the reprogram bit. A valid result without one loads what
+release 1.2 loads. While
 the result is not valid, ``clear`` is 0, so the relocate bit's AOI22 passes
 the register's own value and the reprogram bit's load term is 0, and both keep
 their value as before. The old hold gates of the relocate bits and their hold
@@ -1271,6 +1273,12 @@ macro at full load instead of 1.8 mW, and with it the drop at 1.25 times full
 load reads 1.56% on VDD and 1.52% on VSS (power-reports-7), against 2.88% and
 2.74% in release 1.1 (power-reports-5). The top's own cells read 0.81% and
 0.80%.
+
+The figures in this section are those of release 1.2. On release 1.3's
+patched partition the reports give 72.6 mW at full load, idle and partial
+shares of 6.8% and 34.3%, and a drop at 1.25 times full load of 1.18% on VDD
+and 1.14% on VSS, 1.56% and 1.51% with the SRAM view's own power
+(power-reports-8).
 
 .. list-table:: Drop with the SRAM view's own power, full-load window (power-reports-7)
    :header-rows: 1

@@ -554,3 +554,59 @@ clock tree is built they are taken with ideal clocks.
      - not read
      - not read
      - not read
+   * - saturated-relocate-1
+     - release 1.3's change mapped onto spares of the routed partition of release 1.2, two attempts (gating at the D pins missed by 22.2 ps; gating inside the hold term met)
+     - +11.4 (patched paths +23.0)
+     - 0
+     - +12.3
+     - not read
+     - 0
+     - unchanged, 7 spares taken
+   * - pvc_part-signoff-10
+     - clean make signoff of a524d1a (release 1.3 build), the change's partition configuration, whole run with --record
+     - +10.6
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - die 25,965, cells 5,895
+   * - pvc_top-signoff-8
+     - clean make signoff of a524d1a (release 1.3 build), the change's top configuration, whole run with --record
+     - +11.0
+     - 0
+     - +21.4 (FF)
+     - 0
+     - 0
+     - die 290,000
+   * - own-checks-9
+     - own checks on the patched layouts of pvc_part-signoff-10 and pvc_top-signoff-8 (release 1.3); all eleven pass
+     - +14.7 (flat)
+     - 0
+     - +12.3 (flat)
+     - not read
+     - not read
+     - not read
+   * - port-budgets-5
+     - worst slack of each interface's port paths in pvc_part-signoff-10 and pvc_top-signoff-8
+     - +11.0 (fill, SS)
+     - 0
+     - +22.4 (rec, FF)
+     - not read
+     - not read
+     - not read
+   * - pvc_part-release-1.3, pvc_top-release-1.3
+     - signoff run --release of the change's configurations at both levels on the build of the clean make signoff of a524d1a (release 1.3)
+     - +10.6, +11.0
+     - 0
+     - +12.2, +21.4 (FF)
+     - 0
+     - 0
+     - die 25,965 and 290,000
+   * - power-reports-8
+     - power and drop of the bench windows on the patched layouts of release 1.3
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read
