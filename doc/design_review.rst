@@ -197,6 +197,7 @@ a saturated count relocates whatever the check mask, found rows 18 to 22.
        still fails if any cell was added, removed, moved or resized.
      - sign-off's frozen check (no cell changed) and equiv against the
        patched copy's synthesis on the patched partition
+       (pvc_part-signoff-10)
    * - 19
      - The model, the cases and the bench expect "saturated and masked gives
        pass": the limits case with 1,100 flips in masked state 6, its
@@ -209,8 +210,9 @@ a saturated count relocates whatever the check mask, found rows 18 to 22.
        assertion now requires a masked, unsaturated state over its thresholds
        that passes.
      - the patched model's tests and the patched bench at the partition
-       configuration, in CI; ``hazards`` and ``vectors`` fail on release
-       1.2's RTL
+       configuration, in CI (``ci-saturated-model``,
+       ``ci-saturated-design``); ``hazards`` and ``vectors`` fail on release
+       1.2's RTL (``runs/release-1.3.rst``)
    * - 20
      - A change made in ``rtl/`` itself resynthesizes the partition, so there
        is no base layout to patch, and CI's proof of the placed netlist
@@ -229,8 +231,8 @@ a saturated count relocates whatever the check mask, found rows 18 to 22.
        it took marked, and the reach is measured over complete unused sets
        only.
      - ``handoff/pvc_part_saturated_relocate_spares.csv``, checked by the
-       change's partition configuration (rebuilt); the reach figure in the
-       ECO stage's log
+       change's partition configuration (rebuilt, pvc_part-signoff-10); the
+       reach figure, 65.1 um, in the ECO stage's log (``runs/release-1.3.rst``)
    * - 22
      - The rows are filled, so new cells for a fallback patch would need fill
        taken out, which the frozen check counts.
@@ -239,6 +241,7 @@ a saturated count relocates whatever the check mask, found rows 18 to 22.
        locally, and lists the removed fill under ``except``. It was not
        needed, because the metal-only patch met timing and routed.
      - the frozen check on the patched partition, base_layers kept
+       (pvc_part-signoff-10)
 
 Both levels are judged by one ``make signoff`` from a clean checkout (runs
 pvc_part-signoff-6 and pvc_top-signoff-5), which closes the shares of rows 9

@@ -954,6 +954,9 @@ Saturated count relocates (release 1.3)
 
 Release 1.3 changes the verdict rule (Interface, section "Verdict rule") so
 that a saturated count in any state, checked or not, relocates the codeword.
+Releases 1.0 to 1.2 have the old rule, under which a state whose check-mask
+bit is 0 never sets the verdict, so a codeword whose only saturated count lies
+in a masked state can pass.
 The change is made after release 1.2 as a taped-out block takes one, in metal
 alone on the spare cells of the routed partition. The frozen files still build
 release 1.2's layouts, and the change lives in ``eco/saturated_relocate``:
