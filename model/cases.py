@@ -7,7 +7,9 @@ from .pvc import (
     BEATS,
     PASS,
     RELOCATE,
+    RELOCATE_RESET,
     REPROGRAM,
+    REPROGRAM_RESET,
     pages_from_states,
 )
 from .stimulus import Case, fill_words, random_pages, read_beats
@@ -96,7 +98,7 @@ LIMIT_READS = {
         ({2: 300, 3: 300}, PASS),
         ({4: 300}, RELOCATE),
         ({5: 300}, REPROGRAM),
-        ({6: 1100}, PASS),
+        ({6: 1100}, RELOCATE),
         ({7: 64}, PASS),
         ({7: 65}, REPROGRAM),
         ({2: 301, 6: 700}, REPROGRAM),
@@ -116,6 +118,16 @@ LIMIT_READS = {
         ({4: 40, 5: 60, 6: 200}, REPROGRAM),
     ],
 }
+
+
+def masked_over_thresholds(record):
+    for state, count in enumerate(record.counts):
+        if LIMIT_CHECK_MASK >> (8 * record.ref + state) & 1:
+            continue
+        reprogram, relocate = LIMIT_THRESHOLDS.get((record.ref, state), (REPROGRAM_RESET, RELOCATE_RESET))
+        if count > max(reprogram, relocate):
+            return True
+    return False
 
 
 def build_limits():
@@ -145,7 +157,7 @@ def build_limits():
     seen = {(r.partition, r.ref, r.slot, r.page): r.verdict for r in case.records}
     for key, verdict in intended:
         assert seen[key] == verdict, (key, seen[key], verdict)
-    assert any(r.saturated and r.verdict == PASS for r in case.records)
+    assert any(masked_over_thresholds(r) and not r.saturated and r.verdict == PASS for r in case.records)
     assert {data >> 6 for _, data in case.entries} == {REPROGRAM, RELOCATE}
     return case
 

@@ -105,16 +105,18 @@ def compare(pages, page, beats):
 
 
 def codeword_verdict(counts, thresholds, checked):
+    # a saturated count relocates whatever the check mask
+    if any(count > COUNT_MAX for count in counts):
+        return RELOCATE
+
     verdict = PASS
     for state in range(STATES):
         if not checked[state]:
             continue
-        saturated = counts[state] > COUNT_MAX
-        count = min(counts[state], COUNT_MAX)
         reprogram, relocate = thresholds[state]
-        if saturated or count > relocate:
+        if counts[state] > relocate:
             return RELOCATE
-        if saturated or count > reprogram:
+        if counts[state] > reprogram:
             verdict = REPROGRAM
     return verdict
 

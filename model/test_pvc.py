@@ -148,8 +148,18 @@ class VerdictTest(unittest.TestCase):
     def test_check_mask(self):
         unchecked = [True] * 8
         unchecked[6] = False
-        self.assertEqual(self.verdict(6, 2000, 0, 0, unchecked), PASS)
+        self.assertEqual(self.verdict(6, 1023, 0, 0, unchecked), PASS)
+        self.assertEqual(self.verdict(6, 2000, 0, 0, unchecked), RELOCATE)
         self.assertEqual(self.verdict(5, 1, 0, 0, unchecked), RELOCATE)
+
+    def test_saturated_state_whatever_the_mask(self):
+        counts = [0, 0, 1024, 0, 0, 0, 0, 10]
+        thresholds = [(1023, 1023)] * 8
+        thresholds[7] = (9, 1023)
+        for checked in ([True] * 8, [False] * 8, [state != 2 for state in range(8)]):
+            self.assertEqual(codeword_verdict(counts, thresholds, checked), RELOCATE)
+        counts[2] = 1023
+        self.assertEqual(codeword_verdict(counts, thresholds, [state != 2 for state in range(8)]), REPROGRAM)
 
     def test_mask_per_reference(self):
         top = Top()
@@ -188,8 +198,71 @@ class SaturationTest(unittest.TestCase):
         fill(partition, 0, pages)
         record = read(partition, 1, 0, 0, 0, flipped(pages, 0, range(5000)))
         self.assertTrue(record.saturated)
-        self.assertEqual(record.verdict, PASS)
+        self.assertEqual(record.verdict, RELOCATE)
         self.assertEqual(record.zero_to_one, 5000)
+
+
+class SaturatedMaskTest(unittest.TestCase):
+    # cells 0 to 4095 in state ER, masked at both references; cells 4096 to 8191 in state C
+    masked = 0
+    checked = 3
+    check_mask = 0xFFFF & ~(1 << 0) & ~(1 << 8)
+
+    def setUp(self):
+        self.pages = pages_from_states([self.masked] * 4096 + [self.checked] * 4096)
+        self.partition = Partition()
+        self.partition.configure(16, self.check_mask)
+        for ref in range(2):
+            self.partition.configure(8 * ref + self.masked, 0)
+            self.partition.configure(8 * ref + self.checked, (1023 << 10) | 100)
+        fill(self.partition, 2, self.pages)
+
+    def cells(self, masked_flips, checked_flips):
+        return list(range(masked_flips)) + list(range(4096, 4096 + checked_flips))
+
+    def codeword(self, lane, page, ref, masked_flips, checked_flips, length=BEATS):
+        beats = flipped(self.pages, page, self.cells(masked_flips, checked_flips), length)
+        return read(self.partition, lane, 2, page, ref, beats)
+
+    def test_verdicts(self):
+        reads = [
+            (1024, 100, RELOCATE, True),
+            (1024, 101, RELOCATE, True),
+            (1023, 100, PASS, False),
+            (1023, 101, REPROGRAM, False),
+            (0, 1024, RELOCATE, True),
+            (0, 1023, REPROGRAM, False),
+        ]
+        for lane in range(2):
+            for ref in range(2):
+                for index, (masked_flips, checked_flips, verdict, saturated) in enumerate(reads):
+                    record = self.codeword(lane, index % 2, ref, masked_flips, checked_flips)
+                    self.assertEqual((record.verdict, record.saturated), (verdict, saturated), (lane, ref, index))
+                    self.assertEqual(record.counts[self.masked], min(masked_flips, 1023))
+
+    def test_malformed_codeword(self):
+        for lane in range(2):
+            for ref in range(2):
+                for page, length in ((0, BEATS - 1), (1, BEATS + 1), (3, BEATS)):
+                    record = self.codeword(lane, page, ref, 1100, 0, length)
+                    self.assertTrue(record.length_error)
+                    self.assertEqual(record.verdict, RELOCATE)
+        slot = self.partition.slots[2]
+        self.assertEqual((slot.state, slot.done, slot.worst), (READY, 0, PASS))
+        read_all(self.partition, 2, self.pages)
+        self.assertEqual(list(self.partition.entries), [(PASS, 2)])
+
+    def test_slot_with_one_such_codeword(self):
+        for lane in range(2):
+            for ref in range(2):
+                top = Top()
+                top.apb_write(0x010, self.check_mask)
+                partition = top.partitions[4]
+                fill(partition, 2, self.pages)
+                for page, other in PAIRS:
+                    flips = self.cells(1024, 0) if (page, other) == (1, ref) else []
+                    read(partition, lane, 2, page, other, flipped(self.pages, page, flips))
+                self.assertEqual(top.drain(), [(True, (RELOCATE << 6) | (4 << 3) | 2)])
 
 
 class RecordTest(unittest.TestCase):

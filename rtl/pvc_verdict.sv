@@ -58,7 +58,7 @@ module pvc_verdict (
     end
   end
 
-  // codeword verdict, a saturated count exceeds every threshold
+  // codeword verdict, a saturated count in any state relocates
   logic [1:0][7:0] over_reprogram;
   logic [1:0][7:0] over_relocate;
   logic [1:0][1:0] verdict_next;
@@ -71,7 +71,7 @@ module pvc_verdict (
         over_relocate[l][s] = check[result_reference[l]][s] &&
                               (result_saturated[l][s] || result_count[l][s] > relocate[result_reference[l]][s]);
       end
-      if (over_relocate[l] != '0) begin
+      if (over_relocate[l] != '0 || result_saturated[l] != '0) begin
         verdict_next[l] = pvc_pkg::VERDICT_RELOCATE;
       end else if (over_reprogram[l] != '0) begin
         verdict_next[l] = pvc_pkg::VERDICT_REPROGRAM;

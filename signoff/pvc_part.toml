@@ -129,3 +129,17 @@ fails = "bench:run/test=resets"
 [[fault]]
 patch = "tests/cases/faults/grant_one_cycle_late.patch"
 fails = "bench:run/test=latency"
+
+# the verdict rule of release 1.3 (a saturated count relocates whatever the
+# check mask), planted wrong on its line of the verdict unit
+[[fault]]
+patch = "tests/cases/faults/old_rule.patch"
+fails = "bench:run/test=vectors"
+
+[[fault]]
+patch = "tests/cases/faults/both_terms.patch"
+fails = "bench:run/test=hazards"
+
+[[fault]]
+patch = "tests/cases/faults/other_lane.patch"
+fails = "bench:run/test=hazards"

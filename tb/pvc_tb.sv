@@ -716,6 +716,90 @@ module pvc_tb;
     settle();
   endtask
 
+  task automatic expect_verdict(int c, int verdict, string what);
+    if (env.last_record[c][11:10] !== 2'(verdict))
+      env.fail($sformatf("%s: channel %0d verdict %0d, expected %0d", what, c, env.last_record[c][11:10], verdict));
+  endtask
+
+  // saturated counts against the check mask. half of every page is ER, masked at both
+  // references, and the other half is C, checked, whose relocate threshold only a
+  // saturated count can exceed
+  localparam int MASKED_FLIPS [6] = '{1024, 1024, 1023, 1023, 0, 0};
+  localparam int CHECKED_FLIPS [6] = '{100, 101, 100, 101, 1024, 1023};
+  localparam int MASKED_VERDICTS [6] = '{2, 2, 0, 1, 2, 1};
+
+  task automatic saturated_masked(int p);
+    int actions;
+    int releases;
+
+    reg_write(12'(ADDR_CHECK_MASK), 32'h0000_FEFE);
+    for (int r = 0; r < 2; r++) begin
+      set_threshold(r, 0, 0, 0);
+      set_threshold(r, 3, 100, 1023);
+    end
+    config_settle();
+    for (int s = 0; s < SLOTS; s++)
+      env.queue_fill(p, s, DATA_HALVES);
+    filled();
+
+    // slot 0 on lane 0 and slot 1 on lane 1, pages 0 and 1, then clean reads of page 2 complete them
+    for (int lane = 0; lane < 2; lane++)
+      for (int r = 0; r < 2; r++)
+        for (int i = 0; i < 6; i++) begin
+          env.queue_exact_two(2 * p + lane, codeword(lane, i % 2, r), 0, MASKED_FLIPS[i], 3, CHECKED_FLIPS[i]);
+          settle(4);
+          expect_verdict(2 * p + lane, MASKED_VERDICTS[i],
+                         $sformatf("%0d masked and %0d checked flips at reference %0d", MASKED_FLIPS[i],
+                                   CHECKED_FLIPS[i], r));
+        end
+    actions = env.seen_actions;
+    for (int lane = 0; lane < 2; lane++)
+      for (int r = 0; r < 2; r++)
+        env.queue_codeword(2 * p + lane, codeword(lane, 2, r, FLIP_NONE));
+    settle();
+    if (env.seen_actions != actions + 2)
+      env.fail($sformatf("p%0d slots 0 and 1: %0d actions, expected 2", p, env.seen_actions - actions));
+
+    // malformed codewords on slots 2 and 3 leave them as they were, so six clean reads pass
+    actions = env.seen_actions;
+    releases = env.seen_releases;
+    for (int lane = 0; lane < 2; lane++)
+      for (int r = 0; r < 2; r++) begin
+        int page = (lane == r) ? 3 : 2 * lane;
+        int length = (lane == r) ? CODEWORD_BEATS : CODEWORD_BEATS - 1 + 2 * lane;
+        env.queue_exact_two(2 * p + lane, codeword(2 + lane, page, r, FLIP_EXACT, 0, length), 0, 1100, 3, 0);
+        settle(4);
+        if (env.last_record[2 * p + lane][12] !== 1'b1)
+          env.fail($sformatf("channel %0d: malformed codeword without the length-error flag", 2 * p + lane));
+        expect_verdict(2 * p + lane, 2,
+                       $sformatf("malformed codeword with a saturated masked state at reference %0d", r));
+      end
+    env.queue_slot_reads(2 * p, 2, FLIP_NONE);
+    env.queue_slot_reads(2 * p + 1, 3, FLIP_NONE);
+    settle();
+    if (env.seen_actions != actions || env.seen_releases != releases + 2)
+      env.fail($sformatf("p%0d slots 2 and 3 after malformed codewords: %0d actions and %0d releases, expected 0 and 2",
+                         p, env.seen_actions - actions, env.seen_releases - releases));
+
+    // one valid codeword with a saturated masked state makes its slot relocate
+    for (int lane = 0; lane < 2; lane++)
+      for (int r = 0; r < 2; r++) begin
+        int s = 4 + 2 * lane + r;
+        actions = env.seen_actions;
+        for (int pair = 0; pair < 6; pair++) begin
+          int index = (lane == 0) ? 5 - pair : pair;
+          if (index == 2 + r)
+            env.queue_exact_two(2 * p + lane, codeword(s, index / 2, index % 2), 0, 1024, 3, 0);
+          else
+            env.queue_codeword(2 * p + lane, codeword(s, index / 2, index % 2, FLIP_NONE));
+        end
+        settle();
+        if (env.seen_actions != actions + 1 || env.act_open_data !== {2'd2, 3'(p), 3'(s)})
+          env.fail($sformatf("p%0d slot %0d: %0d actions, last %s, expected one relocate", p, s,
+                             env.seen_actions - actions, env.entry_text(env.act_open_data)));
+      end
+  endtask
+
   task automatic test_hazards();
     env.watchdog_cycles = 150000;
     env.scramble_tags = 1'b1;
@@ -891,7 +975,11 @@ module pvc_tb;
     config_settle();
     env.queue_codeword(12, codeword(1, 2, 0, FLIP_ALL));
     settle(4);
+    env.queue_codeword(12, codeword(0, 2, 1, FLIP_ALL));
+    settle(4);
+    expect_verdict(12, 2, "every cell of an erased page flipped, no state checked");
 
+    saturated_masked(0);
     lane_limits();
     for (int s = 0; s < SLOTS; s += 2)
       refill_in_flight(s, s + 1);
@@ -918,6 +1006,10 @@ module pvc_tb;
     for (int f = 0; f < 5; f++)
       if (env.seen_flag[f] == 0)
         env.fail($sformatf("no record carried flag bit %0d", 12 + f));
+    for (int lane = 0; lane < 2; lane++)
+      for (int r = 0; r < 2; r++)
+        if (env.seen_saturated_masked[lane][r] == 0)
+          env.fail($sformatf("no lane %0d record at reference %0d had a saturated count in a masked state", lane, r));
   endtask
 
   // a core reset starting in pclk cycle edge_index of one apb access
@@ -1494,6 +1586,13 @@ module pvc_tb;
   // vector cases
   logic [159:0] case_ops [0:65535];
   logic [159:0] case_expected [0:8191];
+  // the case folders, from the project root; +cases=DIR names another
+  string        case_root = "tests/cases/";
+
+  initial begin
+    if ($value$plusargs("cases=%s", case_root) && case_root.substr(case_root.len() - 1, case_root.len() - 1) != "/")
+      case_root = {case_root, "/"};
+  end
 
   task automatic run_case(string name);
     int index = 0;
@@ -1504,8 +1603,8 @@ module pvc_tb;
       case_ops[i] = '1;
     foreach (case_expected[i])
       case_expected[i] = '1;
-    $readmemh({"tests/cases/", name, "/ops.memh"}, case_ops);
-    $readmemh({"tests/cases/", name, "/expected.memh"}, case_expected);
+    $readmemh({case_root, name, "/ops.memh"}, case_ops);
+    $readmemh({case_root, name, "/expected.memh"}, case_expected);
     if (case_ops[0][159:156] == 4'hF || case_expected[0][159:156] == 4'hF) begin
       env.fail($sformatf("case %s: files missing or empty", name));
       return;

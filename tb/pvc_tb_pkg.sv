@@ -56,6 +56,7 @@ package pvc_tb_pkg;
   localparam int DATA_RANDOM = 0;
   localparam int DATA_ONES = 1;
   localparam int DATA_ZEROS = 2;
+  localparam int DATA_HALVES = 3;
 
   typedef struct packed {
     logic [15:0] gap;
@@ -79,6 +80,7 @@ package pvc_tb_pkg;
     logic [127:0] mask;
     longint       last_cycle;
     int           group;
+    bit           saturated_masked;
   } expected_record_t;
 
   typedef struct packed {
@@ -290,6 +292,7 @@ package pvc_tb_pkg;
     // seen at the outputs
     int seen_flag [5];
     int seen_verdict [4];
+    int seen_saturated_masked [2][2];
     int seen_actions;
     int seen_releases;
 
@@ -469,14 +472,24 @@ package pvc_tb_pkg;
       bit reprogram = 1'b0;
       bit relocate = 1'b0;
       for (int s = 0; s < STATES; s++) begin
+        // a saturated count relocates whatever the check mask
+        if (counts[s] > COUNT_MAX)
+          relocate = 1'b1;
         if (check_mask[8 * reference + s]) begin
-          if (counts[s] > COUNT_MAX || counts[s] > int'(relocate_threshold[reference][s]))
+          if (counts[s] > int'(relocate_threshold[reference][s]))
             relocate = 1'b1;
-          if (counts[s] > COUNT_MAX || counts[s] > int'(reprogram_threshold[reference][s]))
+          if (counts[s] > int'(reprogram_threshold[reference][s]))
             reprogram = 1'b1;
         end
       end
       return relocate ? 2 : (reprogram ? 1 : 0);
+    endfunction
+
+    function bit saturated_masked(int reference, int counts [STATES]);
+      for (int s = 0; s < STATES; s++)
+        if (counts[s] > COUNT_MAX && !check_mask[8 * reference + s])
+          return 1'b1;
+      return 1'b0;
     endfunction
 
     function bit slot_usable(int p, int s);
@@ -608,6 +621,7 @@ package pvc_tb_pkg;
         e.mask[14] = 1'b0;
       e.last_cycle = cycle;
       e.group = group;
+      e.saturated_masked = !codeword_data_free[c] && saturated_masked(reference, counts);
       expected_records[c].push_back(e);
       records_pushed[c]++;
       codeword_last_cycle[c] = cycle;
@@ -738,6 +752,8 @@ package pvc_tb_pkg;
       if ($isunknown(r & e.mask) || difference != '0)
         fail($sformatf("channel %0d record, bits %h differ\n  expected %s\n  seen     %s", c, difference,
                        record_text(e.value), record_text(r)));
+      else if (e.saturated_masked)
+        seen_saturated_masked[c % 2][r[9]]++;
       if (e.group >= 0) begin
         tie_ones[e.group] += int'(r[14]);
         tie_seen[e.group]++;
@@ -1080,6 +1096,16 @@ package pvc_tb_pkg;
       queue_codeword(c, codeword(slot, page, reference, FLIP_EXACT));
     endfunction
 
+    function void queue_exact_two(int c, codeword_t request, int first, int first_flips, int second,
+                                  int second_flips);
+      for (int s = 0; s < STATES; s++)
+        exact_flips[s] = 0;
+      exact_flips[first] = first_flips;
+      exact_flips[second] = second_flips;
+      request.flip_mode = 4'(FLIP_EXACT);
+      queue_codeword(c, request);
+    endfunction
+
     function void queue_fill(int p, int slot, int pattern = DATA_RANDOM, int length = PACKET_BEATS,
                              int gap_max = 0, int first_gap = 0);
       for (int i = 0; i < length; i++) begin
@@ -1087,6 +1113,7 @@ package pvc_tb_pkg;
         case (pattern)
           DATA_ONES: beat.data = '1;
           DATA_ZEROS: beat.data = '0;
+          DATA_HALVES: beat.data = (i % WORDS < WORDS / 2) ? '1 : '0;
           default: beat.data = {$urandom(), $urandom(), $urandom(), $urandom()};
         endcase
         beat.dest = 3'(p);
