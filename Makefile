@@ -245,9 +245,7 @@ early-top: $(BUILD)/pvc_top/synth/pvc_top.v
 # chain, whose steps share build folders and so run one after another
 CI_BESIDE := ci-part-design ci-top-design ci-model
 CI_CHAIN := ci-place ci-equiv ci-early-part ci-early-top ci-check-floorplan ci-check-floorplan-bad ci-stats
-# release 1.3's change: its patched copy, model and bench, in a chain of their own
-CI_CHANGE := ci-saturated-source ci-saturated-model ci-saturated-design
-CI_CHECKS := $(CI_BESIDE) $(CI_CHANGE) $(CI_CHAIN)
+CI_CHECKS := $(CI_BESIDE) $(CI_CHAIN)
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: ci $(CI_CHECKS)
@@ -274,7 +272,6 @@ ci_one = start=$$(date +%s); \
 ci:
 	@mkdir -p $(BUILD)/ci; rm -f $(BUILD)/ci/*.verdict; \
 	$(foreach check,$(CI_BESIDE),( $(call ci_one,$(check)) ) & ) \
-	( $(foreach check,$(CI_CHANGE),$(call ci_one,$(check)); ) ) & \
 	$(foreach check,$(CI_CHAIN),$(call ci_one,$(check)); ) \
 	wait; passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \
@@ -334,11 +331,11 @@ OWN_CHECKS := check-flat-timing check-clock-tree check-scan-shift check-reset-x 
   check-gating check-slvt check-power check-gate-windows check-fill-depth check-views
 
 .PHONY: signoff signoff-base $(OWN_CHECKS)
-# Release 1.3 ships the change in eco/saturated_relocate, and signoff-base
-# signs off release 1.2's own layouts.
-signoff: saturated-signoff
+# signoff-base is another name for signoff: both sign off the configurations
+# in signoff/ (release 1.3 signed off a metal-only change of its own)
+signoff-base: signoff
 
-signoff-base: $(PART)/final.def $(PART)/final.gds $(PART_VIEWS) $(TOP)/final.def $(TOP)/final.gds
+signoff: $(PART)/final.def $(PART)/final.gds $(PART_VIEWS) $(TOP)/final.def $(TOP)/final.gds
 	@mkdir -p $(OWN); status=0; \
 	signoff run signoff/pvc_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(PART_SIGNOFF) || status=1; \
 	signoff run signoff/pvc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF) || status=1; \
@@ -528,4 +525,3 @@ check-power-bad:
 include flow/views.mk
 include flow/spares.mk
 include scripts/power_reports.mk
-include eco/saturated_relocate/eco.mk
