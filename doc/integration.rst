@@ -30,14 +30,15 @@ The change is made in metal alone on the partition's spare cells, so for the
 chip:
 
 * The partition's GDS, netlist, SPEF and Liberty views change, and so does the
-  top's GDS, which merges the partition's. They are written by ``make
-  saturated-views`` into ``build/eco/saturated_relocate/views``.
+  top's GDS, which merges the partition's. ``make saturated-views`` on a
+  checkout of release 1.3's commit writes them into
+  ``build/eco/saturated_relocate/views``.
 * The partition's LEF and pins, and the top's LEF, pins, netlist, layout and
   bump map, do not change.
 * The partition's spare map among the change's views gains a last column that
-  names the change on the seven spares that it took (committed as
-  ``handoff/pvc_part_saturated_relocate_spares.csv``); the top's map is
-  unchanged.
+  names the change on the seven spares that it took (committed in release
+  1.3's commit as ``handoff/pvc_part_saturated_relocate_spares.csv``); the
+  top's map is unchanged.
 
 Release 1.3's runs repeat release 1.2's figures in the sections below, with
 these exceptions: flat setup across the hierarchy is +14.7 ps against +14.4 ps

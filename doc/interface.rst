@@ -372,10 +372,10 @@ exactly 1023 is not saturated. The verdict is formed from the threshold copy
 that the partition holds when the codeword's counts are final. A configuration
 write that meets a codeword in flight may or may not apply to it.
 
-This is the rule of release 1.3. Releases 1.0 to 1.2 have the rule without the
-saturated count in an unchecked state: there a state with its mask bit at 0
-never sets the verdict, so a codeword whose only saturated count lies in a
-masked state can pass.
+This is the rule of release 1.3 and later. Releases 1.0 to 1.2 have the rule
+without the saturated count in an unchecked state: there a state with its mask
+bit at 0 never sets the verdict, so a codeword whose only saturated count lies
+in a masked state can pass.
 
 Slot states and completion
 --------------------------

@@ -942,137 +942,32 @@ sign-off.
 
 A fix on spares runs as ``flow/common/spare_eco.tcl`` on a copy of the routed
 database. A Tcl file of edits calls ``spare_connect`` for each spare pin that
-is moved from its tie net onto a design net or a new one. The touched nets lose
-their wires, the incremental global route and the detailed router lay them
-again, and the stage fails if any cell was added, removed, moved or resized.
-``make spare-trial`` runs it on the partition with the edits in
-``tests/cases/spare_trial`` and compares the result with the routed partition
-by sign-off's frozen check. It is no part of the release build.
+is moved from its tie net onto a design net or a new one, and
+``design_pin_connect`` for each input pin of a design cell that is moved onto
+a net that the spares drive. The touched nets lose their wires, the
+incremental global route and the detailed router lay them again, and the stage
+fails if any cell was added, removed, moved or resized. ``make spare-trial``
+runs it on the partition with the edits in ``tests/cases/spare_trial``, which
+join a NAND2 and a flop and put two inverters in series in front of one design
+load, and compares the result with the routed partition by sign-off's frozen
+check. It is no part of the release build.
 
-Saturated count relocates (release 1.3)
----------------------------------------
+Verdict rule by release
+-----------------------
 
-Release 1.3 changes the verdict rule (Interface, section "Verdict rule") so
-that a saturated count in any state, checked or not, relocates the codeword.
-Releases 1.0 to 1.2 have the old rule, under which a state whose check-mask
-bit is 0 never sets the verdict, so a codeword whose only saturated count lies
-in a masked state can pass.
-The change is made after release 1.2 as a taped-out block takes one, in metal
-alone on the spare cells of the routed partition. The frozen files still build
-release 1.2's layouts, and the change lives in ``eco/saturated_relocate``:
+A saturated count in any state, checked or not, relocates the codeword
+(Interface, section "Verdict rule"). Releases 1.0 to 1.2 have the old rule,
+under which a state whose check-mask bit is 0 never sets the verdict, so a
+codeword whose only saturated count lies in a masked state can pass.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
-
-   * - file
-     - content
-   * - ``function.patch``
-     - the RTL, model, bench and case changes, applied to a copy of ``rtl/``,
-       ``tb/``, ``model/`` and ``tests/`` under
-       ``build/eco/saturated_relocate/source``
-   * - ``edits.tcl``
-     - the edits that the ECO stage makes on release 1.2's routed partition
-   * - ``pvc_part.toml``, ``pvc_top.toml``
-     - the change's sign-off configurations, with the locked limits of each
-       level, a ``[frozen]`` table against release 1.2's layout and the
-       patched copy's synthesis
-   * - ``pvc_part.json``, ``pvc_top.json``
-     - the design descriptions of the patched copy
-   * - ``old_rule.patch``
-     - a fault that puts the old rule back into the patched copy
-   * - ``eco.mk``
-     - the make rules of the change
-
-The patched copy is synthesized at both levels. The top's netlist from it is
-the same as release 1.2's, since the partition is a black box there. The ECO
-stage (``flow/common/spare_eco.tcl``) reads release 1.2's ``final.odb`` of the
-partition, runs the edits, routes the touched nets again and fails if any cell
-was added, removed, moved or resized. Besides ``spare_connect`` the edits use
-``design_pin_connect``, which moves an input pin of a design cell onto a new
-net and routes both nets again. The frozen make rules then build the patched
-partition's GDS and views, the top's GDS with the patched partition, the
-hand-off views, the own checks and the power reports, with the change's
-folders in place of the base ones. The top's netlist and layout are release
-1.2's.
-
-Neither verdict register has a clock gate. Each holds its value through a
-hold term merged into the gate in front of its D pin: the register's own
-output while the lane's ``result_valid`` is 0, and the new value while it is 1.
-The synthesized logic already forms, for each lane, the AND of the eight
-count-saturated registers' inverted outputs (none saturated), which the record
-uses. The change gates the new value with ``clear = valid and none
-saturated``, on one spare set for each lane, the complete set nearest to the
-verdict registers for lane 0 and the next for lane 1:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 26 58
-
-   * - spare
-     - output
-     - function and load
-   * - ``inv_0``
-     - ``saturated_relocate_any_L``
-     - not none saturated
-   * - ``nor2_0``
-     - ``saturated_relocate_clear_L``
-     - ``not (not valid or any)``, from the valid register's inverted output
-   * - ``aoi22_0``
-     - ``saturated_relocate_high_L``
-     - ``not (clear and keep or not valid and QN)``, onto the D pin of
-       ``u_verdict.verdict[2L+1]`` (relocate bit) in place of the old hold
-       gate, where ``keep`` is that gate's input "no checked state over its
-       relocate threshold" and ``QN`` the register's own output
-   * - ``inv_1``
-     - ``saturated_relocate_clear_n_0``
-     - lane 0 only: not clear, onto the AOI21 input that brought ``not
-       valid`` into the load term of ``u_verdict.verdict[0]``
-
-For lane 1 the load term of ``u_verdict.verdict[2]`` takes ``valid`` on an
-AO32 input, which moves onto ``clear`` directly. The edits find every net by
-query on release 1.2's netlist (the AND cell whose fan-in starts at exactly
-the lane's count-saturated registers, the valid register's inverted output,
-the hold gate behind each D pin), which gives:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - net or pin
-     - lane 0, set 7
-     - lane 1, set 14
-   * - none saturated
-     - ``_16748_`` (AND5 ``_30714_``)
-     - ``_16746_`` (AND5 ``_30712_``)
-   * - not valid
-     - ``_01375_``
-     - ``_01376_``
-   * - old hold gate of the relocate bit, and its keep input
-     - OAI21 ``_26597_``, ``_12400_``
-     - OAI22 ``_26946_``, ``_12745_``
-   * - relocate bit's own output
-     - ``_00013_``
-     - ``_00015_``
-   * - moved pins
-     - ``u_verdict.verdict[1]`` D, AOI21 ``_26592_`` B (from ``net116``)
-     - ``u_verdict.verdict[3]`` D, AO32 ``_26945_`` A3 (from ``_12402_``)
-
-A valid result with a saturated count therefore loads 1 into the relocate
-bit and 0 into the reprogram bit. A valid result without one loads what
-release 1.2 loads. While
-the result is not valid, ``clear`` is 0, so the relocate bit's AOI22 passes
-the register's own value and the reprogram bit's load term is 0, and both keep
-their value as before. The old hold gates of the relocate bits and their hold
-buffers stay in place without a load. Sign-off proves the patched netlist
-equal to the patched copy's synthesis and to its RTL.
-
-The change writes its own spare map from the patched layout,
-``handoff/pvc_part_saturated_relocate_spares.csv``, with a last column that
-names the change on each spare that it took. The base's map stays as it is.
-With sets 7 and 14 taken, 17 of the 19 sets are complete and unused, and the
-farthest row point from one of them is 65.1 um (at the partition's west edge),
-over the 50 um that the base keeps.
+Release 1.3 made the change as a taped-out block takes one, in metal alone on
+the spare cells of release 1.2's routed partition: seven spares of sets 7 and
+14 and four moved design pins, with the RTL, model, cases and bench as a patch
+applied to a copy. Its commit builds and signs it off as it was shipped.
+Release 1.4 carries the rule in the RTL, model, cases and bench, and lays both
+levels out again from that RTL at release 1.2's outlines, pins, floorplan,
+power grid, spare-set plan and flow settings, so every spare set is complete
+again and the old hold gates of the relocate bits are gone.
 
 Power
 -----
