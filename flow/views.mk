@@ -179,3 +179,9 @@ check-views-context-bad: $(PART_HANDOFF)/pvc_part_SS.lib $(VIEW_TIMING)/pvc_part
 	@grep -E '^(PASS|FAIL)|optimistic' $(VIEW_TIMING)/context_bad/check.log | head -6
 	@grep -q '^  u_part[0-7]/rd_data\[13\] setup at top' $(VIEW_TIMING)/context_bad/check.log || \
 	  { echo "the check did not name rd_data[13]"; exit 1; }
+
+# checksums of the final files and hand-off views of both levels, for the
+# release records
+.PHONY: checksums
+checksums: views
+	scripts/final_checksums.sh $(PART) $(TOP) $(HANDOFF)

@@ -610,3 +610,11 @@ clock tree is built they are taken with ideal clocks.
      - not read
      - not read
      - not read
+   * - release-1.3-views
+     - hand-off views of release 1.3 from a build of 25fa4d8 (make saturated-views, stopped at the top's spare map copy), checksums and partition pins for release 1.4
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read
