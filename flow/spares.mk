@@ -32,8 +32,8 @@ check-spares-bad: $(PART)/floorplan.odb
 
 # Metal-only ECO on spare cells, on a scratch copy of the routed partition. It
 # is no part of the release build. The edits are a Tcl file that calls
-# spare_connect, and sign-off's frozen check then compares the result with the
-# routed partition.
+# spare_connect and design_pin_connect, and sign-off's frozen check then
+# compares the result with the routed partition.
 SPARE_TRIAL := $(BUILD)/spare_trial
 SPARE_EDITS ?= tests/cases/spare_trial/edits.tcl
 

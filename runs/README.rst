@@ -618,3 +618,11 @@ clock tree is built they are taken with ideal clocks.
      - not read
      - not read
      - not read
+   * - spare-trial-2
+     - metal-only ECO stage on the routed partition of the new RTL: spares joined and one design pin moved by design_pin_connect; frozen check 0 changes
+     - +129.1 (touched nets)
+     - 0
+     - +29.4 (touched nets, FF)
+     - not read
+     - 0
+     - unchanged, 7 nets rerouted
