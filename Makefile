@@ -209,6 +209,63 @@ prove-lane-index-bad:
 	    grep -q "failed assertion .*$${task%_wrap_removed}_read_in_range" $$log || { echo "no counterexample for $$task"; status=1; }; \
 	done; exit $$status
 
+# READY and VERIFYING differ in name only: a slot table in which one slot
+# never moves to VERIFYING gives the same ports as the design, for each slot.
+# The equality rests on the rule that a record with page tag 3 carries the
+# length error, which the record_page task proves on the partition
+VERIFYING := $(BUILD)/formal/verifying_state
+verifying_job = sby -f -j 1 -d $(VERIFYING)_$(1) formal/verifying_state.sby $(2)
+verifying_passed = grep -q 'DONE (PASS' $(VERIFYING)_$(1).log
+# $(call verifying_copy,SED_EXPRESSION,FILE): the slot table renamed and changed
+verifying_copy = sed -e 's/^module pvc_slot_table (/module pvc_slot_table_changed (/' -e $(1) rtl/pvc_slot_table.sv > $(2) && \
+  ! cmp -s <(sed 's/^module pvc_slot_table_changed (/module pvc_slot_table (/' $(2)) rtl/pvc_slot_table.sv
+
+.PHONY: prove-verifying-state prove-verifying-state-bad
+prove-verifying-state:
+	@mkdir -p $(VERIFYING)_copies
+	@status=0; \
+	if $(call verifying_job,record_page,record_page) > $(VERIFYING)_record_page.log 2>&1 && $(call verifying_passed,record_page); then \
+	  grep -E 'summary: (Elapsed clock|successful)' $(VERIFYING)_record_page.log; \
+	else grep -E 'summary|DONE|ERROR' $(VERIFYING)_record_page.log | tail -6; status=1; fi; \
+	for slot in 0 1 2 3 4 5 6 7; do \
+	  copy=$(VERIFYING)_copies/never_verifying_$$slot.sv; \
+	  $(call verifying_copy,"s/^          state\[s\] <= VERIFYING;/          if (s != $$slot) state[s] <= VERIFYING;/",$$copy) || \
+	    { echo "no VERIFYING assignment to change for slot $$slot"; status=1; continue; }; \
+	  if VERIFYING_CHANGED=$$PWD/$$copy $(call verifying_job,slot$$slot,prove) > $(VERIFYING)_slot$$slot.log 2>&1 && \
+	    $(call verifying_passed,slot$$slot); then \
+	    grep -E 'summary: Elapsed clock' $(VERIFYING)_slot$$slot.log | sed "s/summary:/slot $$slot:/"; \
+	  else grep -E 'summary|DONE|ERROR' $(VERIFYING)_slot$$slot.log | tail -6; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS prove-verifying-state: slot table ports unchanged without the move to VERIFYING, every slot"; \
+	else echo "FAIL prove-verifying-state: see $(VERIFYING)_*.log"; exit 1; fi
+
+# each of these must give a counterexample: a lane that lets page tag 3 pass
+# without the length error, a slot 7 that records no pair, and the changed
+# slot 7 without the page rule on its record inputs. The lane's copy also takes
+# codewords of four beats as whole, so that its counterexample fits the depth
+prove-verifying-state-bad:
+	@mkdir -p $(VERIFYING)_copies
+	@status=0; \
+	sed "s/9'(pvc_pkg::BEATS_PER_CODEWORD - 1) || beat_tag.page == 2'd3;/9'd3;/" rtl/pvc_lane.sv > $(VERIFYING)_copies/page_unflagged.sv; \
+	if cmp -s rtl/pvc_lane.sv $(VERIFYING)_copies/page_unflagged.sv; then echo "no page term to remove"; status=1; \
+	elif VERIFYING_LANE=$$PWD/$(VERIFYING)_copies/page_unflagged.sv $(call verifying_job,page_unflagged,page_unflagged) \
+	  > $(VERIFYING)_page_unflagged.log 2>&1; then echo "the proof passed a lane without the page term"; status=1; \
+	else grep -E 'failed assertion|DONE' $(VERIFYING)_page_unflagged.log; \
+	  grep -q 'DONE (FAIL' $(VERIFYING)_page_unflagged.log && grep -q 'failed assertion .*_page_flagged' $(VERIFYING)_page_unflagged.log || \
+	    { echo "no counterexample for page_unflagged"; status=1; }; fi; \
+	$(call verifying_copy,"s/^        if (sets_pair \&\& record_slot == 3'(s)) begin/        if (sets_pair \&\& record_slot == 3'(s) \&\& s != 7) begin/",$(VERIFYING)_copies/slot_stuck.sv) || \
+	  { echo "no pair update to change"; status=1; }; \
+	$(call verifying_copy,"s/^          state\[s\] <= VERIFYING;/          if (s != 7) state[s] <= VERIFYING;/",$(VERIFYING)_copies/never_verifying_7.sv) || \
+	  { echo "no VERIFYING assignment to change"; status=1; }; \
+	for task in slot_stuck no_page_rule; do \
+	  copy=$$( [ $$task = slot_stuck ] && echo slot_stuck || echo never_verifying_7 ); \
+	  if VERIFYING_CHANGED=$$PWD/$(VERIFYING)_copies/$$copy.sv $(call verifying_job,$$task,$$task) > $(VERIFYING)_$$task.log 2>&1; then \
+	    echo "the proof passed $$task"; status=1; continue; fi; \
+	  grep -E 'failed assertion|DONE' $(VERIFYING)_$$task.log; \
+	  grep -q 'DONE (FAIL' $(VERIFYING)_$$task.log && grep -q 'failed assertion .*ports_equal' $(VERIFYING)_$$task.log || \
+	    { echo "no counterexample for $$task"; status=1; }; \
+	done; exit $$status
+
 # floorplan and scan targets, on the placed design and on one floorplanned too large
 .PHONY: check-floorplan check-floorplan-bad
 check-floorplan: $(PART)/place.odb
