@@ -1587,3 +1587,90 @@ So far only the floorplan check (``make check-floorplan``) and the shares of
 gated flops and SLVT cells (``make synth-stats``, ``make place-stats``) exist,
 and they run on the partition only. Each miss that is still open stands in
 signoff/pending with its figure.
+
+Mutants that no port shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutant check on release 1.4's RTL leaves nine mutants that no
+testbench run catches, six in the partition's draw and three in the top's.
+None of them changes a port under traffic that Interface allows. Two are the
+same change in two slots of the slot table, and ``make prove-verifying-state``
+proves it equal to the design at the slot table's ports. The others stay
+listed with the reason below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 42 14
+
+   * - mutant
+     - change
+     - why no port shows it
+     - status
+   * - partition 100, top 98
+     - slot 7 (top: slot 1 of ``u_part2``) never moves from READY to
+       VERIFYING
+     - The slot table treats READY and VERIFYING alike. The two differ only in
+       a cycle in which a slot's completion entry is released while a record
+       sets a pair of the same slot, and a completed slot has every pair set.
+       A record with page tag 3, which sets no pair bit, would complete the
+       slot again, but it always carries the length error.
+     - proved equal (verifying-state-1)
+   * - partition 9
+     - lane 0's clock gate enable at 1
+     - The gate opens in more cycles, and the lane's registers hold their
+       value in the added edges.
+     - survivor, not proved
+   * - partition 94
+     - the fill-error pulse inverted in the slot table's busy term
+     - The root gate opens in almost every cycle. The one cycle in which the
+       term is lost follows a fill beat that left an entry in the fill sink,
+       whose own busy term opens the gate.
+     - survivor, not proved
+   * - top 11
+     - the action queue's busy term without the quarter-point nodes
+     - A release moves up from a quarter-point node in the same cycle as the
+       record that completed its slot, or behind older records of its
+       partition, and the record tree's busy term opens the same gate.
+     - survivor, not proved
+   * - top 26
+     - the APB bridge's armed flag toggles while the request is seen
+     - The flag guards against a request still seen when a core reset ends.
+       A reset of the minimum length ends only after the bridge has dropped
+       every request (section "Resets"), and otherwise only the core gate's
+       activity changes.
+     - survivor
+   * - partition 99
+     - bank 2's macro 1 write request taken as valid whenever it names bank 2
+     - The macro writes the last word of that request again, which changes
+       nothing, unless a core reset dropped the request. The reset leaves that
+       slot FREE, and Interface gives no contents for it.
+     - survivor
+   * - partition 110
+     - place 5 of the macro 1 fill queue never loads
+     - The place is used only when the queue holds six entries. Fill brings
+       at most one macro 1 beat in two cycles, and the lanes hold the macro
+       in at most half of the cycles, since each asks for macro 1 at most once
+       in four (section "Throughput"). No run put more than one entry in that
+       queue (``make check-fill-depth``).
+     - survivor
+   * - partition 111
+     - the record unit no longer sends an older lane 1 result first
+     - Only the order between the records of the two lanes changes, which
+       Interface leaves free (section "Records").
+     - survivor
+
+The proof runs in two parts. The ``record_page`` task of
+``formal/verifying_state.sby`` shows on the whole partition that every
+buffer entry, compare stage and result of both lanes, and so every record
+that reaches the slot table, carries the length error with page tag 3. It
+starts from zeros, as sign-off's own proofs do, with every input free, the
+macros' read data free, every clock gate free to pass or hold each edge, and
+``scan_en`` and ``test_mode`` at 0. The ``prove`` task then compares the slot
+table with a copy in which one slot never moves to VERIFYING, for each of
+the eight slots in turn, with every input free except that rule and a reset
+in common. ``make prove-verifying-state-bad`` must give three
+counterexamples: a lane that drops the page term (with codewords of four
+beats taken as whole, so that it fits the proof's depth), a slot 7 that sets
+no pair, and the changed slot 7 without the page rule on its inputs. The
+partition's mutants 9 and 94 and the top's 11 open or close a gate over a
+whole level, and no proof at that size was made.

@@ -610,3 +610,11 @@ clock tree is built they are taken with ideal clocks.
      - not read
      - not read
      - not read
+   * - verifying-state-1
+     - proof that the slot table gives the same ports without a slot's move to VERIFYING, each slot, with the record rule for page tag 3 on the partition, and its three bad copies, 202ada8
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read
