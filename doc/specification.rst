@@ -1673,4 +1673,4 @@ counterexamples: a lane that drops the page term (with codewords of four
 beats taken as whole, so that it fits the proof's depth), a slot 7 that sets
 no pair, and the changed slot 7 without the page rule on its inputs. The
 partition's mutants 9 and 94 and the top's 11 open or close a gate over a
-whole level, and no proof at that size was made.
+whole lane or level, and no proof at that size was made.
