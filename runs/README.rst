@@ -618,6 +618,14 @@ clock tree is built they are taken with ideal clocks.
      - not read
      - not read
      - not read
+   * - verifying-state-1
+     - proof that the slot table gives the same ports without a slot's move to VERIFYING, each slot, with the record rule for page tag 3 on the partition, and its three bad copies, 202ada8
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read
    * - spare-trial-2
      - metal-only ECO stage on the routed partition of the new RTL: spares joined and one design pin moved by design_pin_connect; frozen check 0 changes
      - +129.1 (touched nets)
