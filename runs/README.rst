@@ -634,3 +634,11 @@ clock tree is built they are taken with ideal clocks.
      - not read
      - 0
      - unchanged, 7 nets rerouted
+   * - dev14-top, pvc_top-clock-3
+     - top laid out again around the new partition; timing-only sign-off failed a fill input by 0.004 ps (reference register chosen before parasitics); with the constraints read after the extraction, passed
+     - -0.004, then +17.7
+     - 0
+     - not read, then +10.1 (FF)
+     - not read
+     - not read
+     - die 290,000

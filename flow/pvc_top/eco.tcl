@@ -3,8 +3,15 @@ source flow/pvc_top/setup.tcl
 source flow/common/report.tcl
 source flow/common/eco.tcl
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which is chosen when the constraints are read. Read before the parasitics,
+# the choice lay 18 ps before sign-off's at SS and left the fill inputs without
+# setup at sign-off (pvc_top-clock-3), so the constraints come after the
+# routed extraction here, and the extraction is read again for their loads.
 set ::clock_tree_built 1
-load_stage $results/route.odb $sdc
+read_db $results/route.odb
+read_spef $results/route.spef
+read_sdc $sdc
 free_top_test_ports
 wire_values
 repair_to_limits_only

@@ -2,8 +2,11 @@ set corners {SS FF}
 source flow/pvc_top/setup.tcl
 source flow/common/report.tcl
 
+# constraints after the parasitics, as in the repair stage
 set ::clock_tree_built 1
-load_stage $results/eco.odb $sdc
+read_db $results/eco.odb
+read_spef $results/eco.spef
+read_sdc $sdc
 wire_values
 set_propagated_clock [all_clocks]
 

@@ -50,10 +50,10 @@ set clock_pad_buffer BUFx4_ASAP7_75t_L
 set setup_margin 25
 set hold_margin 20
 # Hold repair on the extracted layout may spend setup slack down to this.
-# Sign-off counts the fill inputs' budgets from a register about 15 ps later
-# than the flow's timer picks, and read them 15.5 ps short of the flow's
-# figure: at 12 ps the eighth hold buffer on fill_tdata left -3.8 ps at
-# sign-off, at 30 ps +11.0 ps (pvc_top-clock-2).
+# While the flow chose the fill inputs' reference register before reading
+# parasitics, sign-off read them 15 ps short of the flow's figure: at 12 ps
+# the eighth hold buffer on fill_tdata left -3.8 ps at sign-off, at 30 ps
+# +11.0 ps (pvc_top-clock-2). The offset is now 1.5 ps (pvc_top-clock-3).
 set hold_setup_margin 30
 
 # routing
