@@ -5,7 +5,9 @@ The plan was reviewed by working concrete cases through it. The first review
 found rows 1 to 12 and a second review of the revised plan found rows 13 to 16.
 Each fault was fixed in the plan, and each row names the testbench run, model
 test or flow run that covers it. The review of release 1.3's change, in which
-a saturated count relocates whatever the check mask, found rows 18 to 22.
+a saturated count relocates whatever the check mask, found rows 18 to 22, and
+the review of release 1.4, which carries that rule in the RTL and lays both
+levels out again, found rows 23 to 27.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +244,48 @@ a saturated count relocates whatever the check mask, found rows 18 to 22.
        needed, because the metal-only patch met timing and routed.
      - the frozen check on the patched partition, base_layers kept
        (pvc_part-signoff-10)
+   * - 23
+     - The bench was locked, so folding the change into ``tb/`` failed the
+       lock check in CI, ``make signoff`` and the release runs.
+     - serious
+     - The bench lock is lifted for release 1.4, and the sign-off lock holds
+       the limits only.
+     - CI's lock item on the landing that folded the change into ``tb/``
+   * - 24
+     - Sign-off's bench has at most twelve runs within 40 s. A thirteenth run
+       for the fill sink fails ``design`` at both levels, and a run outside
+       the design description is never seen by the bench, gate simulation,
+       coverage or mutant checks.
+     - moderate
+     - New traffic goes into the existing runs.
+     - ``design`` and ``bench`` at both levels, with the bench's run time in
+       the release record
+   * - 25
+     - A bench assertion on clock-gate activity cannot see inside the design,
+       and as first worded it fires on the correct design (gates open in
+       reset, one cycle past a busy spell, and on clean reads).
+     - moderate
+     - A gate-enable survivor closes only by a proof. An own check of gate
+       activity may stand beside it, but is never counted as a catch.
+     - the mutant check's survivors, and the proofs' runs
+       (verifying-state-1)
+   * - 26
+     - The top's place, clock-tree, route and repair stages read the
+       partition's timing views, so the top is laid out again and its
+       netlist, GDS, SPEF, Liberty and spare map change. A note that only the
+       partition changed would let chip timing reuse release 1.3's top views.
+     - serious
+     - The top is laid out again from placement, every top figure is measured
+       again, and the integration notes list what changed.
+     - pvc_top sign-off and the checksums in the release record
+   * - 27
+     - Release 1.3's view checksums are not in its records, and a spare map
+       renewed after the release build names a commit that was never built.
+     - moderate
+     - A build of release 1.3's commit gives its views' checksums, a
+       candidate build of the release commit writes the spare maps, and the
+       release build is of the commit that holds them.
+     - release-1.3-views, ``rebuilt`` at both levels in the release build
 
 Both levels are judged by one ``make signoff`` from a clean checkout (runs
 pvc_part-signoff-6 and pvc_top-signoff-5), which closes the shares of rows 9
