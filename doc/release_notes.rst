@@ -11,7 +11,8 @@ verdict relocate (Interface, section "Verdict rule"). Under releases 1.0 to
 with more than 1,023 flips in a masked state could pass. The change is made as
 a taped-out block takes one, in metal alone on the spare cells of release
 1.2's routed partition, and lives in ``eco/saturated_relocate``
-(Specification, section "Saturated count relocates (release 1.3)").
+(Specification of commit 25fa4d8, section "Saturated count relocates
+(release 1.3)"; in later commits, section "Verdict rule by release").
 
 One ``make signoff`` from a clean checkout of a524d1a, whose build files
 release 1.3 keeps, built release 1.2's layouts from the frozen files,
