@@ -642,3 +642,11 @@ clock tree is built they are taken with ideal clocks.
      - not read
      - not read
      - die 290,000
+   * - release-1.4-trial-1
+     - clean make signoff of 374ed75 (release 1.4 layouts): both levels pass but for the spare maps; 10 of 11 own checks, hierarchy clock insertion 609.1 ps over 595
+     - +16.6, +17.7
+     - 0
+     - +12.2, +10.1 (FF)
+     - 0
+     - 0
+     - die 25,965 and 290,000, cells 5,783
