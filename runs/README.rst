@@ -650,3 +650,11 @@ clock tree is built they are taken with ideal clocks.
      - 0
      - 0
      - die 25,965 and 290,000, cells 5,783
+   * - pvc_top-clock-4
+     - top's tree with trunk hops of at most 100 um: hierarchy insertion 592.6 ps (was 609.1), timing-only sign-off and own clock and flat checks
+     - +23.4
+     - 0
+     - +1.5 (FF)
+     - not read
+     - not read
+     - die 290,000

@@ -13,7 +13,7 @@ repair_to_limits_only
 # Both trees in one call. The partitions are sinks with the insertion of
 # their own trees, which their timing views give.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  {*}[clock_tree_bounds $clock_max_skew $clock_max_slew]
+  -distance_between_buffers $clock_buffer_distance {*}[clock_tree_bounds $clock_max_skew $clock_max_slew]
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 estimate_parasitics -placement

@@ -37,6 +37,11 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 60
 set clock_max_slew 55
+# Left to itself, the tree builder once spanned the trunk along the strip in
+# hops of 120 to 180 um, with 60 to 85 ps a stage, and the hierarchy's
+# registers came 609 ps from clk; hops of at most 100 um took about 40 ps
+# (release-1.4-trial-1).
+set clock_buffer_distance 100
 set clock_target 595
 # The partitions follow the top's registers, so branch buffers that would put
 # those past the target less this are left out, and the latest partition stays
