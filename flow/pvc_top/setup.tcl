@@ -38,9 +38,9 @@ set clock_wire_layer M5
 set clock_max_skew 60
 set clock_max_slew 55
 # Left to itself, the tree builder once spanned the trunk along the strip in
-# hops of 120 to 180 um, with 60 to 85 ps a stage, and the hierarchy's
-# registers came 609 ps from clk; hops of at most 100 um took about 40 ps
-# (release-1.4-trial-1).
+# hops of 120 to 180 um at 60 to 73 ps a stage, and the hierarchy's registers
+# came 609 ps from clk. Hops of at most 100 um take 30 to 44 ps
+# (pvc_top-clock-4).
 set clock_buffer_distance 100
 set clock_target 595
 # The partitions follow the top's registers, so branch buffers that would put
