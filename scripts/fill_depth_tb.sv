@@ -30,9 +30,11 @@ module fill_depth_check #(
 
   // highest occupancy of each macro's queue under legal traffic (Specification, "Throughput")
 `ifdef FILL_DEPTH_BAD
-  localparam int LIMIT [2] = '{14, 13};
+  localparam int LIMIT [2] = '{14, 1};
+`elsif FILL_DEPTH_BAD_MACRO1
+  localparam int LIMIT [2] = '{15, 0};
 `else
-  localparam int LIMIT [2] = '{15, 13};
+  localparam int LIMIT [2] = '{15, 1};
 `endif
 
   int highest [2];

@@ -25,11 +25,15 @@ check-fill-depth:
 	@if $(call fill_depth,$(FILL_DEPTH_DIR),); then \
 	  highest=$$(awk '$$5 + 0 > m0 { m0 = $$5 + 0; r0 = $$1 } $$9 + 0 > m1 { m1 = $$9 + 0; r1 = $$1 } \
 	    END { printf "macro 0 %d (%s), macro 1 %d (%s)", m0, r0, m1, r1 }' $(FILL_DEPTH_DIR)/summary.txt); \
-	  echo "PASS check-fill-depth: no fill-sink queue above 15 (macro 0) or 13 (macro 1) of 16 entries and no overflow in $(words $(BENCH_RUNS)) runs, highest $$highest"; \
+	  echo "PASS check-fill-depth: no fill-sink queue above 15 (macro 0) or 1 (macro 1) of 16 entries and no overflow in $(words $(BENCH_RUNS)) runs, highest $$highest"; \
 	else echo "FAIL check-fill-depth: see $(FILL_DEPTH_DIR)"; grep -h '^FILL DEPTH ERROR' $(FILL_DEPTH_DIR)/*.log | head -5; exit 1; fi
 
-# a macro 0 limit of 14 entries, one below what the backlog run reaches, must be seen
+# limits one below what the backlog run reaches, 14 for macro 0 and 0 for
+# macro 1, must each be seen
 check-fill-depth-bad:
 	@if $(call fill_depth,$(FILL_DEPTH_DIR)_bad,-DFILL_DEPTH_BAD); then \
 	  echo "the check passed a macro 0 limit of 14 entries"; exit 1; fi
 	@grep -q '^FILL DEPTH ERROR.*macro 0 queue holds 15 entries, above 14' $(FILL_DEPTH_DIR)_bad/backlog.log
+	@if $(call fill_depth,$(FILL_DEPTH_DIR)_bad_macro1,-DFILL_DEPTH_BAD_MACRO1); then \
+	  echo "the check passed a macro 1 limit of 0 entries"; exit 1; fi
+	@grep -q '^FILL DEPTH ERROR.*macro 1 queue holds 1 entries, above 0' $(FILL_DEPTH_DIR)_bad_macro1/backlog.log
