@@ -209,6 +209,44 @@ prove-lane-index-bad:
 	    grep -q "failed assertion .*$${task%_wrap_removed}_read_in_range" $$log || { echo "no counterexample for $$task"; status=1; }; \
 	done; exit $$status
 
+# macro 1 fill-sink queue of the partition at one entry at most, for every
+# input: the lane's fetch rules on the lane alone, then the queue on the
+# partition with the lanes' fetch decisions cut free under those rules
+FILL_PROOF := $(BUILD)/formal/fill_depth
+fill_proof_job = sby -f -j 1 -d $(FILL_PROOF)_$(1) formal/fill_depth.sby $(1)
+
+.PHONY: prove-fill-depth prove-fill-depth-bad
+prove-fill-depth:
+	@mkdir -p $(dir $(FILL_PROOF))
+	@status=0; for task in part lane; do \
+	  log=$(FILL_PROOF)_$$task.log; \
+	  if $(call fill_proof_job,$$task) > $$log 2>&1 && grep -q 'DONE (PASS' $$log; then \
+	    grep -E 'summary: (Elapsed clock|engine_0|successful)|DONE' $$log; \
+	  else { grep -E 'summary|DONE|ERROR' $$log || true; } | tail -8; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS prove-fill-depth: fetch rules of the lane, macro 1 queue at most 1 entry"; \
+	else echo "FAIL prove-fill-depth: see $(FILL_PROOF)_*.log"; exit 1; fi
+
+# a lane that lets a new word overtake its fetch queue, a bank that holds fill
+# back while a lane asks for either macro, and a limit of 0 entries must each
+# give a counterexample
+prove-fill-depth-bad:
+	@mkdir -p $(FILL_PROOF)_bad
+	@sed "s/assign load_item = item_empty ? new_item/assign load_item = item_arrives ? new_item/" rtl/pvc_lane.sv > $(FILL_PROOF)_bad/lane.sv
+	@sed "s/fill_valid\[m\] \&\& !lane0_wants\[m\] \&\& !lane1_wants\[m\]/fill_valid[m] \&\& lane_valid == 2'b00/" rtl/pvc_bank.sv > $(FILL_PROOF)_bad/bank.sv
+	@status=0; \
+	if cmp -s rtl/pvc_lane.sv $(FILL_PROOF)_bad/lane.sv || cmp -s rtl/pvc_bank.sv $(FILL_PROOF)_bad/bank.sv; then \
+	  echo "no line to break in the lane or the bank"; exit 1; fi; \
+	for task in lane_broken bank_broken limit_zero; do \
+	  log=$(FILL_PROOF)_$$task.log; \
+	  if FILL_DEPTH_BAD_LANE=$(FILL_PROOF)_bad/lane.sv FILL_DEPTH_BAD_BANK=$(FILL_PROOF)_bad/bank.sv \
+	     $(call fill_proof_job,$$task) > $$log 2>&1; then \
+	    echo "the proof passed $$task"; status=1; continue; fi; \
+	  grep -E 'failed assertion|DONE' $$log || true; \
+	  case $$task in lane_broken) property=macro1_after_macro0 ;; *) property=macro1_queue_bound ;; esac; \
+	  grep -q 'DONE (FAIL' $$log && grep -q "failed assertion .*$$property" $$log || { echo "no counterexample for $$task"; status=1; }; \
+	done; exit $$status
+
 # floorplan and scan targets, on the placed design and on one floorplanned too large
 .PHONY: check-floorplan check-floorplan-bad
 check-floorplan: $(PART)/place.odb
