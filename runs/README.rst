@@ -659,7 +659,7 @@ clock tree is built they are taken with ideal clocks.
      - not read
      - die 290,000
    * - release-1.4-trial-2
-     - clean make signoff of 1174fc2: partition SIGNOFF PASS; top checks passed up to mutants, drc not ended when recorded; all eleven own checks pass (hierarchy 592.6 ps)
+     - clean make signoff of 1174fc2: partition SIGNOFF PASS; top checks passed up to mutants, drc not ended when recorded; all eleven own checks pass (hierarchy 592.6 ps); top slacks are those of pvc_top-clock-4, whose top layout is the same
      - +16.6, +23.4
      - 0
      - +12.2, +1.5 (FF)
