@@ -1427,9 +1427,11 @@ records and entries. The partition's sign-off uses the same testbench with
    * - ``resets``
      - each reset alone and both together in mid-traffic at their minimum
        length from a random start state, a core reset in each ``pclk`` cycle
-       of an APB read and write, a core reset whose first cycle has no slot
-       event, a transfer in the first cycle after each reset, ready outputs
-       at 0 from the edge after each internal reset is asserted
+       of an APB read and write, a core reset just after an APB read's
+       ``apb_pready`` with a read or write behind it, a core reset whose first
+       cycle has no slot event, a transfer in the first cycle after each
+       reset, ready outputs at 0 from the edge after each internal reset is
+       asserted
      -
    * - ``gated``
      - a codeword arriving at a partition whose gates are all closed

@@ -1052,6 +1052,50 @@ module pvc_tb;
     reg_check(thresh_addr(1, 2));
   endtask
 
+  // a core reset that starts once a read has raised apb_pready, with a read or
+  // write queued behind it, so that the second access starts in the reset
+  task automatic apb_turnaround_case(bit write, realtime offset);
+    apb_result_t first;
+    apb_result_t second;
+    apb_result_t after;
+    logic [31:0] previous = thresh_word(291, 801);
+    logic [31:0] written = thresh_word(77, 555);
+    string       kind = write ? "write" : "read";
+
+    reg_write(thresh_addr(0, 0), previous);
+    config_settle();
+    env.apb_requests.push_back({1'b0, thresh_addr(0, 0), 32'd0});
+    env.apb_requests.push_back({write, thresh_addr(0, 0), written});
+    fork
+      begin
+        apb_wait(first);
+        apb_wait(second);
+      end
+      begin
+        @(posedge apb_pready);
+        #(offset);
+        rst_n = 1'b0;
+        repeat (40) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    tick(48);
+
+    if (!first.completed || (first.error ? first.data !== '0 : first.data !== previous))
+      env.fail($sformatf("apb read with a core reset %0.1f ns after its apb_pready: completed %b pslverr %b data %h",
+                         offset / 1ns, first.completed, first.error, first.data));
+    if (!second.completed || !second.error || second.data !== '0)
+      env.fail($sformatf("apb %s started in a core reset: completed %b pslverr %b data %h",
+                         kind, second.completed, second.error, second.data));
+
+    apb_access(1'b0, thresh_addr(0, 0), '0, after);
+    if (after.error || after.data !== THRESH_RESET)
+      env.fail($sformatf("after a core reset between two apb accesses: THRESH %h pslverr %b", after.data,
+                         after.error));
+    env.register_written(thresh_addr(0, 0), after.data);
+  endtask
+
   // register reads beside the traffic
   // an access that meets a core reset may end with pslverr
   bit background_on;
@@ -1187,6 +1231,13 @@ module pvc_tb;
         apb_sweep_case(1'(write), edge_index, 1.7ns);
         apb_sweep_case(1'(write), edge_index, 6.9ns);
       end
+
+    // a core reset between two back-to-back accesses
+    for (int write = 0; write < 2; write++) begin
+      apb_turnaround_case(1'(write), 0.4ns);
+      apb_turnaround_case(1'(write), 3.3ns);
+      apb_turnaround_case(1'(write), 6.6ns);
+    end
 
     // a core reset that meets no slot event, with slots READY, VERIFYING and done
     env.act_ready_percent = 0;
