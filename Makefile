@@ -73,7 +73,7 @@ part_layout = mkdir -p $(PART) && RESULTS_DIR=$(PART) NETLIST=$(PART)/synth/pvc_
   $(call check_layout_log,$(PART)/$(1).log)
 
 $(PART)/floorplan.stamp: $(PART)/synth/pvc_part.v FORCE
-	@$(call stamp,$@,$< constraints/pvc_part/func.sdc flow/common/setup.tcl flow/common/extract.tcl flow/common/pdn.tcl flow/common/scan.tcl flow/pvc_part/setup.tcl flow/pvc_part/floorplan.tcl,$(PNR_VERSION))
+	@$(call stamp,$@,$< constraints/pvc_part/func.sdc flow/common/setup.tcl flow/common/extract.tcl flow/common/pdn.tcl flow/common/scan.tcl flow/pvc_part/setup.tcl flow/pvc_part/floorplan.tcl flow/common/pin_plan.tcl flow/pvc_part/pin_plan.txt,$(PNR_VERSION))
 
 $(PART)/floorplan.odb: $(PART)/floorplan.stamp
 	$(call part_layout,floorplan)
@@ -308,14 +308,65 @@ prove-fill-depth-bad:
 check-floorplan: $(PART)/place.odb
 	CHECK_DB=$(PART)/place.odb RESULTS_DIR=$(PART) $(call layout,scripts/check_floorplan.tcl,$(PART)/check_floorplan.log)
 
-check-floorplan-bad: $(PART)/synth/pvc_part.v
+# A floorplan at 60% utilization is a new outline, so its pins come from the
+# pin placer and a plan of its own. The placed partition, held to a plan with
+# one pin moved by a track, fails the pin rule.
+check-floorplan-bad: $(PART)/synth/pvc_part.v $(PART)/place.odb
 	rm -rf $(BUILD)/pvc_part_bad && mkdir -p $(BUILD)/pvc_part_bad
-	RESULTS_DIR=$(BUILD)/pvc_part_bad NETLIST=$(PART)/synth/pvc_part.v UTILIZATION=0.60 \
+	RESULTS_DIR=$(BUILD)/pvc_part_bad NETLIST=$(PART)/synth/pvc_part.v UTILIZATION=0.60 PIN_PLACER=1 \
 	  $(call layout,flow/pvc_part/floorplan.tcl,$(BUILD)/pvc_part_bad/floorplan.log) > /dev/null
-	if CHECK_DB=$(BUILD)/pvc_part_bad/floorplan.odb RESULTS_DIR=$(BUILD)/pvc_part_bad \
+	python3 scripts/pin_plan.py $(BUILD)/pvc_part_bad/floorplan.def --source "the floorplan at 60% utilization" \
+	  > $(BUILD)/pvc_part_bad/pin_plan.txt
+	if CHECK_DB=$(BUILD)/pvc_part_bad/floorplan.odb RESULTS_DIR=$(BUILD)/pvc_part_bad PIN_PLAN=$(BUILD)/pvc_part_bad/pin_plan.txt \
 	  $(call layout,scripts/check_floorplan.tcl,$(BUILD)/pvc_part_bad/check_floorplan.log); then \
 	  echo "the check passed a floorplan at 60% utilization"; exit 1; fi
 	grep -q '^FAIL utilization' $(BUILD)/pvc_part_bad/check_floorplan.log
+	grep -q '^PASS pin_plan' $(BUILD)/pvc_part_bad/check_floorplan.log
+	python3 tests/cases/pin_plan/bad_plans.py flow/pvc_part/pin_plan.txt $(BUILD)/pvc_part_bad moved
+	if CHECK_DB=$(PART)/place.odb RESULTS_DIR=$(BUILD)/pvc_part_bad PIN_PLAN=$(BUILD)/pvc_part_bad/moved.txt \
+	  $(call layout,scripts/check_floorplan.tcl,$(BUILD)/pvc_part_bad/check_moved.log); then \
+	  echo "the check passed a pin one track off its plan"; exit 1; fi
+	grep -E '^FAIL pin_plan' $(BUILD)/pvc_part_bad/check_moved.log
+
+# Bad pin plans stop the floorplan stage: a port without a row, a row without
+# a port, and rows off their edge, off the die and off the routing grid.
+PIN_PLAN_FAULTS := missing extra edge die grid
+.PHONY: check-pin-plan-bad
+check-pin-plan-bad: $(PART)/synth/pvc_part.v
+	@rm -rf $(BUILD)/pin_plan_bad && mkdir -p $(BUILD)/pin_plan_bad
+	@python3 tests/cases/pin_plan/bad_plans.py flow/pvc_part/pin_plan.txt $(BUILD)/pin_plan_bad $(PIN_PLAN_FAULTS)
+	@status=0; for fault in $(PIN_PLAN_FAULTS); do \
+	  mkdir -p $(BUILD)/pin_plan_bad/$$fault; \
+	  if RESULTS_DIR=$(BUILD)/pin_plan_bad/$$fault NETLIST=$(PART)/synth/pvc_part.v PIN_PLAN=$(BUILD)/pin_plan_bad/$$fault.txt \
+	    $(call layout,flow/pvc_part/floorplan.tcl,$(BUILD)/pin_plan_bad/$$fault/floorplan.log) > /dev/null; then \
+	    echo "FAIL $$fault: the floorplan stage took the plan"; status=1; continue; fi; \
+	  expected=$$(sed -n 's/^# expect: //p' $(BUILD)/pin_plan_bad/$$fault.txt); \
+	  if grep -q "^pin plan: .*$$expected" $(BUILD)/pin_plan_bad/$$fault/floorplan.log; then \
+	    echo "PASS $$fault: $$(grep -m1 "^pin plan: .*$$expected" $(BUILD)/pin_plan_bad/$$fault/floorplan.log)"; \
+	  else echo "FAIL $$fault: the stage stopped, but not on \"$$expected\""; status=1; fi; \
+	done; exit $$status
+
+# A new plan for a derivative or a new outline, from the pin placer and the
+# current netlist: build/pin_plan/LEVEL.txt. Nothing in make signoff calls it;
+# a plan is taken by copying it over flow/LEVEL/pin_plan.txt.
+.PHONY: pin-plan pin-plan-part pin-plan-top
+pin-plan: pin-plan-part pin-plan-top
+
+pin-plan-part: $(PART)/synth/pvc_part.v
+	rm -rf $(BUILD)/pin_plan/pvc_part && mkdir -p $(BUILD)/pin_plan/pvc_part
+	RESULTS_DIR=$(BUILD)/pin_plan/pvc_part NETLIST=$(PART)/synth/pvc_part.v PIN_PLACER=1 \
+	  $(call layout,flow/pvc_part/floorplan.tcl,$(BUILD)/pin_plan/pvc_part/floorplan.log) > /dev/null
+	python3 scripts/pin_plan.py $(BUILD)/pin_plan/pvc_part/floorplan.def \
+	  --source "the pin placer on the partition netlist $$(sha256sum $(PART)/synth/pvc_part.v | cut -c1-16)" \
+	  > $(BUILD)/pin_plan/pvc_part.txt
+
+pin-plan-top: $(TOP)/synth/pvc_top.v $(PART_LEF)
+	rm -rf $(BUILD)/pin_plan/pvc_top && mkdir -p $(BUILD)/pin_plan/pvc_top/reports
+	TOP_NETLIST=$(TOP)/synth/pvc_top.v TOP_SDC=$(TOP_SDC) TOP_OUT=$(BUILD)/pin_plan/pvc_top PIN_PLACER=1 \
+	  $(call layout,flow/pvc_top/floorplan.tcl,$(BUILD)/pin_plan/pvc_top/floorplan.log) > /dev/null
+	python3 scripts/pin_plan.py $(BUILD)/pin_plan/pvc_top/floorplan.def \
+	  --source "the pin placer on the top netlist $$(sha256sum $(TOP)/synth/pvc_top.v | cut -c1-16) and partition abstract $$(sha256sum $(PART_LEF) | cut -c1-16)" \
+	  > $(BUILD)/pin_plan/pvc_top.txt
 
 # picture of the placed partition
 .PHONY: picture
@@ -338,7 +389,7 @@ early-top: $(BUILD)/pvc_top/synth/pvc_top.v
 # the sign-off function checks build nothing, so they run beside the layout
 # chain, whose steps share build folders and so run one after another
 CI_BESIDE := ci-part-design ci-top-design ci-model
-CI_CHAIN := ci-place ci-equiv ci-early-part ci-early-top ci-check-floorplan ci-check-floorplan-bad ci-stats
+CI_CHAIN := ci-place ci-equiv ci-early-part ci-early-top ci-check-floorplan ci-check-floorplan-bad ci-check-pin-plan-bad ci-stats
 CI_CHECKS := $(CI_BESIDE) $(CI_CHAIN)
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
@@ -354,6 +405,7 @@ ci-early-part: early-part
 ci-early-top: early-top
 ci-check-floorplan: check-floorplan
 ci-check-floorplan-bad: check-floorplan-bad
+ci-check-pin-plan-bad: check-pin-plan-bad
 ci-stats: place-stats
 
 ci_one = start=$$(date +%s); \

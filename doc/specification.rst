@@ -703,6 +703,17 @@ edge the remaining 310, with ``clk`` within 5 um of its centre. The supply pins
 are the M6 straps. Taps are placed every 25 um in each row, inside the kit's
 30 um rule.
 
+The pins stand where the partition's pin plan puts them
+(``flow/pvc_part/pin_plan.txt``), which gives each signal port one row with
+its layer and rectangle. The floorplan stage places every port at its row, and
+stops on a port without a row, a row without a port, or a rectangle that lies
+off the die, off its planned edge or between the tracks of its layer. A
+netlist change therefore moves no pin. The plan holds release 1.3's pins and
+was written from that release's layout by ``scripts/pin_plan.py``. For a
+derivative or a new outline, ``make pin-plan`` places the pins of the current
+netlist by the pin placer under the edge rules above and writes a new plan
+into the build folder. The build itself reads only the committed plan.
+
 The size is recomputed from the netlist at every run and fixed at RTL freeze:
 
 #. The pair channel is 24 um wide. After the keep-outs it leaves 20 um of rows,
@@ -792,6 +803,11 @@ nodes over the channels between partitions 1 and 2 and between 5 and 6, near
 the quarter points of the block. No wire between two registers therefore spans
 more than a quarter of the block. The APB and test ports enter on M4 at the
 west edge beside the strip, and the ``pclk`` side of the APB bridge sits there.
+
+The top's ports come from its own pin plan (``flow/pvc_top/pin_plan.txt``),
+which also holds release 1.3's ports. Besides the rules of the partition's
+plan, the floorplan stage holds every ``rd_*`` row to the partition pin that
+the port drives and stops where a port is not straight below its pin.
 
 Placement holds the registers of each tree node in a region 40 um wide over its
 channel, and the centre logic in regions beside its ports, during global

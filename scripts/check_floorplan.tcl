@@ -173,6 +173,33 @@ foreach bterm [$block getBTerms] {
 verdict pins [expr {[llength $misplaced] == 0}] \
   "[llength [lsort -unique $misplaced]] pins off their edge, half or layer [lrange [lsort -unique $misplaced] 0 4]"
 
+# every signal pin exactly at its row of the pin plan
+source flow/common/pin_plan.tcl
+set plan {}
+foreach row [read_pin_plan $pin_plan] {
+  lassign $row name layer x1 y1 x2 y2
+  dict set plan $name [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $micron)} }]]
+}
+set differ {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {![dict exists $plan $name] || $shapes ne [list [dict get $plan $name]]} {
+    lappend differ $name
+  }
+  dict unset plan $name
+}
+verdict pin_plan [expr {[llength $differ] == 0 && [dict size $plan] == 0}] \
+  "[llength $differ] pins off their rows [lrange $differ 0 4], [dict size $plan] rows without a pin [lrange [dict keys $plan] 0 4]"
+
 # routing layers of the flow
 regexp {M(\d)-M(\d)} $signal_layers -> low high
 verdict layers [expr {"M$high" eq $target_top_layer && $pin_layer_power eq $target_top_layer}] \

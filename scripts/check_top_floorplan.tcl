@@ -186,6 +186,34 @@ foreach bterm [$block getBTerms] {
 set misplaced [lsort -unique $misplaced]
 verdict pins [expr {[llength $misplaced] == 0}] "[llength $misplaced] ports off their edge or partition [lrange $misplaced 0 4]"
 
+# every signal pin exactly at its row of the pin plan
+source flow/common/pin_plan.tcl
+set pin_plan [expr {[info exists ::env(PIN_PLAN)] ? $::env(PIN_PLAN) : "flow/pvc_top/pin_plan.txt"}]
+set plan {}
+foreach row [read_pin_plan $pin_plan] {
+  lassign $row name layer x1 y1 x2 y2
+  dict set plan $name [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $micron)} }]]
+}
+set differ {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {![dict exists $plan $name] || $shapes ne [list [dict get $plan $name]]} {
+    lappend differ $name
+  }
+  dict unset plan $name
+}
+verdict pin_plan [expr {[llength $differ] == 0 && [dict size $plan] == 0}] \
+  "[llength $differ] pins off their rows [lrange $differ 0 4], [dict size $plan] rows without a pin [lrange [dict keys $plan] 0 4]"
+
 # signal wires over a partition only on M7, apart from the drops to its pins
 set partition_level [[[ord::get_db_tech] findLayer $partition_layer] getRoutingLevel]
 set margin [expr {round($pin_margin * $micron)}]

@@ -93,34 +93,14 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 
 source flow/common/pdn.tcl
 
-# pins: each lane's read return under its half, everything else on the north edge
-set half [expr {$die_width / 2}]
-set lane_pins {{} {}}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {![regexp {^(rd_\w+)\[(\d+)\]$} $name -> bus index]} {
-    continue
-  }
-  set width 1
-  if {[dict exists {rd_data 32 rd_slot 3 rd_page 2} $bus]} {
-    set width [dict get {rd_data 32 rd_slot 3 rd_page 2} $bus]
-  }
-  set lane [expr {$index / $width}]
-  lset lane_pins $lane [concat [lindex $lane_pins $lane] [list $name]]
+# Pins stand where the pin plan puts them, so that a netlist change moves no
+# pin. A new outline takes a new plan from the pin placer (make pin-plan).
+source flow/common/pin_plan.tcl
+if {[info exists ::env(PIN_PLACER)]} {
+  source flow/pvc_part/pin_placer.tcl
+} else {
+  place_pin_plan $pin_plan {rd_* south * north}
 }
-set_io_pin_constraint -pin_names [lindex $lane_pins 0] -region bottom:0-$half
-set_io_pin_constraint -pin_names [lindex $lane_pins 1] -region bottom:$half-$die_width
-set_io_pin_constraint -pin_names clk -region top:[expr {$half - 5}]-[expr {$half + 5}]
-set north {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND} || [string match rd_* $name] || $name eq "clk"} {
-    continue
-  }
-  lappend north $name
-}
-set_io_pin_constraint -pin_names $north -region top:*
-place_pins -hor_layers M4 -ver_layers $pin_layer
 
 # scan flops in, and the inferred clock gates opened in test mode
 swap_scan_flops $scan_enable

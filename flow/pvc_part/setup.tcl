@@ -20,6 +20,7 @@ set macro_halo 2.0
 set signal_layers M2-M6
 set clock_layers M4-M6
 set pin_layer M5
+set pin_plan [expr {[info exists ::env(PIN_PLAN)] ? $::env(PIN_PLAN) : "flow/pvc_part/pin_plan.txt"}]
 
 # power grid
 set rail_width 0.018

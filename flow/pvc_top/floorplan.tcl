@@ -74,32 +74,38 @@ foreach row [$block getRows] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 0 -halo_width_y 0
 
-# read-return ports straight below their partition pins
+# Read-return ports stand straight below their partition pins, at the x of
+# the pin that each one drives.
+set below {}
 foreach port [get_ports rd_*] {
   set name [get_full_name $port]
   set bterm [$block findBTerm $name]
   foreach iterm [[$bterm getNet] getITerms] {
     if {[[$iterm getInst] getMaster] eq $part_master} {
-      set x [microns [lindex [$iterm getAvgXY] 1]]
+      dict set below $name [microns [lindex [$iterm getAvgXY] 1]]
     }
   }
-  place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
 }
 
-# Fill ports just west of the north centre, record ports just east of it,
-# queues, clock and reset between them. APB and test ports enter the west
-# edge beside the strip.
-set centre [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [get_ports fill_*] \
-  -region [format "top:%.3f-%.3f" [expr {$centre - 60}] [expr {$centre - 6}]]
-set_io_pin_constraint -pin_names [get_ports {act_* rel_* clk rst_n}] \
-  -region [format "top:%.3f-%.3f" [expr {$centre - 6}] [expr {$centre + 6}]]
-set_io_pin_constraint -pin_names [get_ports rec_*] \
-  -region [format "top:%.3f-%.3f" [expr {$centre + 6}] [expr {$centre + 60}]]
-set west_ports [get_ports {pclk presetn apb_* scan_* test_mode}]
-set_io_pin_constraint -pin_names $west_ports \
-  -region [format "left:%.3f-%.3f" $strip_y [expr {$die_height - $core_margin}]]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
+# Ports stand where the pin plan puts them. A new outline takes a new plan
+# from the pin placer (make pin-plan).
+source flow/common/pin_plan.tcl
+if {[info exists ::env(PIN_PLACER)]} {
+  source flow/pvc_top/pin_placer.tcl
+} else {
+  place_pin_plan $pin_plan {rd_* south {fill_*} north {act_*} north {rel_*} north clk north rst_n north \
+    {rec_*} north pclk west presetn west {apb_*} west {scan_*} west test_mode west}
+}
+set off {}
+dict for {name x} $below {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  if {abs([microns [$box xCenter]] - $x) > 1e-6} {
+    lappend off $name
+  }
+}
+if {[llength $off]} {
+  error "floorplan: [llength $off] read-return ports not straight below their partition pins: [lrange $off 0 4]"
+}
 
 # scan flops in, and the inferred clock gates opened in test mode
 swap_scan_flops $scan_enable

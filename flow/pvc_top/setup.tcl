@@ -3,6 +3,7 @@ source flow/common/setup.tcl
 set platform $::env(PLATFORM_DIR)
 set sdc $::env(TOP_SDC)
 set results $::env(TOP_OUT)
+set pin_plan [expr {[info exists ::env(PIN_PLAN)] ? $::env(PIN_PLAN) : "flow/pvc_top/pin_plan.txt"}]
 
 # the partition's abstract, and its timing view at each corner of the session
 read_lef $::env(PART_LEF)

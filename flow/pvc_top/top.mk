@@ -27,7 +27,7 @@ $(TOP)/synth/pvc_top.v: $(TOP)/synth.stamp
 
 # floorplan: die, partitions, rows, taps, pins
 $(TOP)/floorplan.stamp: $(TOP)/synth/pvc_top.v $(PART_LEF) FORCE
-	@$(call stamp,$@,$(filter-out FORCE,$^) $(TOP_SDC) $(TOP_SETUP) flow/common/scan.tcl flow/pvc_top/floorplan.tcl,$(PNR_VERSION))
+	@$(call stamp,$@,$(filter-out FORCE,$^) $(TOP_SDC) $(TOP_SETUP) flow/common/scan.tcl flow/pvc_top/floorplan.tcl flow/common/pin_plan.tcl flow/pvc_top/pin_plan.txt,$(PNR_VERSION))
 
 $(TOP_LAYOUT)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(call top_layout,floorplan)
@@ -137,3 +137,17 @@ top-signoff: $(TOP)/final.def $(TOP)/final.gds
 
 top-signoff-timing: $(TOP)/final.def
 	signoff run signoff/pvc_top.toml -j 4 --only slack,electrical,clocks --out $(BUILD)/signoff/pvc_top-timing
+
+# A top plan with one read-return port a track off its partition pin stops
+# the floorplan stage.
+.PHONY: check-top-pin-plan-bad
+check-top-pin-plan-bad: $(TOP)/synth/pvc_top.v $(PART_LEF)
+	@rm -rf $(BUILD)/pin_plan_bad/top && mkdir -p $(BUILD)/pin_plan_bad/top/reports
+	@awk '!done && $$1 ~ /^rd_valid/ { $$3 = sprintf("%.3f", $$3 + 0.048); $$5 = sprintf("%.3f", $$5 + 0.048); done = 1; print "# moved: " $$1 } { print }' \
+	  flow/pvc_top/pin_plan.txt > $(BUILD)/pin_plan_bad/top/moved.txt
+	@if TOP_NETLIST=$(TOP)/synth/pvc_top.v TOP_SDC=$(TOP_SDC) TOP_OUT=$(BUILD)/pin_plan_bad/top PIN_PLAN=$(BUILD)/pin_plan_bad/top/moved.txt \
+	  $(call layout,flow/pvc_top/floorplan.tcl,$(BUILD)/pin_plan_bad/top/floorplan.log) > /dev/null; then \
+	  echo "FAIL the floorplan stage took a read-return port off its partition pin"; exit 1; fi
+	@grep -m1 "^# moved" $(BUILD)/pin_plan_bad/top/moved.txt
+	@grep -E "read-return ports not straight below" $(BUILD)/pin_plan_bad/top/floorplan.log | grep -v "^\s*error" | head -1
+
