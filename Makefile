@@ -518,6 +518,12 @@ check-flat-timing-bad:
 	@if python3 scripts/flat_timing_verdict.py $(OWN)/flat_bad/SS_func.result; then \
 	  echo "the check passed a 400 ps clock"; exit 1; fi
 
+# the partition's clock tree by buffers, levels and sinks, for the records
+.PHONY: clock-tree-stats
+clock-tree-stats: $(PART)/final.odb
+	@CHECK_DB=$(PART)/final.odb $(call layout,scripts/clock_tree_stats.tcl,$(PART)/clock_tree_stats.log) | \
+	  grep -E '^(clock|sinks|buffer|register|nets)'
+
 check-clock-tree:
 	@mkdir -p $(OWN)/clock
 	@$(call flat_inputs,FF) CLOCK_RESULT=$(OWN)/clock/clock_FF.result \
