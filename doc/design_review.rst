@@ -7,7 +7,8 @@ Each fault was fixed in the plan, and each row names the testbench run, model
 test or flow run that covers it. The review of release 1.3's change, in which
 a saturated count relocates whatever the check mask, found rows 18 to 22, and
 the review of release 1.4, which carries that rule in the RTL and lays both
-levels out again, found rows 23 to 27.
+levels out again, found rows 23 to 27. A review of the release 1.4 trials
+found rows 28 to 30.
 
 .. list-table::
    :header-rows: 1
@@ -286,6 +287,34 @@ levels out again, found rows 23 to 27.
        candidate build of the release commit writes the spare maps, and the
        release build is of the commit that holds them.
      - release-1.3-views, ``rebuilt`` at both levels in the release build
+   * - 28
+     - The pin placer runs in every build, so any netlist change moves the
+       block's pins: trial 1 moved 384 of the partition's 448 pin shapes and
+       915 of the top's 2,393 with no port changed.
+     - serious
+     - A pin plan per level, written from release 1.3's layout, is read by
+       the floorplan stage, which stops on a table that leaves a port out,
+       names a missing port or puts a pin off its edge, the die or the
+       tracks. The pin placer only writes new plans (``make pin-plan``).
+     - ``check-pin-plan-bad`` and ``check-floorplan-bad`` in CI,
+       ``check-top-pin-plan-bad``, the floorplan checks' ``pin_plan`` rule,
+       and the LEF checksums against release 1.3 (pin-plan-1)
+   * - 29
+     - Trial 2's thinnest figures have no cause on record: the hierarchy's
+       insertion 2.4 ps inside its limit, the top's hold at +1.5 ps (release
+       1.3: +21.4 ps), and a partition tree 60 buffers larger from a
+       one-line change.
+     - moderate
+     - The causes are read from the reports into the records, and no setting
+       is loosened.
+     - pin-plan-1, and the release build's own checks and sign-off
+   * - 30
+     - The Specification gives 13 entries for macro 1's fill-sink queue where
+       the proof gives one.
+     - minor
+     - The Specification takes the proved bound and its derivation.
+     - ``make prove-fill-depth`` and ``check-fill-depth`` on the release
+       build
 
 Both levels are judged by one ``make signoff`` from a clean checkout (runs
 pvc_part-signoff-6 and pvc_top-signoff-5), which closes the shares of rows 9

@@ -71,6 +71,10 @@ and west edges. The positions below are the centres on the final layout of
 pvc_top-signoff-7, in um from the die's south-west corner. The exact shapes are
 in the abstract.
 
+The pins of both levels are placed from committed pin plans, which hold
+release 1.3's pins (Specification, section "Floorplan"). A revision that
+changes no port therefore keeps every pin shape, and the abstract with it.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 8 42 40

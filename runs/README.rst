@@ -666,3 +666,11 @@ clock tree is built they are taken with ideal clocks.
      - 0
      - 0
      - die 25,965 and 290,000, cells 5,783
+   * - pin-plan-1
+     - both levels laid out with the pin plans (flow of bd91911): pins and LEF equal release 1.3's; timing-only sign-off
+     - +32.2, +12.3
+     - 0
+     - +15.2, +14.2 (FF)
+     - not read
+     - not read
+     - die 25,965 and 290,000
