@@ -1475,29 +1475,61 @@ records and entries. The partition's sign-off uses the same testbench with
 
 Sign-off is the ``signoff`` command at each level, configured in
 signoff/pvc_part.toml and signoff/pvc_top.toml, each of which includes the
-locked limits of its level. ``make signoff`` will rebuild both levels from a
-clean checkout to GDS and run the command. The Makefile has no such target
-yet, because neither level is routed. Scripts of the project cover what the command does not
-measure:
+locked limits of its level. ``make signoff`` builds both levels from a clean
+checkout to GDS, runs the command at the partition and at the top, and then
+runs the project's own checks, which cover what the command does not
+measure. Each check prints one PASS or FAIL line, and ``make signoff`` fails
+if either level or any check fails.
 
-* A scan shift simulation through every chain.
-* A short four-state reset simulation, in which no control output is unknown
-  after reset.
-* Flat timing across the hierarchy, and clock insertion and skew from the
-  top's ``clk`` port.
-* Utilization, keep-outs, pin sides, macro orientation, chains and routing
-  layers against this floorplan (the floorplan check).
-* The share of gated flops, and the share of SLVT cells (35% of cells at most).
-* The power ratios at SS from the activity of the testbench (idle at most 15%
-  and ``partial`` at most 40% of full-load standard-cell power), and no SRAM
-  enable in an idle partition during ``partial``.
-* The depth of every fill-sink queue in all testbench runs, against the
-  figures in section "Throughput" (``make check-fill-depth``).
+.. list-table:: Own checks of ``make signoff``
+   :header-rows: 1
+   :widths: 24 76
 
-So far only the floorplan check (``make check-floorplan``) and the shares of
-gated flops and SLVT cells (``make synth-stats``, ``make place-stats``) exist,
-and they run on the partition only. Each miss that is still open stands in
-signoff/pending with its figure.
+   * - target
+     - what it checks
+   * - ``check-flat-timing``
+     - setup and hold across the flat hierarchy at SS and FF in both modes,
+       on the netlists and extractions of the two sign-off runs
+   * - ``check-clock-tree``
+     - clock insertion and skew of each partition from its pin, and of the
+       hierarchy from the top's ``clk`` port
+   * - ``check-scan-shift``
+     - a scan shift simulation through the 4 chains of the partition and the
+       36 of the top, on the routed netlists
+   * - ``check-reset-x``
+     - a short four-state reset simulation of the RTL and the routed netlists
+       of both levels, in which no control output is unknown after reset
+   * - ``check-floorplan-final``
+     - utilization, keep-outs, pin sides, macro orientation, chains and
+       routing layers against this floorplan, on both routed levels
+   * - ``check-gating``
+     - the share of flops behind a clock gate, 92% at least
+   * - ``check-slvt``
+     - the share of SLVT cells, 35% at most
+   * - ``check-power``
+     - the power ratios at SS from the activity of the testbench on the routed
+       netlists (idle at most 15% and ``partial`` at most 40% of full-load
+       standard-cell power), and no SRAM enable in an idle partition during
+       ``partial``
+   * - ``check-gate-windows``
+     - every clock gate of the top closed in each idle window of the ``idle``
+       and ``gated`` runs, and open for the first transfer after it
+   * - ``check-fill-depth``
+     - the depth of every fill-sink queue in all testbench runs, against the
+       figures in section "Throughput"
+   * - ``check-views``
+     - the LEF and Liberty views of both levels against their layouts, and
+       their timing at most 5 ps optimistic against the flat netlists, alone
+       and with the partition's views in the top
+
+Each check has a twin, named with ``-bad``, that gives it a known fault and
+must see it fail, and that runs outside ``make signoff``. CI runs the floorplan check on
+the placed partition (``make check-floorplan`` and
+``make check-floorplan-bad``) and the shares of gated flops and SLVT cells on
+its placed netlist (``make place-stats``). The proofs ``make
+prove-lane-index``, ``make prove-verifying-state`` and ``make
+prove-fill-depth`` run outside CI and ``make signoff``. Each miss that is
+still open stands in signoff/pending with its figure.
 
 Mutants that no port shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
