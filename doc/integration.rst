@@ -32,7 +32,9 @@ chip:
 * The partition's GDS, netlist, SPEF and Liberty views change, and so does the
   top's GDS, which merges the partition's. ``make saturated-views`` on a
   checkout of release 1.3's commit writes them into
-  ``build/eco/saturated_relocate/views``.
+  ``build/eco/saturated_relocate/views``, and then stops with an error at its
+  last step, the copy of the top's spare map, which is release 1.2's and
+  stands in ``handoff/``.
 * The partition's LEF and pins, and the top's LEF, pins, netlist, layout and
   bump map, do not change.
 * The partition's spare map among the change's views gains a last column that
