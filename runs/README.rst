@@ -674,3 +674,11 @@ clock tree is built they are taken with ideal clocks.
      - not read
      - not read
      - die 25,965 and 290,000
+   * - fill-depth-1
+     - proof of the lane's fetch rules (k-induction, 1,620 s) and of the macro 1 fill-sink queue bound of one entry on the partition (PDR, 30 s), and its three bad copies, dee7702
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read
