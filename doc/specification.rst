@@ -244,13 +244,13 @@ macros, and only packets of one beat, which write word 0 alone, load the
 macro 0 queue faster than that. With such packets the queue grows until the
 top has no credit left for the partition.
 
-The depth that a queue can reach follows from the credit loop. Every entry
-that moved into a write request in the last seven cycles is still a credit or
-a beat on its way back, and an entry moves up in every cycle in which no lane
-holds the macro. A queue therefore holds at most 16 less the cycles of the
-last seven in which the lanes left its macro free. The lanes hold a macro in
-a cycle in which one of them is granted it, and one lane is granted a macro in
-at most three cycles of any seven:
+The depth that the macro 0 queue can reach follows from the credit loop.
+Every entry that moved into a write request in the last seven cycles is still
+a credit or a beat on its way back, and an entry moves up in every cycle in
+which no lane holds the macro. A queue therefore holds at most 16 less the
+cycles of the last seven in which the lanes left its macro free. The lanes
+hold a macro in a cycle in which one of them is granted it, and one lane is
+granted macro 0 in at most three cycles of any seven:
 
 * A lane asks again at the earliest two cycles after its previous grant, and
   holds at most two words that its compare has not yet used.
@@ -260,21 +260,61 @@ at most three cycles of any seven:
   cycles apart, because each end waits until the record has taken the
   previous result, so the second of these words is used in cycle t + 6 at the
   earliest and the fourth cannot be asked for in cycle t + 5.
-* A lane's requests for macro 1 are at least four cycles apart, since a word 1
-  is always followed by a word of macro 0, so one lane holds macro 1 in at most
-  two cycles of seven.
 
-With two lanes, the macro 0 queue holds at most 15 entries and the macro 1
-queue at most 13. No legal traffic fills a queue, and the sink never drops a
-beat. The macro 0 figure is reached when both lanes start one-beat codewords
-in the same cycle, from idle, while the sink is backed up: the queue then
-stands at 9, since one credit or beat is in each of the seven cycles of the
-loop, and the lanes hold the macro in six of the next seven cycles. The
-``backlog`` run does this and reaches 15 entries in the macro 0 queue (12 in
-its steady backlog) and 1 in the macro 1 queue. ``make check-fill-depth``
-binds a checker into every fill sink and asserts both figures, and that no
-beat is pushed into a full queue or allocated without a free entry, in all
-twelve testbench runs.
+With two lanes the macro 0 queue therefore holds at most 15 entries. The
+figure is reached when both lanes start one-beat codewords in the same cycle,
+from idle, while the sink is backed up: the queue then stands at 9, since one
+credit or beat is in each of the seven cycles of the loop, and the lanes hold
+the macro in six of the next seven cycles. The ``backlog`` run does this and
+reaches 15 entries (12 in its steady backlog). The figure of 15 is derived
+and measured, but it is not proved.
+
+The macro 1 queue holds at most one entry, because the lanes never keep fill
+out of macro 1 long enough for a second entry to queue behind the first:
+
+* The macro 1 queue takes the odd words of a packet. The beat after an odd
+  word is the next even word or the first beat of the next packet, so entries
+  arrive at least two cycles apart.
+* An entry that arrives in cycle t can have a second queued behind it only
+  if the write to macro 1 is refused in cycles t + 1 and t + 2, and also in
+  cycle t or t - 1, since otherwise the write request is empty in cycle t + 1
+  and the entry moves up. A write is refused only in a cycle in which a lane
+  asks for its macro, so a second entry needs the lanes to ask for macro 1
+  in three cycles of four.
+* A lane loads a word only when all three banks have granted its previous
+  one, and never loads two words of macro 1 in a row. After its last grant
+  for a word of macro 1, a word of macro 0 must be loaded, asked for and
+  granted first, so the lane does not ask for macro 1 in the next three
+  cycles.
+* Where both lanes ask for one macro, the bank grants one and then the
+  other, and the lane that was granted does not ask again in the next cycle.
+  A lane therefore asks for macro 1 in at most two consecutive cycles, and in
+  two only when the other lane's request starts in the same cycle.
+
+Each lane makes at most one request for macro 1 in any four cycles, so the
+two lanes together ask for macro 1, in any bank, in at most two cycles of any
+four. The ``workload`` and ``backlog`` runs reach the one entry.
+
+``make prove-fill-depth`` proves the macro 1 bound in two tasks of SymbiYosys.
+The ``lane`` task proves three fetch rules by k-induction on one lane, with
+every input free and the lane behind a clock gate whose enable is free: the
+lane loads no word while a bank request is pending, it is busy in every cycle
+in which it loads or asks, so that its clock gate passes the edges that clear
+a granted request, and it loads a word of macro 1 only after a word of
+macro 0. The ``part`` task proves by PDR on the whole partition that the
+macro 1 queue never holds more than one entry after the first reset. In that
+task every input of the partition and the macros' read data are free, and
+each lane's decision to load and the word that it loads are cut free and
+held only to the three rules. The design's own clock gates and the rest of
+both lanes stay in place. ``make prove-fill-depth-bad`` must give a
+counterexample for a lane whose new word overtakes its fetch queue, for a
+bank that holds fill back while a lane asks for either macro, and for a limit
+of 0 entries. Run fill-depth-1 records both targets.
+
+``make check-fill-depth`` binds a checker into every fill sink and asserts
+15 entries for macro 0 and 1 for macro 1, and that no beat is pushed into a
+full queue or allocated without a free entry, in all twelve testbench runs.
+No legal traffic fills a queue, and the sink never drops a beat.
 
 The read-return buffer of each lane (``RB_DEPTH`` beats) absorbs the cycles in
 which the compare waits for its words. ``rd_ready`` is registered and falls
