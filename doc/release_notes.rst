@@ -294,9 +294,9 @@ Open in release 1.2
   It was spent on clock power: a tree held to 30 ps of skew gave +39 ps but
   cost 0.7 mW a copy (pvc_part-clock-2).
 * The open items of release 1.0 on the fill-sink depth of macro 1 (the bench
-  reaches 1 of its 13 entries) and the surviving mutants (top 11, 26, 98;
-  partition 9, 94, 99, 100, 110, 111) stand unchanged, as the RTL and the
-  testbench are unchanged.
+  reaches 1 of the 13 entries then derived) and the surviving mutants (top
+  11, 26, 98; partition 9, 94, 99, 100, 110, 111) stand unchanged, as the RTL
+  and the testbench are unchanged.
 
 Release 1.2 keeps every estimate of release 1.0. Releases 1.1 and 1.0 stay
 buildable from commits de71ae4 and 6b08dba with ``make signoff`` on a clean
@@ -523,8 +523,10 @@ Open
 * The 65 ps optimism on the reset-to-ready path that pvc_top-route-3 reported
   is not confirmed on this layout, where the view is 10.2 ps slower than flat
   on that path in the top (views-1).
-* Legal traffic fills the macro 1 fill-sink queue to at most 13 of its 16
-  entries (Specification, "Throughput"); the testbench reaches 1 there.
+* The Specification of this release derives that legal traffic fills the
+  macro 1 fill-sink queue to at most 13 of its 16 entries, and the testbench
+  reaches 1 there. Later commits prove a bound of one entry (Specification,
+  section "Throughput").
 * Surviving mutants: clock-gate enable terms that change no output (top 11,
   partition 9 and 94), the APB armed flag (top 26), which only a core reset
   shorter than the 40-cycle minimum exercises, and control mutants that no
