@@ -1578,8 +1578,9 @@ Sign-off's mutant check on release 1.4's RTL leaves nine mutants that no
 testbench run catches, six in the partition's draw and three in the top's.
 None of them changes a port under traffic that Interface allows. Two are the
 same change in two slots of the slot table, and ``make prove-verifying-state``
-proves it equal to the design at the slot table's ports. The others stay
-listed with the reason below.
+proves it equal to the design at the slot table's ports. A third changes a
+place of the macro 1 fill queue that ``make prove-fill-depth`` proves is
+never used. The others stay listed with the reason below.
 
 .. list-table::
    :header-rows: 1
@@ -1630,12 +1631,10 @@ listed with the reason below.
      - survivor
    * - partition 110
      - place 5 of the macro 1 fill queue never loads
-     - The place is used only when the queue holds six entries. Fill brings
-       at most one macro 1 beat in two cycles, and the lanes hold the macro
-       in at most half of the cycles, since each asks for macro 1 at most once
-       in four (section "Throughput"). No run put more than one entry in that
-       queue (``make check-fill-depth``).
-     - survivor
+     - The place is used only when the queue holds six entries, and the
+       queue never holds more than one (section "Throughput"), so the mutant
+       behaves as the design.
+     - proved unused (fill-depth-1)
    * - partition 111
      - the record unit no longer sends an older lane 1 result first
      - Only the order between the records of the two lanes changes, which
