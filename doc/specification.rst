@@ -1541,7 +1541,8 @@ if either level or any check fails.
        of both levels, in which no control output is unknown after reset
    * - ``check-floorplan-final``
      - utilization, keep-outs, pin sides, macro orientation, chains and
-       routing layers against this floorplan, on both routed levels
+       routing layers against this floorplan, and every pin against its
+       level's pin plan, on both routed levels
    * - ``check-gating``
      - the share of flops behind a clock gate, 92% at least
    * - ``check-slvt``
@@ -1563,11 +1564,12 @@ if either level or any check fails.
        and with the partition's views in the top
 
 Each check has a twin, named with ``-bad``, that gives it a known fault and
-must see it fail, and that runs outside ``make signoff``. CI runs the floorplan check on
-the placed partition (``make check-floorplan`` and
-``make check-floorplan-bad``) and the shares of gated flops and SLVT cells on
-its placed netlist (``make place-stats``). The proofs ``make
-prove-lane-index``, ``make prove-verifying-state`` and ``make
+must see it fail, and that runs outside ``make signoff``. CI runs the
+floorplan check on the placed partition (``make check-floorplan`` and
+``make check-floorplan-bad``), the bad pin plans that must stop the
+partition's floorplan stage (``make check-pin-plan-bad``) and the shares of
+gated flops and SLVT cells on its placed netlist (``make place-stats``). The
+proofs ``make prove-lane-index``, ``make prove-verifying-state`` and ``make
 prove-fill-depth`` run outside CI and ``make signoff``. Each miss that is
 still open stands in signoff/pending with its figure.
 
