@@ -706,8 +706,8 @@ through the east half, so both of its ends lie near the north pins.
      - 2,293, 2,293, 2,293 and 2,291 (9,170 in all)
      - pvc_part-place-1
    * - ``pvc_top``, own chains
-     - none yet, since the top's layout flow has no scan swap or stitch step so far
-     - pvc_top-place-1
+     - 1,453, 1,453 and 1,452 on ``clk``, and 120 on ``pclk`` (4,478 in all)
+     - release-1.4-trial-3 (chain trace of ``check-scan-shift``)
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 10 ns. The clock gates are open, and the SRAM chip enables are held low so that
@@ -1335,9 +1335,10 @@ partition and goes straight to its synchronizer.
      - 3 ns
 
 These budgets are those of the partition's constraints and of its sign-off
-configuration. They are not yet checked against the top's wires, because the
-partition has no timing view and the top's placement times no path through a
-partition pin (pvc_top-place-1).
+configuration. The top is laid out and signed off with the partition's timing
+views, so every path through a partition pin is timed there against the top's
+wires, and ``check-views`` compares the views with the flat netlists inside
+the top.
 
 Size
 ----
