@@ -244,13 +244,13 @@ macros, and only packets of one beat, which write word 0 alone, load the
 macro 0 queue faster than that. With such packets the queue grows until the
 top has no credit left for the partition.
 
-The depth that a queue can reach follows from the credit loop. Every entry
-that moved into a write request in the last seven cycles is still a credit or
-a beat on its way back, and an entry moves up in every cycle in which no lane
-holds the macro. A queue therefore holds at most 16 less the cycles of the
-last seven in which the lanes left its macro free. The lanes hold a macro in
-a cycle in which one of them is granted it, and one lane is granted a macro in
-at most three cycles of any seven:
+The depth that the macro 0 queue can reach follows from the credit loop.
+Every entry that moved into a write request in the last seven cycles is still
+a credit or a beat on its way back, and an entry moves up in every cycle in
+which no lane holds the macro. A queue therefore holds at most 16 less the
+cycles of the last seven in which the lanes left its macro free. The lanes
+hold a macro in a cycle in which one of them is granted it, and one lane is
+granted macro 0 in at most three cycles of any seven:
 
 * A lane asks again at the earliest two cycles after its previous grant, and
   holds at most two words that its compare has not yet used.
@@ -260,21 +260,61 @@ at most three cycles of any seven:
   cycles apart, because each end waits until the record has taken the
   previous result, so the second of these words is used in cycle t + 6 at the
   earliest and the fourth cannot be asked for in cycle t + 5.
-* A lane's requests for macro 1 are at least four cycles apart, since a word 1
-  is always followed by a word of macro 0, so one lane holds macro 1 in at most
-  two cycles of seven.
 
-With two lanes, the macro 0 queue holds at most 15 entries and the macro 1
-queue at most 13. No legal traffic fills a queue, and the sink never drops a
-beat. The macro 0 figure is reached when both lanes start one-beat codewords
-in the same cycle, from idle, while the sink is backed up: the queue then
-stands at 9, since one credit or beat is in each of the seven cycles of the
-loop, and the lanes hold the macro in six of the next seven cycles. The
-``backlog`` run does this and reaches 15 entries in the macro 0 queue (12 in
-its steady backlog) and 1 in the macro 1 queue. ``make check-fill-depth``
-binds a checker into every fill sink and asserts both figures, and that no
-beat is pushed into a full queue or allocated without a free entry, in all
-twelve testbench runs.
+With two lanes the macro 0 queue therefore holds at most 15 entries. The
+figure is reached when both lanes start one-beat codewords in the same cycle,
+from idle, while the sink is backed up: the queue then stands at 9, since one
+credit or beat is in each of the seven cycles of the loop, and the lanes hold
+the macro in six of the next seven cycles. The ``backlog`` run does this and
+reaches 15 entries (12 in its steady backlog). The figure of 15 is derived
+and measured, but it is not proved.
+
+The macro 1 queue holds at most one entry, because the lanes never keep fill
+out of macro 1 long enough for a second entry to queue behind the first:
+
+* The macro 1 queue takes the odd words of a packet. The beat after an odd
+  word is the next even word or the first beat of the next packet, so entries
+  arrive at least two cycles apart.
+* An entry that arrives in cycle t can have a second queued behind it only
+  if the write to macro 1 is refused in cycles t + 1 and t + 2, and also in
+  cycle t or t - 1, since otherwise the write request is empty in cycle t + 1
+  and the entry moves up. A write is refused only in a cycle in which a lane
+  asks for its macro, so a second entry needs the lanes to ask for macro 1
+  in three cycles of four.
+* A lane loads a word only when all three banks have granted its previous
+  one, and never loads two words of macro 1 in a row. After its last grant
+  for a word of macro 1, a word of macro 0 must be loaded, asked for and
+  granted first, so the lane does not ask for macro 1 in the next three
+  cycles.
+* Where both lanes ask for one macro, the bank grants one and then the
+  other, and the lane that was granted does not ask again in the next cycle.
+  A lane therefore asks for macro 1 in at most two consecutive cycles, and in
+  two only when the other lane's request starts in the same cycle.
+
+Each lane makes at most one request for macro 1 in any four cycles, so the
+two lanes together ask for macro 1, in any bank, in at most two cycles of any
+four. The ``workload`` and ``backlog`` runs reach the one entry.
+
+``make prove-fill-depth`` proves the macro 1 bound in two tasks of SymbiYosys.
+The ``lane`` task proves three fetch rules by k-induction on one lane, with
+every input free and the lane behind a clock gate whose enable is free: the
+lane loads no word while a bank request is pending, it is busy in every cycle
+in which it loads or asks, so that its clock gate passes the edges that clear
+a granted request, and it loads a word of macro 1 only after a word of
+macro 0. The ``part`` task proves by PDR on the whole partition that the
+macro 1 queue never holds more than one entry after the first reset. In that
+task every input of the partition and the macros' read data are free, and
+each lane's decision to load and the word that it loads are cut free and
+held only to the three rules. The design's own clock gates and the rest of
+both lanes stay in place. ``make prove-fill-depth-bad`` must give a
+counterexample for a lane whose new word overtakes its fetch queue, for a
+bank that holds fill back while a lane asks for either macro, and for a limit
+of 0 entries. Run fill-depth-1 records both targets.
+
+``make check-fill-depth`` binds a checker into every fill sink and asserts
+15 entries for macro 0 and 1 for macro 1, and that no beat is pushed into a
+full queue or allocated without a free entry, in all twelve testbench runs.
+No legal traffic fills a queue, and the sink never drops a beat.
 
 The read-return buffer of each lane (``RB_DEPTH`` beats) absorbs the cycles in
 which the compare waits for its words. ``rd_ready`` is registered and falls
@@ -666,8 +706,8 @@ through the east half, so both of its ends lie near the north pins.
      - 2,293, 2,293, 2,293 and 2,291 (9,170 in all)
      - pvc_part-place-1
    * - ``pvc_top``, own chains
-     - none yet, since the top's layout flow has no scan swap or stitch step so far
-     - pvc_top-place-1
+     - 1,453, 1,453 and 1,452 on ``clk``, and 120 on ``pclk`` (4,478 in all)
+     - release-1.4-trial-3 (chain trace of ``check-scan-shift``)
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 10 ns. The clock gates are open, and the SRAM chip enables are held low so that
@@ -702,6 +742,17 @@ carries the 82 ``rd_*`` pins, each lane's under its own half, and the north
 edge the remaining 310, with ``clk`` within 5 um of its centre. The supply pins
 are the M6 straps. Taps are placed every 25 um in each row, inside the kit's
 30 um rule.
+
+The pins stand where the partition's pin plan puts them
+(``flow/pvc_part/pin_plan.txt``), which gives each signal port one row with
+its layer and rectangle. The floorplan stage places every port at its row, and
+stops on a port without a row, a row without a port, or a rectangle that lies
+off the die, off its planned edge or between the tracks of its layer. A
+netlist change therefore moves no pin. The plan holds release 1.3's pins and
+was written from that release's layout by ``scripts/pin_plan.py``. For a
+derivative or a new outline, ``make pin-plan`` places the pins of the current
+netlist by the pin placer under the edge rules above and writes a new plan
+into the build folder. The build itself reads only the committed plan.
 
 The size is recomputed from the netlist at every run and fixed at RTL freeze:
 
@@ -792,6 +843,11 @@ nodes over the channels between partitions 1 and 2 and between 5 and 6, near
 the quarter points of the block. No wire between two registers therefore spans
 more than a quarter of the block. The APB and test ports enter on M4 at the
 west edge beside the strip, and the ``pclk`` side of the APB bridge sits there.
+
+The top's ports come from its own pin plan (``flow/pvc_top/pin_plan.txt``),
+which also holds release 1.3's ports. Besides the rules of the partition's
+plan, the floorplan stage holds every ``rd_*`` row to the partition pin that
+the port drives and stops where a port is not straight below its pin.
 
 Placement holds the registers of each tree node in a region 40 um wide over its
 channel, and the centre logic in regions beside its ports, during global
@@ -1279,9 +1335,10 @@ partition and goes straight to its synchronizer.
      - 3 ns
 
 These budgets are those of the partition's constraints and of its sign-off
-configuration. They are not yet checked against the top's wires, because the
-partition has no timing view and the top's placement times no path through a
-partition pin (pvc_top-place-1).
+configuration. The top is laid out and signed off with the partition's timing
+views, so every path through a partition pin is timed there against the top's
+wires, and ``check-views`` compares the views with the flat netlists inside
+the top.
 
 Size
 ----
@@ -1461,29 +1518,63 @@ records and entries. The partition's sign-off uses the same testbench with
 
 Sign-off is the ``signoff`` command at each level, configured in
 signoff/pvc_part.toml and signoff/pvc_top.toml, each of which includes the
-locked limits of its level. ``make signoff`` will rebuild both levels from a
-clean checkout to GDS and run the command. The Makefile has no such target
-yet, because neither level is routed. Scripts of the project cover what the command does not
-measure:
+locked limits of its level. ``make signoff`` builds both levels from a clean
+checkout to GDS, runs the command at the partition and at the top, and then
+runs the project's own checks, which cover what the command does not
+measure. Each check prints one PASS or FAIL line, and ``make signoff`` fails
+if either level or any check fails.
 
-* A scan shift simulation through every chain.
-* A short four-state reset simulation, in which no control output is unknown
-  after reset.
-* Flat timing across the hierarchy, and clock insertion and skew from the
-  top's ``clk`` port.
-* Utilization, keep-outs, pin sides, macro orientation, chains and routing
-  layers against this floorplan (the floorplan check).
-* The share of gated flops, and the share of SLVT cells (35% of cells at most).
-* The power ratios at SS from the activity of the testbench (idle at most 15%
-  and ``partial`` at most 40% of full-load standard-cell power), and no SRAM
-  enable in an idle partition during ``partial``.
-* The depth of every fill-sink queue in all testbench runs, against the
-  figures in section "Throughput" (``make check-fill-depth``).
+.. list-table:: Own checks of ``make signoff``
+   :header-rows: 1
+   :widths: 24 76
 
-So far only the floorplan check (``make check-floorplan``) and the shares of
-gated flops and SLVT cells (``make synth-stats``, ``make place-stats``) exist,
-and they run on the partition only. Each miss that is still open stands in
-signoff/pending with its figure.
+   * - target
+     - what it checks
+   * - ``check-flat-timing``
+     - setup and hold across the flat hierarchy at SS and FF in both modes,
+       on the netlists and extractions of the two sign-off runs
+   * - ``check-clock-tree``
+     - clock insertion and skew of each partition from its pin, and of the
+       hierarchy from the top's ``clk`` port
+   * - ``check-scan-shift``
+     - a scan shift simulation through the 4 chains of the partition and the
+       36 of the top, on the routed netlists
+   * - ``check-reset-x``
+     - a short four-state reset simulation of the RTL and the routed netlists
+       of both levels, in which no control output is unknown after reset
+   * - ``check-floorplan-final``
+     - utilization, keep-outs, pin sides, macro orientation, chains and
+       routing layers against this floorplan, and every pin against its
+       level's pin plan, on both routed levels
+   * - ``check-gating``
+     - the share of flops behind a clock gate, 92% at least
+   * - ``check-slvt``
+     - the share of SLVT cells, 35% at most
+   * - ``check-power``
+     - the power ratios at SS from the activity of the testbench on the routed
+       netlists (idle at most 15% and ``partial`` at most 40% of full-load
+       standard-cell power), and no SRAM enable in an idle partition during
+       ``partial``
+   * - ``check-gate-windows``
+     - every clock gate of the top closed in each idle window of the ``idle``
+       and ``gated`` runs, and open for the first transfer after it
+   * - ``check-fill-depth``
+     - the depth of every fill-sink queue in all testbench runs, against the
+       figures in section "Throughput"
+   * - ``check-views``
+     - the LEF and Liberty views of both levels against their layouts, and
+       their timing at most 5 ps optimistic against the flat netlists, alone
+       and with the partition's views in the top
+
+Each check has a twin, named with ``-bad``, that gives it a known fault and
+must see it fail, and that runs outside ``make signoff``. CI runs the
+floorplan check on the placed partition (``make check-floorplan`` and
+``make check-floorplan-bad``), the bad pin plans that must stop the
+partition's floorplan stage (``make check-pin-plan-bad``) and the shares of
+gated flops and SLVT cells on its placed netlist (``make place-stats``). The
+proofs ``make prove-lane-index``, ``make prove-verifying-state`` and ``make
+prove-fill-depth`` run outside CI and ``make signoff``. Each miss that is
+still open stands in signoff/pending with its figure.
 
 Mutants that no port shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1492,8 +1583,9 @@ Sign-off's mutant check on release 1.4's RTL leaves nine mutants that no
 testbench run catches, six in the partition's draw and three in the top's.
 None of them changes a port under traffic that Interface allows. Two are the
 same change in two slots of the slot table, and ``make prove-verifying-state``
-proves it equal to the design at the slot table's ports. The others stay
-listed with the reason below.
+proves it equal to the design at the slot table's ports. A third changes a
+place of the macro 1 fill queue that ``make prove-fill-depth`` proves is
+never used. The others stay listed with the reason below.
 
 .. list-table::
    :header-rows: 1
@@ -1544,12 +1636,10 @@ listed with the reason below.
      - survivor
    * - partition 110
      - place 5 of the macro 1 fill queue never loads
-     - The place is used only when the queue holds six entries. Fill brings
-       at most one macro 1 beat in two cycles, and the lanes hold the macro
-       in at most half of the cycles, since each asks for macro 1 at most once
-       in four (section "Throughput"). No run put more than one entry in that
-       queue (``make check-fill-depth``).
-     - survivor
+     - The place is used only when the queue holds six entries, and the
+       queue never holds more than one (section "Throughput"), so the mutant
+       behaves as the design.
+     - proved unused (fill-depth-1)
    * - partition 111
      - the record unit no longer sends an older lane 1 result first
      - Only the order between the records of the two lanes changes, which

@@ -666,3 +666,19 @@ clock tree is built they are taken with ideal clocks.
      - 0
      - 0
      - die 25,965 and 290,000, cells 5,783
+   * - pin-plan-1
+     - both levels laid out with the pin plans (flow of bd91911): pins and LEF equal release 1.3's; timing-only sign-off
+     - +32.2, +12.3
+     - 0
+     - +15.2, +14.2 (FF)
+     - not read
+     - not read
+     - die 25,965 and 290,000
+   * - fill-depth-1
+     - proof of the lane's fetch rules (k-induction, 1,620 s) and of the macro 1 fill-sink queue bound of one entry on the partition (PDR, 30 s), and its three bad copies, dee7702
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read
