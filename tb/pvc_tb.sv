@@ -135,7 +135,12 @@ module pvc_tb;
   end
 
   // apb master
-  // a waiting request starts its setup phase at the edge that completes the previous access
+  // inputs are taken at the pclk edge and outputs change 1 ns after it. a
+  // nonblocking assignment right at the edge is taken by the design at that same
+  // edge in verilator, a cycle earlier than a real master could drive it
+  localparam realtime APB_OUTPUT_DELAY = 1ns;
+
+  // a waiting request starts its setup phase in the cycle after the edge that completes the previous access
   int apb_edges;
 
   initial begin : apb_master
@@ -144,6 +149,7 @@ module pvc_tb;
     int           waited;
     forever begin
       @(posedge pclk);
+      #(APB_OUTPUT_DELAY);
       while (env.apb_requests.size() != 0 && presetn) begin
         request = env.apb_requests[0];
         apb_psel <= 1'b1;
@@ -152,6 +158,7 @@ module pvc_tb;
         apb_paddr <= request.address;
         apb_pwdata <= request.write ? request.data : 32'($urandom());
         @(posedge pclk);
+        #(APB_OUTPUT_DELAY);
         apb_penable <= 1'b1;
         result = '0;
         waited = 0;
@@ -177,6 +184,7 @@ module pvc_tb;
             break;
           end
         end
+        #(APB_OUTPUT_DELAY);
         apb_psel <= 1'b0;
         apb_penable <= 1'b0;
         void'(env.apb_requests.pop_front());
