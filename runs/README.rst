@@ -682,3 +682,11 @@ clock tree is built they are taken with ideal clocks.
      - not read
      - not read
      - not read
+   * - bench-race-1
+     - sign-off bench, coverage and mutants at both levels after the APB master was moved to 1 ns after the pclk edge, cf712bc: all pass, top branches 98.1%, survivors unchanged
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read

@@ -1,7 +1,7 @@
 name,figure,value
 pvc_part,bench_cycles,9509
-pvc_part,bench_idle_end_ns,3844
-pvc_part,bench_idle_start_ns,433
+pvc_part,bench_idle_end_ns,3884
+pvc_part,bench_idle_start_ns,473
 pvc_part,bench_partial_end_ns,3961
 pvc_part,bench_partial_start_ns,1404
 pvc_part,bench_record_latency,13
@@ -44,8 +44,8 @@ pvc_part-saturated-relocate,synth_cells,23454
 pvc_part-saturated-relocate,timed_endpoints,39110
 pvc_part-saturated-relocate,wire_length_um,317682
 pvc_top,bench_cycles,9509
-pvc_top,bench_idle_end_ns,3844
-pvc_top,bench_idle_start_ns,433
+pvc_top,bench_idle_end_ns,3884
+pvc_top,bench_idle_start_ns,473
 pvc_top,bench_partial_end_ns,3961
 pvc_top,bench_partial_start_ns,1404
 pvc_top,bench_record_latency,13
