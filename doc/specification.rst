@@ -1444,7 +1444,10 @@ The self-checking testbench ``pvc_tb`` is written from this specification and
 Interface, not from the RTL. It instantiates ``pvc_top`` as ``dut``, keeps a
 scoreboard of written data, counts, flags, verdicts and slot completion,
 and checks all outputs, including the valid and ready rules and the order of
-records and entries. The partition's sign-off uses the same testbench with
+records and entries. The design takes at each clock edge the inputs that
+the testbench set after the previous edge. The ``clk``-side inputs are set
+from an always block on ``clk``, and the APB master changes its outputs 1 ns
+after the ``pclk`` edge. The partition's sign-off uses the same testbench with
 ``dut.u_part0`` as its instance, so the workload exercises partition 0.
 
 .. list-table:: Testbench runs
