@@ -1444,7 +1444,10 @@ The self-checking testbench ``pvc_tb`` is written from this specification and
 Interface, not from the RTL. It instantiates ``pvc_top`` as ``dut``, keeps a
 scoreboard of written data, counts, flags, verdicts and slot completion,
 and checks all outputs, including the valid and ready rules and the order of
-records and entries. The partition's sign-off uses the same testbench with
+records and entries. The design takes at each clock edge the inputs that
+the testbench set after the previous edge. The ``clk``-side inputs are set
+from an always block on ``clk``, and the APB master changes its outputs 1 ns
+after the ``pclk`` edge. The partition's sign-off uses the same testbench with
 ``dut.u_part0`` as its instance, so the workload exercises partition 0.
 
 .. list-table:: Testbench runs
@@ -1484,9 +1487,11 @@ records and entries. The partition's sign-off uses the same testbench with
    * - ``resets``
      - each reset alone and both together in mid-traffic at their minimum
        length from a random start state, a core reset in each ``pclk`` cycle
-       of an APB read and write, a core reset whose first cycle has no slot
-       event, a transfer in the first cycle after each reset, ready outputs
-       at 0 from the edge after each internal reset is asserted
+       of an APB read and write, a core reset just after an APB read's
+       ``apb_pready`` with a read or write behind it, a core reset whose first
+       cycle has no slot event, a transfer in the first cycle after each
+       reset, ready outputs at 0 from the edge after each internal reset is
+       asserted
      -
    * - ``gated``
      - a codeword arriving at a partition whose gates are all closed
