@@ -27,13 +27,14 @@ report_clock_arrivals "balanced"
 
 # The whole tree is padded at the port to bring the hierarchy's registers to
 # the plan's arrival. The pad buffers stand beside the clk port and are kept
-# from repair.
+# from repair. A pad that would overshoot the target by more than it closes
+# is taken out again: the first pad of a tree 0.7 ps short of the target
+# added 19.8 ps and left the hierarchy at 599.9 ps (release-1.4-trial-3).
 set port [[$block findBTerm clk] getBBox]
 set pads 0
-set step 0
 while {$pads < 40} {
   set before [lindex [clock_balance SS] 1]
-  if {$before + $step / 2 >= $clock_target} {
+  if {$before >= $clock_target} {
     break
   }
   set name clock_pad_$pads
@@ -43,7 +44,15 @@ while {$pads < 40} {
   $inst setLocation [$port xCenter] [expr {[$port yMin] - ($pads % 4 + 1) * 270}]
   [[$inst findITerm Y] getNet] setSigType CLOCK
   estimate_parasitics -placement
-  set step [expr {[lindex [clock_balance SS] 1] - $before}]
+  set after [lindex [clock_balance SS] 1]
+  if {$after - $clock_target > $clock_target - $before} {
+    unset_dont_touch $buffer
+    remove_clock_buffer $inst
+    estimate_parasitics -placement
+    puts [format "clock: a pad would take the hierarchy from %.1f to %.1f ps, past the %.0f ps target, and is left out" \
+      $before $after $clock_target]
+    break
+  }
   incr pads
 }
 detailed_placement
