@@ -104,13 +104,13 @@ if {$clock_changes || [llength $ready_holds] || [worst_slack_of max] < 0 || [wor
     }
   }
   repair_design
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 
   # Hold repair without a setup margin took port paths down to a few
   # picoseconds, which sign-off read 4.6 ps worse (rel_ready, -1.1 ps), so
   # setup gets a second round.
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
   detailed_placement
   clear_port_rows

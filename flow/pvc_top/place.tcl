@@ -235,6 +235,79 @@ foreach register $port_registers {
 hold_spares
 clear_port_rows
 
+# The ready outputs are forced low straight from the reset synchronizer. Left
+# among the loads of the core reset, repair hung the fill_tready gate eight
+# buffers down the reset's tree, 281 ps from the synchronizer, and flat timing
+# missed that output by 14.3 ps. The gates that drive outputs from the reset
+# get a branch of their own at the synchronizer, and the synchronizer's own
+# net is held from repair, which otherwise buffers that branch down the tree
+# again.
+set sync [$block findInst {u_rst_sync.u_sync.stage2$_DFF_P_}]
+set sync_net [[$sync findITerm QN] getNet]
+set inverted [dict create [$sync_net getName] 0]
+set queue [list $sync_net]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} $master -> kind]} {
+      continue
+    }
+    set next [[[$iterm getInst] findITerm Y] getNet]
+    if {$next ne "NULL" && ![dict exists $inverted [$next getName]]} {
+      dict set inverted [$next getName] [expr {[dict get $inverted [$net getName]] ^ ($kind eq "INV")}]
+      lappend queue $next
+    }
+  }
+}
+set output_gates {0 {} 1 {}}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match output* [[$driver getInst] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] || [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [dict exists $inverted [[$iterm getNet] getName]]} {
+      dict lappend output_gates [dict get $inverted [[$iterm getNet] getName]] $iterm
+    }
+  }
+}
+set sync_box [$sync getBBox]
+set branches {}
+foreach {parity iterms} $output_gates {
+  if {![llength $iterms]} {
+    continue
+  }
+  set name [expr {$parity ? "ready_reset_inverter" : "ready_reset_buffer"}]
+  set branch_net [odb::dbNet_create $block $name]
+  set branch [odb::dbInst_create $block [[ord::get_db] findMaster [expr {$parity ? "INVx4_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]] $name]
+  [$branch findITerm A] connect $sync_net
+  [$branch findITerm Y] connect $branch_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $branch_net
+  }
+  $branch setLocation [$sync_box xMax] [$sync_box yMin]
+  lappend branches $name
+  puts "place: [llength $iterms] output gates on $name: [lmap iterm $iterms { [$iterm getInst] getName }]"
+}
+if {![llength $branches]} {
+  error "place: no output gate reads the core reset"
+}
+detailed_placement
+clear_port_rows
+foreach name $branches {
+  set_dont_touch [get_cells $name]
+  set_dont_touch [get_nets $name]
+}
+set_dont_touch [get_nets [$sync_net getName]]
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap -repair_tns 100

@@ -54,6 +54,13 @@ set clock_pad_buffer BUFx4_ASAP7_75t_L
 # sign-off found port paths up to 19 ps short that the flow had passed at a
 # margin of 5 ps (pvc_top-signoff-2)
 set setup_margin 25
+# Flat timing reads the top's output paths up to 24 ps tighter than the flow.
+# It counts their budgets from a partition register near the hierarchy's
+# mean, whose clock leaves the top's tree at the trunk, so the launch gets
+# none of the reconvergence credit that a top register gives, and the top's
+# registers sit up to 8 ps after that mean at SS. The last repair, on the
+# extraction, therefore keeps twice the margin (pvc_top-flat-1).
+set eco_setup_margin 50
 set hold_margin 20
 # Hold repair on the extracted layout may spend setup slack down to this.
 # While the flow chose the fill inputs' reference register before reading
