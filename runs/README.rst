@@ -690,3 +690,27 @@ clock tree is built they are taken with ideal clocks.
      - not read
      - not read
      - not read
+   * - release-1.4-trial-3
+     - clean make signoff of bd91911 (pin plans): partition passes but the renewed spare map and the record; top stopped, hierarchy insertion 599.9 ps over 595 (one pad buffer)
+     - +32.2, +12.3
+     - 0
+     - +15.2, +14.2 (FF)
+     - 0
+     - 0
+     - die 25,965 and 290,000, cells 5,786
+   * - pvc_top-clock-5
+     - top's tree without the overshooting pad: hierarchy 581.1 ps; timing-only sign-off; flat timing then missed fill_tready
+     - +28.9
+     - 0
+     - +13.7 (FF)
+     - not read
+     - not read
+     - die 290,000
+   * - pvc_top-flat-1
+     - reset branch for the ready output and the ECO's 50 ps setup margin: flat timing +1.4 ps, hierarchy 570.3 ps; timing-only sign-off
+     - +24.3
+     - 0
+     - +17.2 (FF)
+     - not read
+     - not read
+     - die 290,000
