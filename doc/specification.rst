@@ -573,6 +573,9 @@ figure of an earlier layout:
 * Branch buffers that would bring the top's registers past the 595 ps target
   less 5 ps are left out, since every partition then follows them. The latest
   partition stays late by up to a buffer's delay instead.
+* When the balanced tree is short of 595 ps, buffers are added at the
+  ``clk`` port, each of them kept only while it closes more of the shortfall
+  than it overshoots the target (pvc_top-clock-5).
 
 The partition's leaves are built to 65 ps of slew at SS, which is about 43 ps
 at TT against sign-off's limit of 60 ps there, with BUFx4, BUFx8 and BUFx12f in
@@ -837,7 +840,10 @@ entry sit at the strip's centre. The fill ports lie from 60 um to 6 um west of
 the centre and the record ports from 6 um to 60 um east of it, with the
 ``act_*``, ``rel_*``, ``clk`` and ``rst_n`` ports between them. The reset
 synchronizer sits between the fill and record ports, since the ready outputs
-are forced low straight from its output. The pair nodes of the merge and fill
+are forced low straight from its output. The gate that forces ``fill_tready``
+low takes the reset from a buffer of its own at the synchronizer, off the
+core reset's buffer tree, which would otherwise put it several buffers down
+(pvc_top-flat-1). The pair nodes of the merge and fill
 trees sit over the channel between partitions ``2k`` and ``2k+1``, and the half
 nodes over the channels between partitions 1 and 2 and between 5 and 6, near
 the quarter points of the block. No wire between two registers therefore spans
