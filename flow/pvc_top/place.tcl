@@ -285,7 +285,7 @@ foreach {parity iterms} $output_gates {
     continue
   }
   set name [expr {$parity ? "ready_reset_inverter" : "ready_reset_buffer"}]
-  set branch_net [odb::dbNet_create $block $name]
+  set branch_net [odb::dbNet_create $block ${name}_out]
   set branch [odb::dbInst_create $block [[ord::get_db] findMaster [expr {$parity ? "INVx4_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]] $name]
   [$branch findITerm A] connect $sync_net
   [$branch findITerm Y] connect $branch_net
@@ -304,7 +304,7 @@ detailed_placement
 clear_port_rows
 foreach name $branches {
   set_dont_touch [get_cells $name]
-  set_dont_touch [get_nets $name]
+  set_dont_touch [get_nets ${name}_out]
 }
 set_dont_touch [get_nets [$sync_net getName]]
 
