@@ -714,3 +714,11 @@ clock tree is built they are taken with ideal clocks.
      - not read
      - not read
      - die 290,000
+   * - release-1.4-trial-4
+     - clean make signoff of d7af9cf: partition passes but the record; top fails every check that reads its netlist (a wire and a cell of one name, ready_reset_buffer), the rest pass, DRC included; all eleven own checks pass (flat +1.4 ps, hierarchy 570.3 ps)
+     - +32.2, +24.3
+     - 0
+     - +15.2, +17.2 (FF)
+     - 0
+     - 0
+     - die 25,965 and 290,000, cells 5,786
