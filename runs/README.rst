@@ -722,3 +722,11 @@ clock tree is built they are taken with ideal clocks.
      - 0
      - 0
      - die 25,965 and 290,000, cells 5,786
+   * - release-1.4-trial-5 (pvc_part-signoff-11, pvc_top-signoff-9, own-checks-10)
+     - clean make signoff SIGNOFF_FLAGS=--record of fd95b01, the release 1.4 build: SIGNOFF PASS at both levels, all eleven own checks pass; partition release run SIGNOFF PASS
+     - +32.2, +24.3
+     - 0
+     - +15.2, +17.2 (FF)
+     - 0
+     - 0
+     - die 25,965 and 290,000, cells 5,786 and 4,092
