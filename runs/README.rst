@@ -730,3 +730,11 @@ clock tree is built they are taken with ideal clocks.
      - 0
      - 0
      - die 25,965 and 290,000, cells 5,786 and 4,092
+   * - power-reports-9, port-budgets-6
+     - power and drop reports of the three bench windows and the port budgets on the release 1.4 build: 69.9 mW, idle 6.4%, partial 33.9%, drop at 1.25x 1.27% VDD and 1.19% VSS
+     - see port-budgets-6
+     - 0
+     - see port-budgets-6
+     - not read
+     - not read
+     - unchanged
