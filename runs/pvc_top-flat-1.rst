@@ -1,5 +1,5 @@
 pvc_top flat 1: the top's output paths in flat timing
-====================================================
+=====================================================
 
 With the pad buffer of pvc_top-clock-5 left out, the project's flat timing
 check (both netlists and extractions, one corner a session) failed at SS,
