@@ -9,13 +9,35 @@ consumer (``rec_*``). The APB and test ports enter on the west edge. Ports and
 registers are defined in Interface, and the budgets and floorplan in the
 Specification.
 
-Release 1.3 is signed off at both levels by one ``make signoff`` from a clean
-checkout (pvc_part-signoff-10 and pvc_top-signoff-8, own-checks-9), and the
+Release 1.4 is signed off at both levels by one ``make signoff`` from a clean
+checkout (pvc_part-signoff-11 and pvc_top-signoff-9, own-checks-10), and the
 known limits at the end of this manual apply. Every figure below names the run
 that measured it. Most name the runs of release 1.2, commit c59a51d
-(pvc_part-signoff-9, pvc_top-signoff-7, own-checks-8, power-reports-7), whose
-layouts release 1.3 keeps but for the partition's metal-only change; where
-release 1.3's runs give another figure, the next section says so.
+(pvc_part-signoff-9, pvc_top-signoff-7, own-checks-8, power-reports-7); the
+next sections give the figures that releases 1.3 and 1.4 change.
+
+Release 1.4
+-----------
+
+Release 1.4 has release 1.3's function. It carries release 1.3's verdict
+rule in the RTL, and both levels are laid out again from it, so for the chip:
+
+* The top's netlist, GDS, SPEF, Liberty views and spare map change, and so do
+  the partition's inside it.
+* The partition's and the top's LEF, every pin shape and the bump map are
+  release 1.3's. Both abstracts are byte-equal to release 1.3's (LEF
+  6d318133a61f62e6 and 2d105bb1dfe1702c, first 16 digits of SHA-256), and the
+  pin lists of both final layouts equal release 1.3's (``runs/release-1.4.rst``).
+  The pin tables and positions below hold unchanged.
+* The hierarchy's registers are clocked 570.3 ps after the ``clk`` pin on
+  average at SS, with 62.7 ps of spread, and the top's own registers 9.2 ps
+  after that mean at SS and 10.2 ps before it at FF (own-checks-10). Flat setup across the hierarchy is +1.4 ps and hold
+  +15.2 ps.
+* Full-load standard-cell power is 69.9 mW (idle 6.4%, partial 33.9%), and
+  the static drop at 1.25 times full load 1.27% on VDD and 1.19% on VSS,
+  1.66% and 1.56% with the SRAM view's own power (power-reports-9). Sign-off's
+  drop is 0.15% in the partition and 0.82% at the top (pvc_part-signoff-11,
+  pvc_top-signoff-9).
 
 Release 1.3
 -----------

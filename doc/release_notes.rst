@@ -1,6 +1,96 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 2cc1d76, built from fd95b01. It carries release
+1.3's verdict rule in the RTL (Interface, section "Verdict rule"), so both
+levels are laid out again from that RTL, at release 1.2's outlines and
+floorplan. The function is release 1.3's. The pins of both levels are
+release 1.3's, held by pin plans that the floorplan stages read, so both
+abstracts are byte-equal to release 1.3's, and the bump map is unchanged.
+
+One ``make signoff`` from a clean checkout of fd95b01 gave SIGNOFF PASS at
+both levels, with all eleven own checks passing (runs pvc_part-signoff-11,
+pvc_top-signoff-9, own-checks-10), and ``signoff run --release`` passed at
+both levels on the same build (pvc_part-release-1.4, pvc_top-release-1.4).
+The release record is ``runs/release-1.4.rst``.
+
+* The saturated-count rule is in ``rtl/pvc_verdict.sv`` and the model, and
+  the change's folder ``eco/saturated_relocate`` is gone from the main line.
+  Its three faults are in the partition's sign-off fault list.
+* Pin plans: ``flow/pvc_part/pin_plan.txt`` and ``flow/pvc_top/pin_plan.txt``
+  hold release 1.3's pins, and the floorplan stages place every port from
+  them; ``make pin-plan`` writes a new plan by the pin placer for a new
+  outline (pin-plan-1).
+* The top's clock tree leaves out a pad buffer that would overshoot the
+  595 ps target (pvc_top-clock-5). The gate that forces ``fill_tready`` low
+  takes the reset from a branch of its own, and the top's last repair keeps
+  50 ps of setup, since flat timing reads the top's output paths up to 24 ps
+  tighter than the flow (pvc_top-flat-1).
+* The partition's clock tree has 529 buffers against 628, and full-load
+  standard-cell power is 69.9 mW against 72.6 mW (power-breakdown-4).
+* The Specification gives macro 1's fill-sink bound of one entry with its
+  proof (``make prove-fill-depth``, fill-depth-1), and the bench's APB master
+  drives 1 ns after the ``pclk`` edge (bench-race-1).
+
+.. list-table:: Release 1.4 against release 1.3
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - release 1.3
+     - release 1.4
+     - runs
+   * - partition setup and hold
+     - +10.6 ps, +12.2 ps
+     - +32.2 ps, +15.2 ps
+     - pvc_part-signoff-10, pvc_part-signoff-11
+   * - top setup and hold
+     - +11.0 ps, +21.4 ps
+     - +24.3 ps, +17.2 ps
+     - pvc_top-signoff-8, pvc_top-signoff-9
+   * - flat setup and hold
+     - +14.7 ps, +12.3 ps
+     - +1.4 ps, +15.2 ps
+     - own-checks-9, own-checks-10
+   * - hierarchy insertion and skew
+     - 576.6 ps, 60.3 ps
+     - 570.3 ps, 62.7 ps
+     - own-checks-9, own-checks-10
+   * - top registers against the hierarchy's mean, SS and FF
+     - +4.9 ps, -9.8 ps
+     - +9.2 ps, -10.2 ps
+     - own-checks-9, own-checks-10
+   * - full-load power, idle and partial share
+     - 72.6 mW, 6.8%, 34.3%
+     - 69.9 mW, 6.4%, 33.9%
+     - power-reports-8, power-reports-9
+   * - drop at 1.25 times full load, VDD and VSS (limit 3%)
+     - 1.18%, 1.14%
+     - 1.27%, 1.19%
+     - power-reports-8, power-reports-9
+   * - partition and top abstracts, pins and bump map
+     - (base)
+     - equal
+     - release-1.4
+
+Open items:
+
+* Flat setup stands at +1.4 ps on ``rec_tdata[80]``. Its register, inverter
+  and port buffer are small RVT cells that the top's repair left although its
+  own figure for the path lay inside its margin (pvc_top-flat-1).
+* The top's registers sit 9.2 ps after the hierarchy's mean at SS and
+  10.2 ps before it at FF.
+* The partition's own share of the drop at full load rose from 1.731 mV to
+  2.284 mV (u_part5, VDD) while its power fell; the cause is not traced
+  (power-reports-9).
+* The surviving mutants (top 11, 26, 98; partition 9, 94, 99, 100, 110, 111)
+  stand with their reasons (Specification, section "Mutants that no port
+  shows"), and six ``pvc_apb`` branches and the partition's one branch with
+  theirs (README).
+
 Release 1.3
 -----------
 

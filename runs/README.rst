@@ -738,3 +738,11 @@ clock tree is built they are taken with ideal clocks.
      - not read
      - not read
      - unchanged
+   * - pvc_part-release-1.4, pvc_top-release-1.4
+     - signoff run --release at both levels on the release 1.4 build: SIGNOFF PASS pvc_part (31 passed) and pvc_top (32 passed)
+     - +32.2, +24.3
+     - 0
+     - +15.2, +17.2 (FF)
+     - 0
+     - 0
+     - die 25,965 and 290,000
