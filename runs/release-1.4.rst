@@ -75,12 +75,22 @@ earlier run on the same RTL and formal files):
 
 ::
 
-  SBY 19:32:07 [build/formal/fill_depth_part] summary: engine_0 (abc pdr) returned PASS
+  $ make prove-fill-depth THREADS=1                                  exit 0
   SBY 19:32:07 [build/formal/fill_depth_part] DONE (PASS, rc=0)
+  SBY 19:47:22 [build/formal/fill_depth_lane] summary: successful proof by k-induction.
+  SBY 19:47:22 [build/formal/fill_depth_lane] DONE (PASS, rc=0)
+  PASS prove-fill-depth: fetch rules of the lane, macro 1 queue at most 1 entry
 
-The lane task (k-induction, about 27 minutes) had not ended when this record
-was written, and ``make prove-fill-depth-bad`` runs after it; their result
-lines are not part of this record.
+  $ make prove-fill-depth-bad THREADS=1                              exit 0
+  failed assertion lane_gated.\u_lane.u_fetch_rules_check.macro1_after_macro0 at fetch_rules_check.sv:97
+  SBY 19:47:32 [build/formal/fill_depth_lane_broken] DONE (FAIL, rc=2)
+  failed assertion part_clocked.u_part.\u_fill_sink.u_fill_queue_check.macro1_queue_bound at fill_queue_check.sv:25
+  SBY 19:48:11 [build/formal/fill_depth_bank_broken] DONE (FAIL, rc=2)
+  failed assertion part_clocked.u_part.\u_fill_sink.u_fill_queue_check.macro1_queue_bound at fill_queue_check.sv:25
+  SBY 19:48:31 [build/formal/fill_depth_limit_zero] DONE (FAIL, rc=2)
+
+Both ran in 1,008 s together, beside the top's release run. The bad run
+passes when each broken task gives its counterexample.
 
 Source against release 1.3
 --------------------------
