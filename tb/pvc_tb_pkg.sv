@@ -262,6 +262,7 @@ package pvc_tb_pkg;
     int               tie_next;
     int               tie_ones [64];
     int               tie_seen [64];
+    int               tie_wanted [64];
     int               records_pushed [CHANNELS];
     int               records_received [CHANNELS];
     logic [127:0]     last_record [CHANNELS];
@@ -582,12 +583,17 @@ package pvc_tb_pkg;
       if (codeword_tie[c] >= 0) begin
         group = codeword_tie[c];
         codeword_tie[c] = -1;
+
+        // a partner that ends in a later use of the slot never had the pair, so neither record is a repeat
+        if (not_ready)
+          tie_wanted[group] = 0;
       end else if (valid && codeword_open[other] && codeword_slot[other] == s && codeword_page[other] == page
                    && codeword_reference[other] == reference && codeword_first_ok[other] && codeword_use[other] == codeword_use[c]) begin
         group = tie_next;
         tie_next = (tie_next + 1) % 64;
         tie_ones[group] = 0;
         tie_seen[group] = 0;
+        tie_wanted[group] = 1;
         codeword_tie[other] = group;
       end
 
@@ -617,7 +623,7 @@ package pvc_tb_pkg;
         e.mask[16] = 1'b0;
       if (codeword_either_state[c])
         e.mask[13] = 1'b0;
-      if (group >= 0 || page == 3)
+      if ((group >= 0 && !not_ready) || page == 3)
         e.mask[14] = 1'b0;
       e.last_cycle = cycle;
       e.group = group;
@@ -757,9 +763,9 @@ package pvc_tb_pkg;
       if (e.group >= 0) begin
         tie_ones[e.group] += int'(r[14]);
         tie_seen[e.group]++;
-        if (tie_seen[e.group] == 2 && tie_ones[e.group] != 1)
-          fail($sformatf("two lanes read one pair at once: %0d records with repeated read, expected one",
-                         tie_ones[e.group]));
+        if (tie_seen[e.group] == 2 && tie_ones[e.group] != tie_wanted[e.group])
+          fail($sformatf("two lanes read one pair at once: %0d records with repeated read, expected %0d",
+                         tie_ones[e.group], tie_wanted[e.group]));
       end
     endfunction
 
