@@ -724,6 +724,79 @@ module pvc_tb;
     settle();
   endtask
 
+  task automatic wait_slot_free(int p, int s, int limit = 4000);
+    longint start = env.cycle;
+    while (env.slot_state[p][s] != FREE) begin
+      tick();
+      if (env.cycle - start > longint'(limit)) begin
+        env.fail($sformatf("p%0d slot %0d not released after %0d cycles:%s", p, s, limit, env.outstanding()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic fill_sent(int extra = 30);
+    while (env.fill_queue.size() != 0)
+      tick();
+    tick(extra);
+  endtask
+
+  // a codeword at one beat every 18 cycles whose beats span two releases and refills
+  // of its slot. its record is formed in the third use, which a one-bit use flag
+  // cannot tell from the first
+  task automatic codeword_across_uses();
+    int p = 6;
+    int s = 5;
+    int slow = 2 * p;
+    int reader = 2 * p + 1;
+    int actions;
+    int releases;
+    longint start = env.cycle;
+
+    // use 1
+    env.queue_fill(p, s, DATA_ONES);
+    filled();
+    env.queue_codeword(slow, codeword(s, 2, 1, FLIP_NONE));
+    for (int k = 1; k < CODEWORD_BEATS; k++)
+      env.set_read_gap(slow, k, 17);
+    env.queue_slot_reads(reader, s, FLIP_NONE);
+    wait_slot_free(p, s);
+
+    // use 2
+    env.queue_fill(p, s);
+    fill_sent();
+    env.queue_slot_reads(reader, s, FLIP_NONE);
+    wait_slot_free(p, s);
+    actions = env.seen_actions;
+    releases = env.seen_releases;
+
+    // use 3, all cells C, so the slow codeword would saturate state C if it counted
+    env.queue_fill(p, s, DATA_ZEROS);
+    fill_sent();
+    for (int pair = 0; pair < 5; pair++)
+      env.queue_codeword(reader, codeword(s, pair / 2, pair % 2, FLIP_NONE));
+    while (env.rd_queue[slow].size() != 0 || env.expected_records[slow].size() != 0) begin
+      tick();
+      if (env.cycle - start > 20000) begin
+        env.fail($sformatf("slow codeword of p%0d slot %0d: no record:%s", p, s, env.outstanding()));
+        return;
+      end
+    end
+    if (env.last_record[slow][14:12] !== 3'b010)
+      env.fail($sformatf("codeword across three uses of p%0d slot %0d: %s, expected slot not ready alone", p, s,
+                         env.record_text(env.last_record[slow])));
+
+    // use 3 still has its upper page at the offset reference to read
+    env.queue_codeword(reader, codeword(s, 2, 1, FLIP_NONE));
+    settle();
+    if (env.last_record[reader][14:12] !== 3'b000)
+      env.fail($sformatf("use 3 of p%0d slot %0d, upper page at the offset reference: %s, expected valid", p, s,
+                         env.record_text(env.last_record[reader])));
+    if (env.seen_actions != actions || env.seen_releases != releases + 1 || env.slot_state[p][s] != FREE)
+      env.fail($sformatf("use 3 of p%0d slot %0d: %0d actions and %0d releases, expected one pass release", p, s,
+                         env.seen_actions - actions, env.seen_releases - releases));
+  endtask
+
   task automatic expect_verdict(int c, int verdict, string what);
     if (env.last_record[c][11:10] !== 2'(verdict))
       env.fail($sformatf("%s: channel %0d verdict %0d, expected %0d", what, c, env.last_record[c][11:10], verdict));
@@ -1009,6 +1082,8 @@ module pvc_tb;
     reg_check(12'(ADDR_FILL_ERR));
     env.queue_slot_reads(1, 2, FLIP_NONE);
     settle();
+
+    codeword_across_uses();
 
     check_registers();
     for (int f = 0; f < 5; f++)
