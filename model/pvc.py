@@ -241,7 +241,7 @@ class Partition:
             entry = self.slots[slot]
             if entry.state == FREE:
                 entry.state = FILLING
-                entry.use ^= 1
+                entry.use += 1
                 entry.done = 0
                 entry.worst = PASS
                 entry.fill_error = False

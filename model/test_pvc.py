@@ -357,7 +357,7 @@ class FillTest(unittest.TestCase):
         use = partition.slots[3].use
         fill(partition, 3, pages)
         slot = partition.slots[3]
-        self.assertEqual((slot.use, slot.done, slot.worst, slot.fill_error), (use ^ 1, 0, PASS, False))
+        self.assertEqual((slot.use, slot.done, slot.worst, slot.fill_error), (use + 1, 0, PASS, False))
         self.assertTrue(all(r.fill_error for r in records))
 
 
@@ -426,6 +426,29 @@ class CodewordTest(unittest.TestCase):
             record = self.partition.read_beat(0, 6, 0, 0, data, index == BEATS - 1)
         self.assertTrue(record.not_ready)
         self.assertEqual(self.partition.slots[6].state, READY)
+
+    def test_codeword_across_two_refills(self):
+        # lane 0 starts on the slot, which is released and refilled twice before its last beat
+        second = uniform_pages(1)
+        third = uniform_pages(2)
+        beats = flipped(self.pages, 2, [])
+        for data in beats[:10]:
+            self.partition.read_beat(0, 6, 2, 1, data, False)
+        for written, refill in ((self.pages, second), (second, third)):
+            for page, ref in PAIRS:
+                self.assertTrue(read(self.partition, 1, 6, page, ref, flipped(written, page, [])).valid)
+            self.assertEqual(self.partition.release(), (PASS, 6))
+            fill(self.partition, 6, refill)
+
+        for index, data in enumerate(beats[10:], 10):
+            record = self.partition.read_beat(0, 6, 2, 1, data, index == BEATS - 1)
+        self.assertEqual((record.not_ready, record.repeated, record.saturated), (True, False, True))
+        slot = self.partition.slots[6]
+        self.assertEqual((slot.state, slot.done, slot.worst), (READY, 0, PASS))
+
+        records = read_all(self.partition, 6, third)
+        self.assertTrue(all(r.valid and r.verdict == PASS for r in records))
+        self.assertEqual(list(self.partition.entries), [(PASS, 6)])
 
     def test_repeated_read(self):
         first = read(self.partition, 0, 6, 1, 0, flipped(self.pages, 1, []))
