@@ -406,12 +406,13 @@ Slot states and completion
        queued; the slot stays VERIFYING until the partition's ``rel_*``
        transfer of that entry, and is then FREE.
 
-Each FILLING entry toggles the slot's use bit. A codeword is valid, and sets its
-pair's completion bit, only when all of these hold:
+A codeword is valid, and sets its pair's completion bit, only when all of these
+hold:
 
 * it has 256 beats and a page tag of 0, 1 or 2;
 * its slot was READY or VERIFYING when the first beat was accepted and when the
-  record is formed, with the same use bit;
+  record is formed, and no fill packet started the slot anew (entry to
+  FILLING) in between, however long the codeword takes;
 * its pair's completion bit was not yet set.
 
 A valid codeword also raises the slot's worst verdict to its own. Every other
@@ -424,8 +425,8 @@ its retained data is then not known to match the programmed data.
 
 A fill packet that starts in a slot that is READY or VERIFYING is written into
 the slot. The partition pulses ``evt_fill_error`` once for that packet and sets
-the slot's fill-error flag, and the slot keeps its state, use bit and
-completion mask.
+the slot's fill-error flag, and the slot keeps its state and completion
+mask.
 
 Record layout
 -------------

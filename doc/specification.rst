@@ -73,8 +73,8 @@ Units
        input register, codeword verdict
    * - ``pvc_slot_table``
      - 1
-     - slot states, use bits, completion masks, worst verdicts, fill-error
-       flags, queue of completion entries on ``rel_*``
+     - slot states, completion masks, worst verdicts, fill-error flags,
+       queue of completion entries on ``rel_*``, slot restarts to the lanes
    * - ``pvc_rec_out``
      - 1
      - record formation and record buffer

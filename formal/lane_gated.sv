@@ -11,7 +11,8 @@ module lane_gated (
   input  logic                   rd_ref,
   input  logic                   rd_last,
   input  logic [7:0]             slot_ready,
-  input  logic [7:0]             slot_use,
+  input  logic                   restart_valid,
+  input  logic [2:0]             restart_slot,
   input  logic [2:0]             fetch_grant,
   input  logic [2:0][1:0][127:0] bank_rdata,
   input  logic                   result_take
@@ -38,7 +39,8 @@ module lane_gated (
     .rd_ref             (rd_ref),
     .rd_last            (rd_last),
     .slot_ready         (slot_ready),
-    .slot_use           (slot_use),
+    .restart_valid      (restart_valid),
+    .restart_slot       (restart_slot),
     .fetch_valid        (),
     .fetch_macro        (),
     .fetch_addr         (),
@@ -54,7 +56,6 @@ module lane_gated (
     .result_reference   (),
     .result_length_error(),
     .result_slot_ready  (),
-    .result_use         (),
     .result_take        (result_take),
     .arriving           (),
     .busy               ()

@@ -17,14 +17,14 @@ module verifying_state_miter #(
   input logic       record_reference,
   input logic       record_length_error,
   input logic       record_slot_ready,
-  input logic       record_use,
   input logic [1:0] record_verdict,
   input logic       rel_ready
 );
 
   typedef struct packed {
     logic [7:0] slot_ready;
-    logic [7:0] slot_use;
+    logic       restart_valid;
+    logic [2:0] restart_slot;
     logic       record_not_ready;
     logic       record_repeated;
     logic       record_fill_error;
@@ -37,6 +37,13 @@ module verifying_state_miter #(
   ports_t design_ports;
   ports_t changed_ports;
 
+  // the restart slot has no reset and counts only with its valid
+  logic [2:0] design_restart_slot;
+  logic [2:0] changed_restart_slot;
+
+  assign design_ports.restart_slot = design_ports.restart_valid ? design_restart_slot : 3'd0;
+  assign changed_ports.restart_slot = changed_ports.restart_valid ? changed_restart_slot : 3'd0;
+
   pvc_slot_table u_design (
     .clk                (clk),
     .rst                (rst),
@@ -47,14 +54,14 @@ module verifying_state_miter #(
     .end_length_ok      (end_length_ok),
     .fill_busy          (fill_busy),
     .slot_ready         (design_ports.slot_ready),
-    .slot_use           (design_ports.slot_use),
+    .restart_valid      (design_ports.restart_valid),
+    .restart_slot       (design_restart_slot),
     .record_valid       (record_valid),
     .record_slot        (record_slot),
     .record_page        (record_page),
     .record_reference   (record_reference),
     .record_length_error(record_length_error),
     .record_slot_ready  (record_slot_ready),
-    .record_use         (record_use),
     .record_verdict     (record_verdict),
     .record_not_ready   (design_ports.record_not_ready),
     .record_repeated    (design_ports.record_repeated),
@@ -76,14 +83,14 @@ module verifying_state_miter #(
     .end_length_ok      (end_length_ok),
     .fill_busy          (fill_busy),
     .slot_ready         (changed_ports.slot_ready),
-    .slot_use           (changed_ports.slot_use),
+    .restart_valid      (changed_ports.restart_valid),
+    .restart_slot       (changed_restart_slot),
     .record_valid       (record_valid),
     .record_slot        (record_slot),
     .record_page        (record_page),
     .record_reference   (record_reference),
     .record_length_error(record_length_error),
     .record_slot_ready  (record_slot_ready),
-    .record_use         (record_use),
     .record_verdict     (record_verdict),
     .record_not_ready   (changed_ports.record_not_ready),
     .record_repeated    (changed_ports.record_repeated),

@@ -10,7 +10,8 @@ module pvc_lane (
   input  logic                   rd_ref,
   input  logic                   rd_last,
   input  logic [7:0]             slot_ready,
-  input  logic [7:0]             slot_use,
+  input  logic                   restart_valid,
+  input  logic [2:0]             restart_slot,
   output logic [2:0]             fetch_valid,
   output logic                   fetch_macro,
   output logic [7:0]             fetch_addr,
@@ -26,7 +27,6 @@ module pvc_lane (
   output logic                   result_reference,
   output logic                   result_length_error,
   output logic                   result_slot_ready,
-  output logic                   result_use,
   input  logic                   result_take,
   output logic                   arriving,
   output logic                   busy
@@ -41,7 +41,6 @@ module pvc_lane (
     logic [1:0] page;
     logic       read_ref;
     logic       slot_ready;
-    logic       use_flag;
   } tag_t;
 
   typedef struct packed {
@@ -57,6 +56,16 @@ module pvc_lane (
     logic [2:0] slot;
     logic [5:0] word;
   } fetch_t;
+
+  // a tag whose slot was started anew loses its ready bit
+  function automatic logic restarted(input logic [2:0] slot);
+    restarted = restart_valid && restart_slot == slot;
+  endfunction
+
+  function automatic tag_t fresh(input tag_t tag);
+    fresh = tag;
+    fresh.slot_ready = tag.slot_ready && !restarted(tag.slot);
+  endfunction
 
   function automatic logic [PTR_BITS-1:0] advance(input logic [PTR_BITS-1:0] pointer, input logic [PTR_BITS-1:0] last);
     if (pointer == last) begin
@@ -116,7 +125,6 @@ module pvc_lane (
   assign first_tag.page = in_page;
   assign first_tag.read_ref = in_ref;
   assign first_tag.slot_ready = slot_ready[in_slot];
-  assign first_tag.use_flag = slot_use[in_slot];
 
   assign beat_tag = expect_first ? first_tag : codeword_tag;
 
@@ -125,7 +133,7 @@ module pvc_lane (
   assign incoming.counted = !index[8];
   assign incoming.word_end = !index[8] && (index[1:0] == 2'd3 || in_last);
   assign incoming.length_error = index != 9'(pvc_pkg::BEATS_PER_CODEWORD - 1) || beat_tag.page == 2'd3;
-  assign incoming.tag = beat_tag;
+  assign incoming.tag = fresh(beat_tag);
 
   assign word_start = !index[8] && index[1:0] == 2'd0;
 
@@ -141,6 +149,9 @@ module pvc_lane (
   end
 
   always_ff @(posedge gclk) begin
+    if (restarted(codeword_tag.slot)) begin
+      codeword_tag.slot_ready <= 1'b0;
+    end
     if (in_valid && expect_first) begin
       codeword_tag <= first_tag;
     end
@@ -161,16 +172,31 @@ module pvc_lane (
   logic                  to_array;
   logic                  issue;
 
+  beat_t                 oldest;
+
+  always_comb begin
+    oldest = buffer[read_ptr];
+    oldest.tag = fresh(buffer[read_ptr].tag);
+  end
+
   assign head_load = !head_valid || issue;
   assign from_array = head_load && stored != '0;
   assign to_array = in_valid && !(head_load && stored == '0);
 
   always_ff @(posedge gclk) begin
+    for (int i = 0; i < ARRAY; i++) begin
+      if (restarted(buffer[i].tag.slot)) begin
+        buffer[i].tag.slot_ready <= 1'b0;
+      end
+    end
+    if (restarted(head.tag.slot)) begin
+      head.tag.slot_ready <= 1'b0;
+    end
     if (to_array) begin
       buffer[write_ptr] <= incoming;
     end
     if (from_array) begin
-      head <= buffer[read_ptr];
+      head <= oldest;
     end else if (head_load && in_valid) begin
       head <= incoming;
     end
@@ -373,15 +399,21 @@ module pvc_lane (
   end
 
   always_ff @(posedge gclk) begin
+    if (restarted(stage1_tag.slot)) begin
+      stage1_tag.slot_ready <= 1'b0;
+    end
+    if (restarted(stage2_tag.slot)) begin
+      stage2_tag.slot_ready <= 1'b0;
+    end
     if (issue) begin
       stage1_last <= head.last;
       stage1_length_error <= head.length_error;
-      stage1_tag <= head.tag;
+      stage1_tag <= fresh(head.tag);
     end
     if (stage1_valid) begin
       stage2_last <= stage1_last;
       stage2_length_error <= stage1_length_error;
-      stage2_tag <= stage1_tag;
+      stage2_tag <= fresh(stage1_tag);
     end
   end
 
@@ -452,6 +484,9 @@ module pvc_lane (
   end
 
   always_ff @(posedge gclk) begin
+    if (restarted(result_slot)) begin
+      result_slot_ready <= 1'b0;
+    end
     if (result_load) begin
       result_count <= sum_count;
       result_saturated <= sum_saturated;
@@ -461,8 +496,7 @@ module pvc_lane (
       result_page <= stage2_tag.page;
       result_reference <= stage2_tag.read_ref;
       result_length_error <= stage2_length_error;
-      result_slot_ready <= stage2_tag.slot_ready;
-      result_use <= stage2_tag.use_flag;
+      result_slot_ready <= fresh(stage2_tag).slot_ready;
     end
   end
 

@@ -39,6 +39,11 @@ module pvc_part (
     .rst  (rst)
   );
 
+  // slot table status seen by the lanes
+  logic [7:0] slot_ready;
+  logic       restart_valid;
+  logic [2:0] restart_slot;
+
   // clock gates
   logic       root_clk;
   logic       root_enable;
@@ -66,7 +71,8 @@ module pvc_part (
   end
 
   assign root_enable = rst || south_arriving || north_arriving || root_busy_q;
-  assign lane_enable = {2{rst}} | lane_arriving | lane_busy_q;
+  // a slot started anew clears codeword tags in idle lanes too
+  assign lane_enable = {2{rst}} | {2{restart_valid}} | lane_arriving | lane_busy_q;
 
   pvc_clk_gate u_root_gate (
     .clk      (clk),
@@ -84,10 +90,6 @@ module pvc_part (
     );
   end
 
-  // slot table status seen by the lanes
-  logic [7:0] slot_ready;
-  logic [7:0] slot_use;
-
   // lanes
   logic [1:0][2:0]             fetch_valid;
   logic [1:0]                  fetch_macro;
@@ -104,7 +106,6 @@ module pvc_part (
   logic [1:0]                  result_reference;
   logic [1:0]                  result_length_error;
   logic [1:0]                  result_slot_ready;
-  logic [1:0]                  result_use;
   logic [1:0]                  result_take;
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
@@ -120,7 +121,8 @@ module pvc_part (
       .rd_ref             (rd_ref[l]),
       .rd_last            (rd_last[l]),
       .slot_ready         (slot_ready),
-      .slot_use           (slot_use),
+      .restart_valid      (restart_valid),
+      .restart_slot       (restart_slot),
       .fetch_valid        (fetch_valid[l]),
       .fetch_macro        (fetch_macro[l]),
       .fetch_addr         (fetch_addr[l]),
@@ -136,7 +138,6 @@ module pvc_part (
       .result_reference   (result_reference[l]),
       .result_length_error(result_length_error[l]),
       .result_slot_ready  (result_slot_ready[l]),
-      .result_use         (result_use[l]),
       .result_take        (result_take[l]),
       .arriving           (lane_arriving[l]),
       .busy               (lane_busy[l])
@@ -241,7 +242,6 @@ module pvc_part (
   logic       record_reference;
   logic       record_length_error;
   logic       record_slot_ready;
-  logic       record_use;
   logic [1:0] record_verdict;
   logic       record_not_ready;
   logic       record_repeated;
@@ -261,7 +261,6 @@ module pvc_part (
     .result_reference   (result_reference),
     .result_length_error(result_length_error),
     .result_slot_ready  (result_slot_ready),
-    .result_use         (result_use),
     .result_take        (result_take),
     .record_valid       (record_valid),
     .record_slot        (record_slot),
@@ -269,7 +268,6 @@ module pvc_part (
     .record_reference   (record_reference),
     .record_length_error(record_length_error),
     .record_slot_ready  (record_slot_ready),
-    .record_use         (record_use),
     .record_verdict     (record_verdict),
     .record_not_ready   (record_not_ready),
     .record_repeated    (record_repeated),
@@ -290,14 +288,14 @@ module pvc_part (
     .end_length_ok      (end_length_ok),
     .fill_busy          (fill_slot_busy),
     .slot_ready         (slot_ready),
-    .slot_use           (slot_use),
+    .restart_valid      (restart_valid),
+    .restart_slot       (restart_slot),
     .record_valid       (record_valid),
     .record_slot        (record_slot),
     .record_page        (record_page),
     .record_reference   (record_reference),
     .record_length_error(record_length_error),
     .record_slot_ready  (record_slot_ready),
-    .record_use         (record_use),
     .record_verdict     (record_verdict),
     .record_not_ready   (record_not_ready),
     .record_repeated    (record_repeated),

@@ -12,7 +12,6 @@ module pvc_rec_out (
   input  logic [1:0]           result_reference,
   input  logic [1:0]           result_length_error,
   input  logic [1:0]           result_slot_ready,
-  input  logic [1:0]           result_use,
   output logic [1:0]           result_take,
   output logic                 record_valid,
   output logic [2:0]           record_slot,
@@ -20,7 +19,6 @@ module pvc_rec_out (
   output logic                 record_reference,
   output logic                 record_length_error,
   output logic                 record_slot_ready,
-  output logic                 record_use,
   output logic [1:0]           record_verdict,
   input  logic                 record_not_ready,
   input  logic                 record_repeated,
@@ -63,7 +61,6 @@ module pvc_rec_out (
   assign record_reference = result_reference[lane];
   assign record_length_error = result_length_error[lane];
   assign record_slot_ready = result_slot_ready[lane];
-  assign record_use = result_use[lane];
   assign record_verdict = verdict[lane];
 
   // record layout, partition field left at zero

@@ -8,14 +8,14 @@ module pvc_slot_table (
   input  logic       end_length_ok,
   input  logic [7:0] fill_busy,
   output logic [7:0] slot_ready,
-  output logic [7:0] slot_use,
+  output logic       restart_valid,
+  output logic [2:0] restart_slot,
   input  logic       record_valid,
   input  logic [2:0] record_slot,
   input  logic [1:0] record_page,
   input  logic       record_reference,
   input  logic       record_length_error,
   input  logic       record_slot_ready,
-  input  logic       record_use,
   input  logic [1:0] record_verdict,
   output logic       record_not_ready,
   output logic       record_repeated,
@@ -35,7 +35,6 @@ module pvc_slot_table (
   } slot_state_t;
 
   slot_state_t     state [8];
-  logic [7:0]      use_flag;
   logic [7:0][5:0] done;
   logic [7:0][1:0] worst;
   logic [7:0]      fill_error;
@@ -45,9 +44,8 @@ module pvc_slot_table (
     assign slot_ready[s] = state[s] == READY || state[s] == VERIFYING;
   end
 
-  assign slot_use = use_flag;
-
-  // record check: same use of the slot at the first beat and now
+  // record check: slot ready at the first beat, not started anew since, and
+  // ready now
   logic [2:0] pair;
   logic [5:0] pair_bit;
   logic       in_use;
@@ -61,7 +59,7 @@ module pvc_slot_table (
 
   assign pair = {record_page, 1'b0} + 3'(record_reference);
   assign pair_bit = 6'b1 << pair;
-  assign in_use = slot_ready[record_slot] && use_flag[record_slot] == record_use && record_slot_ready;
+  assign in_use = slot_ready[record_slot] && record_slot_ready;
   assign valid_page = record_page != 2'd3;
   assign pair_done = valid_page && (done[record_slot] & pair_bit) != '0;
 
@@ -130,7 +128,6 @@ module pvc_slot_table (
       for (int s = 0; s < 8; s++) begin
         state[s] <= FREE;
       end
-      use_flag <= '0;
       done <= '0;
       worst <= '0;
       fill_error <= '0;
@@ -155,7 +152,6 @@ module pvc_slot_table (
             fill_error[s] <= 1'b1;
           end else begin
             state[s] <= FILLING;
-            use_flag[s] <= !use_flag[s];
             done[s] <= '0;
             worst[s] <= '0;
             fill_error[s] <= 1'b0;
@@ -172,12 +168,29 @@ module pvc_slot_table (
     end
   end
 
+  // a slot started anew clears the ready bit of its codeword tags in the
+  // lanes at the next edge, while the slot is FILLING and no record or first
+  // beat can find it ready
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      restart_valid <= 1'b0;
+    end else begin
+      restart_valid <= start_valid && !start_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_valid) begin
+      restart_slot <= start_slot;
+    end
+  end
+
   logic [7:0] ready_due;
 
   for (genvar s = 0; s < 8; s++) begin : g_due
     assign ready_due[s] = state[s] == FILLING && end_seen[s];
   end
 
-  assign busy = queue_valid[0] || fill_error_pulse || ready_due != '0;
+  assign busy = queue_valid[0] || fill_error_pulse || restart_valid || ready_due != '0;
 
 endmodule
