@@ -88,6 +88,55 @@ remove_fillers
 global_route -start_incremental
 balance_clock_tree extraction
 report_clock_arrivals "balanced on the extraction"
+
+# The routed tree ends short of the placement's estimate (570.9 against
+# 585.9 ps in release 1.4), so the clk port is padded again on the
+# extraction. Each pad takes the size that brings the hierarchy nearest the
+# target, and is kept only if that is nearer than without it.
+set port [[$block findBTerm clk] getBBox]
+set pads {}
+foreach inst [$block getInsts] {
+  if {[string match clock_pad_* [$inst getName]]} {
+    lappend pads [get_cells [$inst getName]]
+    unset_dont_touch [get_cells [$inst getName]]
+  }
+}
+set pad_index [llength $pads]
+for {set step 0} {$step < 8} {incr step} {
+  set unpadded [lindex [clock_balance SS] 1]
+  if {$unpadded >= $clock_target} {
+    break
+  }
+  set name clock_pad_$pad_index
+  set buffer [insert_buffer -net clk -buffer_cell $clock_pad_buffer -buffer_name $name -net_name $name]
+  set inst [$block findInst [get_full_name $buffer]]
+  $inst setLocation [$port xCenter] [expr {[$port yMin] - ($pad_index % 4 + 1) * 270}]
+  [[$inst findITerm Y] getNet] setSigType CLOCK
+  set best ""
+  set best_gap [expr {$clock_target - $unpadded}]
+  foreach size $clock_pad_sizes {
+    replace_cell $buffer $size
+    set gap [expr {abs([lindex [clock_balance SS] 1] - $clock_target)}]
+    if {$gap < $best_gap} {
+      set best $size
+      set best_gap $gap
+    }
+  }
+  if {$best eq ""} {
+    remove_clock_buffer $inst
+    puts [format "eco: no pad brings the hierarchy nearer the %.0f ps target than %.1f ps" $clock_target $unpadded]
+    break
+  }
+  replace_cell $buffer $best
+  lappend pads $buffer
+  puts [format "eco: pad %s of %s takes the hierarchy from %.1f to %.1f ps" [get_full_name $buffer] $best $unpadded \
+    [lindex [clock_balance SS] 1]]
+  incr pad_index
+}
+foreach buffer $pads {
+  set_dont_touch $buffer
+}
+report_clock_arrivals "padded on the extraction"
 set clock_changes [llength [lmap {name cell} [cell_snapshot] {
   if {[dict exists $before $name] && [dict get $before $name] eq $cell} continue
   set name
