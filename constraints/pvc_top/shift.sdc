@@ -13,7 +13,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # shift: scan enable and test mode are held at 1, which opens every clock
-# gate and takes both resets straight from their ports
+# gate. Both resets go only to the first stage of their synchronizers, which
+# time them as any other input.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

@@ -62,8 +62,9 @@ proc check_constraints {asynchronous} {
 
 # Scan enable and test mode are left free in layout, so that their nets get
 # buffer trees and shift paths get hold repair. Sign-off holds them by case
-# analysis in each mode. The reset acts directly in shift mode, where its hold
-# is checked against a minimum input delay of 0, so it gets that check here too.
+# analysis in each mode. In shift mode the reset is timed into the first stage
+# of its synchronizer with a minimum input delay of 0, so its hold gets that
+# check here too.
 proc free_test_ports {ports reset} {
   unset_case_analysis [get_ports $ports]
   set_input_delay {*}[at_mean_arrival clk] 0 [get_ports $ports]
