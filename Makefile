@@ -531,11 +531,16 @@ check-clock-tree:
 	@$(call flat_inputs,SS) CLOCK_RESULT=$(OWN)/clock/clock.result \
 	  $(call layout,scripts/check_clock_tree.tcl,$(OWN)/clock/clock.log) | grep -E '^(PASS|FAIL|INFO)'
 
-# the top before its clock tree is built must fail
+# the top before its clock tree is built must fail, and so must the routed
+# tree against a target 20 ps above or below the plan's
 check-clock-tree-bad:
-	@mkdir -p $(OWN)/clock_bad
+	@mkdir -p $(OWN)/clock_bad $(OWN)/clock_bad_615 $(OWN)/clock_bad_575
 	@if $(MAKE) --no-print-directory check-clock-tree OWN=$(OWN)/clock_bad \
 	  OWN_TOP_NETLIST=$(BUILD)/pvc_top/layout/place.v; then echo "the check passed a top without a clock tree"; exit 1; fi
+	@if CLOCK_HIERARCHY_TARGET=615 $(MAKE) --no-print-directory check-clock-tree OWN=$(OWN)/clock_bad_615; then \
+	  echo "the check passed a hierarchy 20 ps before its target"; exit 1; fi
+	@if CLOCK_HIERARCHY_TARGET=575 $(MAKE) --no-print-directory check-clock-tree OWN=$(OWN)/clock_bad_575; then \
+	  echo "the check passed a hierarchy 20 ps after its target"; exit 1; fi
 
 # The kit's cell models are RVT only, so each flavour gets a renamed copy.
 OWN_MODELS := $(OWN)/models/stamp
