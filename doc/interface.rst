@@ -526,9 +526,11 @@ Requests that meet
    * - a repeated read of one pair
      - The first valid codeword sets the pair; later ones get repeated read.
        Two lanes reading one pair at once: the lane whose record is formed first
-       sets the pair, and lane 0 wins a tie.
-   * - records of two lanes in one cycle
-     - Lane 0's record leaves first.
+       sets the pair, and lane 0 wins when both results are ready in one cycle.
+   * - results of both lanes ready in one cycle
+     - Lane 0's record is formed first and leaves first.
+   * - codewords of both lanes ending in one cycle
+     - Either record may be first, as the bank's turn falls.
    * - entries of several partitions
      - Round robin at the top; order free.
    * - configuration write and a codeword in flight

@@ -175,12 +175,14 @@ the partition's ``rec_*`` pins, so neither adds a cycle.
      -
      - 16 at most
 
-When both lanes of a partition end in the same cycle, a bank conflict costs one
-cycle and lane 1's record follows lane 0's by one more, so the partition takes
-up to 10 cycles. An uncontended codeword therefore takes 13 cycles. The
-latency run of the testbench measures the whole path and requires exactly 13
-cycles for each of its 17 uncontended codewords, so a grant, chip enable or
-address issued a cycle after the request fails it.
+When both lanes of a partition end in the same cycle, the bank serves first
+the lane whose turn it is (section "Memories"). The other lane's record follows
+by up to two cycles, one for the bank and one because a partition hands over at
+most one record every two cycles, so the partition takes up to 10 cycles. An
+uncontended codeword therefore takes 13 cycles. The latency run of the
+testbench measures the whole path and requires exactly 13 cycles for each of
+its 17 uncontended codewords, so a grant, chip enable or address issued a cycle
+after the request fails it.
 
 Throughput
 ----------
