@@ -628,9 +628,11 @@ Resets
        with an error.
    * - ``presetn``
      - 4 ``pclk`` cycles, with ``pclk`` running
-     - The APB slave returns to idle and ``apb_pready`` is 0. An access in
-       progress is dropped; a write in it may or may not take effect. The
-       ``clk`` domain, its registers and all traffic go on unchanged.
+     - The APB slave returns to idle, and ``apb_pready`` is 0 from edge 3 on,
+       counting the first ``pclk`` edge at which ``presetn`` is low as edge 1.
+       An access in progress is dropped; a write in it may or may not take
+       effect. The ``clk`` domain, its registers and all traffic go on
+       unchanged.
 
 Both resets are taken in through two ordinary register stages on the ungated
 clock of their own domain, so they are asserted and released at clock edges.
@@ -639,13 +641,14 @@ The internal core reset of a partition is asserted four ``clk`` cycles after
 own logic is two cycles behind ``rst_n``. ``rd_ready`` follows the internal
 reset of its partition, and every other ready output follows the top's.
 Counting the first rising edge of ``clk`` at which ``rst_n`` is low as edge 1,
-``fill_tready`` is 0 from edge 3 on and ``rd_ready`` from edge 5 on. The
-top's fill tree and configuration bus take more than two cycles from the ports
-to the partitions, so nothing reaches a partition before its own release. A
-transfer may be presented in the first cycle after a reset; it is accepted as
-soon as the ready output is 1. Valid outputs (``rec_tvalid``, ``act_valid``,
-``rel_valid``) fall at the first edge of the top's internal reset, so a
-transfer at that edge still completes and is the last before the reset.
+``fill_tready`` is 0 from edge 3 on and ``rd_ready`` from edge 5 on.
+``rec_tvalid``, ``act_valid`` and ``rel_valid`` are 0 from edge 4 on, so a
+transfer on them at edge 3 is the last before the reset. Counting the first edge at
+which ``rst_n`` is high again as edge 1, ``fill_tready`` is 1 again at edge 3
+and ``rd_ready`` at edge 6. The top's fill tree and configuration bus take
+more than two cycles from the ports to the partitions, so nothing reaches a
+partition before its own release. A transfer may be presented in the first
+cycle after a reset; it is accepted as soon as the ready output is 1.
 ``presetn`` is taken to reset the APB master as well, so no access phase is
 in progress when it is released.
 
