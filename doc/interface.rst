@@ -600,13 +600,29 @@ APB behaviour
 -------------
 
 An access takes the APB setup and access phases, and ``apb_pready`` rises once
-the ``clk`` domain has served it, some ``pclk`` cycles later. ``apb_prdata`` is
-valid in the cycle with ``apb_pready`` for a read.
+the ``clk`` domain has served it. The slave samples the setup phase at the
+``pclk`` edge that ends it and takes the access at the next edge. The request
+and its acknowledge each pass a two-stage synchronizer, and the ``clk`` side
+acknowledges within five ``clk`` cycles (4.2 ns), inside one ``pclk`` period,
+so ``apb_pready`` is 1 in the sixth ``pclk`` cycle of the access, counting the
+setup phase as the first. This holds for an access to an address not in the
+register table as well. ``apb_prdata`` is valid in the cycle with
+``apb_pready`` for a read.
 
-While the core is in reset, or when a core reset starts during an access, the
-access ends with ``apb_pslverr`` at 1 and read data 0. An access that meets a
-core reset is never performed after it, so after the reset every register holds
-its reset value until the next access. An access is never served twice.
+When the slave sees the core in reset at the edge at which it takes an access,
+the access ends with ``apb_pslverr`` at 1 and read data 0, and ``apb_pready``
+is 1 in its third cycle. An access during which a core reset starts is either
+served or ends with that error, within the same six cycles. An access that
+meets a core reset is never performed after it, so after the reset every
+register holds its reset value until the next access. An access is never
+served twice.
+
+When both resets overlap and ``presetn`` rises first, an access presented right
+after ``presetn`` rises is taken only once the slave leaves its own reset.
+Counting the first ``pclk`` edge at which ``presetn`` is high as edge 1, the
+slave leaves its reset at edge 2, samples the access at edge 3 and takes it at
+edge 4, and the access ends with an error only if the slave still sees the
+core in reset at edge 4.
 
 Resets
 ------
