@@ -397,7 +397,8 @@ Slot states and completion
        A beat waits in the partition's fill sink behind the beats queued
        before it, which wait while the lanes hold their macros, so the slot
        is READY within 16 cycles of the last beat at ``fill_*`` only while the
-       sink holds no earlier beats.
+       sink holds no earlier beats, and within 49 cycles of it otherwise
+       (Specification, section "Throughput").
    * - READY
      - All six (page, reference) pairs still to be read. The first valid
        codeword moves the slot to VERIFYING.

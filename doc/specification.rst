@@ -318,6 +318,20 @@ of 0 entries. Run fill-depth-1 records both targets.
 full queue or allocated without a free entry, in all twelve testbench runs.
 No legal traffic fills a queue, and the sink never drops a beat.
 
+A backed-up queue delays the slot's move to READY, which waits for the last
+write of its packet. When a beat is transferred at the fill port, at most 19
+beats of its partition for the same macro are ahead of it and not yet written:
+16 that hold credits, two in the top's queue and one in the write request. The
+sink writes one of them in each cycle in which no lane asks for the macro. A
+lane's compare finishes a word of one macro at most once every four cycles,
+and the lane holds at most two words that it has not used, so in any 48 cycles
+the two lanes hold a macro in at most 28 and leave it free in 20. Every beat is
+therefore written within 48 cycles of its transfer, and the slot is READY at
+most 49 cycles after the last beat of its packet. Beats of other partitions
+ahead of it in the top's queue wait at most 15 cycles each for a credit of
+their own, and each takes the place of one of the 19, so the figure holds with
+them. It is derived and not proved, and the longest seen is 26 cycles.
+
 The read-return buffer of each lane (``RB_DEPTH`` beats) absorbs the cycles in
 which the compare waits for its words. ``rd_ready`` is registered and falls
 only while the buffer has fewer free entries than the beats that may already
