@@ -387,7 +387,7 @@ Slot states and completion
    * - state
      - meaning and exit
    * - FREE
-     - After reset and after the slot's release transfer. A fill packet that
+     - After reset and after completion (see VERIFYING). A fill packet that
        starts here moves the slot to FILLING and clears its completion mask,
        worst verdict and fill-error flag.
    * - FILLING
@@ -404,8 +404,10 @@ Slot states and completion
        codeword moves the slot to VERIFYING.
    * - VERIFYING
      - At least one pair done. When all six are done, the slot's entry is
-       queued; the slot stays VERIFYING until the partition's ``rel_*``
-       transfer of that entry, and is then FREE.
+       queued. The slot is FREE from the cycle after the top takes that entry,
+       which may be at any time up to its release at ``rel_*``, so until then
+       a codeword of the completed slot gets repeated read or slot not ready,
+       except that one with page tag 3 may get neither.
 
 Each FILLING entry toggles the slot's use bit. A codeword is valid, and sets its
 pair's completion bit, only when all of these hold:
@@ -518,9 +520,10 @@ Requests that meet
        READY or VERIFYING slot is written at once; a codeword in flight on that
        slot may see old or new words (free), and every later record of that use
        carries fill error.
-   * - a codeword's first beat within 16 cycles of its slot's last fill beat
-       or release transfer, or at or before the edge at which the last beat
-       of that fill is written into its macro
+   * - a codeword's first beat in the 16 cycles after its slot's last fill
+       beat, or at or before the edge at which the last beat of that fill is
+       written into its macro, or after its slot's completion and before its
+       release at ``rel_*``
      - The slot may be seen in either state, and the outcome follows that
        state. A first beat after that edge and more than 16 cycles after the
        last fill beat sees the slot READY.
