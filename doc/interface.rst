@@ -336,7 +336,8 @@ tags of later beats are ignored. Codewords arrive in any order across slots and
 channels. A codeword should have 256 beats. One of any other length, or with
 page tag 3, is malformed: it gets a record with the length-error flag, and it
 does not count toward its slot. Beats after beat 255 are neither compared nor
-counted. A codeword with page tag 3 is compared against the upper page.
+counted. A codeword with page tag 3 is compared against the upper page. It
+belongs to no pair and never gets repeated read.
 
 Compare and counts
 ------------------
