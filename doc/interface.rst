@@ -664,11 +664,11 @@ reset of its partition, and every other ready output follows the top's.
 Counting the first rising edge of ``clk`` at which ``rst_n`` is low as edge 1,
 ``fill_tready`` is 0 from edge 3 on and ``rd_ready`` from edge 5 on.
 ``rec_tvalid``, ``act_valid`` and ``rel_valid`` are 0 from edge 4 on, so a
-transfer on them at edge 3 is the last before the reset. Counting the first edge at
-which ``rst_n`` is high again as edge 1, ``fill_tready`` is 1 again at edge 3
-and ``rd_ready`` at edge 6. The top's fill tree and configuration bus take
-more than two cycles from the ports to the partitions, so nothing reaches a
-partition before its own release. A transfer may be presented in the first
+transfer on them at edge 3 is the last before the reset. Counting the first
+edge at which ``rst_n`` is high again as edge 1, ``fill_tready`` is 1 again at
+edge 3 and ``rd_ready`` at edge 6. The top's fill tree and configuration bus
+take more than two cycles from the ports to the partitions, so nothing reaches
+a partition before its own release. A transfer may be presented in the first
 cycle after a reset; it is accepted as soon as the ready output is 1.
 ``presetn`` is taken to reset the APB master as well, so no access phase is
 in progress when it is released.
