@@ -596,6 +596,9 @@ ends with ``apb_pslverr`` at 1 and read data 0, and changes nothing. Writes to
      - bits 9:0: reprogram threshold; bits 25:16: relocate threshold; for
        reference ``r`` and state ``s``
 
+Bits outside the fields read as 0, and writes to them are ignored. A write of
+any data clears a register marked "RO, write clears".
+
 A write of ``THRESH`` or ``CHECK_MASK`` is copied to every partition over the
 configuration bus (``cfg_addr`` ``{r, s}`` or 16) within eight cycles of the
 write in the register file. After a core reset, the register file and every
