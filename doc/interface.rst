@@ -611,10 +611,10 @@ An access takes the APB setup and access phases, and ``apb_pready`` rises once
 the ``clk`` domain has served it. The slave samples the setup phase at the
 ``pclk`` edge that ends it and takes the access at the next edge. The request
 and its acknowledge each pass a two-stage synchronizer, and the ``clk`` side
-acknowledges within five ``clk`` cycles (4.2 ns), inside one ``pclk`` period,
-so ``apb_pready`` is 1 in the sixth ``pclk`` cycle of the access, counting the
-setup phase as the first. This holds for an access to an address not in the
-register table as well. ``apb_prdata`` is valid in the cycle with
+acknowledges a request within five ``clk`` cycles (4.2 ns), inside one ``pclk``
+period, so ``apb_pready`` is 1 in the sixth ``pclk`` cycle of the access,
+counting the setup phase as the first. This holds for an access to an address
+not in the register table as well. ``apb_prdata`` is valid in the cycle with
 ``apb_pready`` for a read.
 
 When the slave sees the core in reset at the edge at which it takes an access,
