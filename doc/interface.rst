@@ -336,7 +336,8 @@ tags of later beats are ignored. Codewords arrive in any order across slots and
 channels. A codeword should have 256 beats. One of any other length, or with
 page tag 3, is malformed: it gets a record with the length-error flag, and it
 does not count toward its slot. Beats after beat 255 are neither compared nor
-counted. A codeword with page tag 3 is compared against the upper page.
+counted. A codeword with page tag 3 is compared against the upper page. It
+belongs to no pair and never gets repeated read.
 
 Compare and counts
 ------------------
@@ -387,7 +388,7 @@ Slot states and completion
    * - state
      - meaning and exit
    * - FREE
-     - After reset and after the slot's release transfer. A fill packet that
+     - After reset and after completion (see VERIFYING). A fill packet that
        starts here moves the slot to FILLING and clears its completion mask,
        worst verdict and fill-error flag.
    * - FILLING
@@ -397,14 +398,17 @@ Slot states and completion
        A beat waits in the partition's fill sink behind the beats queued
        before it, which wait while the lanes hold their macros, so the slot
        is READY within 16 cycles of the last beat at ``fill_*`` only while the
-       sink holds no earlier beats.
+       sink holds no earlier beats, and within 49 cycles of it otherwise
+       (Specification, section "Throughput").
    * - READY
      - All six (page, reference) pairs still to be read. The first valid
        codeword moves the slot to VERIFYING.
    * - VERIFYING
      - At least one pair done. When all six are done, the slot's entry is
-       queued; the slot stays VERIFYING until the partition's ``rel_*``
-       transfer of that entry, and is then FREE.
+       queued. The slot is FREE from the cycle after the top takes that entry,
+       which may be at any time up to its release at ``rel_*``, so until then
+       a codeword of the completed slot gets repeated read or slot not ready,
+       except that one with page tag 3 may get neither.
 
 A codeword is valid, and sets its pair's completion bit, only when all of these
 hold:
@@ -423,7 +427,7 @@ When the sixth pair is done, the slot verdict is the worst verdict of its six
 codewords, or relocate if the slot's fill-error flag is set at that time, since
 its retained data is then not known to match the programmed data.
 
-A fill packet that starts in a slot that is READY or VERIFYING is written into
+A fill packet that starts in a slot that is FILLING, READY or VERIFYING is written into
 the slot. The partition pulses ``evt_fill_error`` once for that packet and sets
 the slot's fill-error flag, and the slot keeps its state and completion
 mask.
@@ -515,21 +519,24 @@ Requests that meet
      - Lanes come first and take turns; fill waits. No request is lost.
    * - a read and a fill on one slot
      - A codeword of a slot that is FILLING gets slot not ready. A fill into a
-       READY or VERIFYING slot is written at once; a codeword in flight on that
+       FILLING, READY or VERIFYING slot is written at once; a codeword in flight on that
        slot may see old or new words (free), and every later record of that use
        carries fill error.
-   * - a codeword's first beat within 16 cycles of its slot's last fill beat
-       or release transfer, or at or before the edge at which the last beat
-       of that fill is written into its macro
+   * - a codeword's first beat in the 16 cycles after its slot's last fill
+       beat, or at or before the edge at which the last beat of that fill is
+       written into its macro, or after its slot's completion and before its
+       release at ``rel_*``
      - The slot may be seen in either state, and the outcome follows that
        state. A first beat after that edge and more than 16 cycles after the
        last fill beat sees the slot READY.
    * - a repeated read of one pair
      - The first valid codeword sets the pair; later ones get repeated read.
        Two lanes reading one pair at once: the lane whose record is formed first
-       sets the pair, and lane 0 wins a tie.
-   * - records of two lanes in one cycle
-     - Lane 0's record leaves first.
+       sets the pair, and lane 0 wins when both results are ready in one cycle.
+   * - results of both lanes ready in one cycle
+     - Lane 0's record is formed first and leaves first.
+   * - codewords of both lanes ending in one cycle
+     - Either record may be first, as the bank's turn falls.
    * - entries of several partitions
      - Round robin at the top; order free.
    * - configuration write and a codeword in flight
@@ -590,6 +597,9 @@ ends with ``apb_pslverr`` at 1 and read data 0, and changes nothing. Writes to
      - bits 9:0: reprogram threshold; bits 25:16: relocate threshold; for
        reference ``r`` and state ``s``
 
+Bits outside the fields read as 0, and writes to them are ignored. A write of
+any data clears a register marked "RO, write clears".
+
 A write of ``THRESH`` or ``CHECK_MASK`` is copied to every partition over the
 configuration bus (``cfg_addr`` ``{r, s}`` or 16) within eight cycles of the
 write in the register file. After a core reset, the register file and every
@@ -599,13 +609,29 @@ APB behaviour
 -------------
 
 An access takes the APB setup and access phases, and ``apb_pready`` rises once
-the ``clk`` domain has served it, some ``pclk`` cycles later. ``apb_prdata`` is
-valid in the cycle with ``apb_pready`` for a read.
+the ``clk`` domain has served it. The slave samples the setup phase at the
+``pclk`` edge that ends it and takes the access at the next edge. The request
+and its acknowledge each pass a two-stage synchronizer, and the ``clk`` side
+acknowledges a request within five ``clk`` cycles (4.2 ns), inside one ``pclk``
+period, so ``apb_pready`` is 1 in the sixth ``pclk`` cycle of the access,
+counting the setup phase as the first. This holds for an access to an address
+not in the register table as well. ``apb_prdata`` is valid in the cycle with
+``apb_pready`` for a read.
 
-While the core is in reset, or when a core reset starts during an access, the
-access ends with ``apb_pslverr`` at 1 and read data 0. An access that meets a
-core reset is never performed after it, so after the reset every register holds
-its reset value until the next access. An access is never served twice.
+When the slave sees the core in reset at the edge at which it takes an access,
+the access ends with ``apb_pslverr`` at 1 and read data 0, and ``apb_pready``
+is 1 in its third cycle. An access during which a core reset starts is either
+served or ends with that error, within the same six cycles. An access that
+meets a core reset is never performed after it, so after the reset every
+register holds its reset value until the next access. An access is never
+served twice.
+
+When both resets overlap and ``presetn`` rises first, an access presented right
+after ``presetn`` rises is taken only once the slave leaves its own reset.
+Counting the first ``pclk`` edge at which ``presetn`` is high as edge 1, the
+slave leaves its reset at edge 2, samples the access at edge 3 and takes it at
+edge 4, and the access ends with an error only if the slave still sees the
+core in reset at edge 4.
 
 Resets
 ------
@@ -627,9 +653,11 @@ Resets
        with an error.
    * - ``presetn``
      - 4 ``pclk`` cycles, with ``pclk`` running
-     - The APB slave returns to idle and ``apb_pready`` is 0. An access in
-       progress is dropped; a write in it may or may not take effect. The
-       ``clk`` domain, its registers and all traffic go on unchanged.
+     - The APB slave returns to idle, and ``apb_pready`` is 0 from edge 3 on,
+       counting the first ``pclk`` edge at which ``presetn`` is low as edge 1.
+       An access in progress is dropped; a write in it may or may not take
+       effect. The ``clk`` domain, its registers and all traffic go on
+       unchanged.
 
 Both resets are taken in through two ordinary register stages on the ungated
 clock of their own domain, so they are asserted and released at clock edges.
@@ -638,13 +666,14 @@ The internal core reset of a partition is asserted four ``clk`` cycles after
 own logic is two cycles behind ``rst_n``. ``rd_ready`` follows the internal
 reset of its partition, and every other ready output follows the top's.
 Counting the first rising edge of ``clk`` at which ``rst_n`` is low as edge 1,
-``fill_tready`` is 0 from edge 3 on and ``rd_ready`` from edge 5 on. The
-top's fill tree and configuration bus take more than two cycles from the ports
-to the partitions, so nothing reaches a partition before its own release. A
-transfer may be presented in the first cycle after a reset; it is accepted as
-soon as the ready output is 1. Valid outputs (``rec_tvalid``, ``act_valid``,
-``rel_valid``) fall at the first edge of the top's internal reset, so a
-transfer at that edge still completes and is the last before the reset.
+``fill_tready`` is 0 from edge 3 on and ``rd_ready`` from edge 5 on.
+``rec_tvalid``, ``act_valid`` and ``rel_valid`` are 0 from edge 4 on, so a
+transfer on them at edge 3 is the last before the reset. Counting the first
+edge at which ``rst_n`` is high again as edge 1, ``fill_tready`` is 1 again at
+edge 3 and ``rd_ready`` at edge 6. The top's fill tree and configuration bus
+take more than two cycles from the ports to the partitions, so nothing reaches
+a partition before its own release. A transfer may be presented in the first
+cycle after a reset; it is accepted as soon as the ready output is 1.
 ``presetn`` is taken to reset the APB master as well, so no access phase is
 in progress when it is released.
 

@@ -175,12 +175,14 @@ the partition's ``rec_*`` pins, so neither adds a cycle.
      -
      - 16 at most
 
-When both lanes of a partition end in the same cycle, a bank conflict costs one
-cycle and lane 1's record follows lane 0's by one more, so the partition takes
-up to 10 cycles. An uncontended codeword therefore takes 13 cycles. The
-latency run of the testbench measures the whole path and requires exactly 13
-cycles for each of its 17 uncontended codewords, so a grant, chip enable or
-address issued a cycle after the request fails it.
+When both lanes of a partition end in the same cycle, the bank serves first
+the lane whose turn it is (section "Memories"). The other lane's record follows
+by up to two cycles, one for the bank and one because a partition hands over at
+most one record every two cycles, so the partition takes up to 10 cycles. An
+uncontended codeword therefore takes 13 cycles. The latency run of the
+testbench measures the whole path and requires exactly 13 cycles for each of
+its 17 uncontended codewords, so a grant, chip enable or address issued a cycle
+after the request fails it.
 
 Throughput
 ----------
@@ -315,6 +317,20 @@ of 0 entries. Run fill-depth-1 records both targets.
 15 entries for macro 0 and 1 for macro 1, and that no beat is pushed into a
 full queue or allocated without a free entry, in all twelve testbench runs.
 No legal traffic fills a queue, and the sink never drops a beat.
+
+A backed-up queue delays the slot's move to READY, which waits for the last
+write of its packet. When a beat is transferred at the fill port, at most 19
+beats of its partition for the same macro are ahead of it and not yet written:
+16 that hold credits, two in the top's queue and one in the write request. The
+sink writes one of them in each cycle in which no lane asks for the macro. A
+lane's compare finishes a word of one macro at most once every four cycles,
+and the lane holds at most two words that it has not used, so in any 48 cycles
+the two lanes hold a macro in at most 28 and leave it free in 20. Every beat is
+therefore written within 48 cycles of its transfer, and the slot is READY at
+most 49 cycles after the last beat of its packet. Beats of other partitions
+ahead of it in the top's queue wait at most 15 cycles each for a credit of
+their own, and each takes the place of one of the 19, so the figure holds with
+them. It is derived and not proved, and the longest seen is 26 cycles.
 
 The read-return buffer of each lane (``RB_DEPTH`` beats) absorbs the cycles in
 which the compare waits for its words. ``rd_ready`` is registered and falls
