@@ -427,10 +427,10 @@ When the sixth pair is done, the slot verdict is the worst verdict of its six
 codewords, or relocate if the slot's fill-error flag is set at that time, since
 its retained data is then not known to match the programmed data.
 
-A fill packet that starts in a slot that is FILLING, READY or VERIFYING is written into
-the slot. The partition pulses ``evt_fill_error`` once for that packet and sets
-the slot's fill-error flag, and the slot keeps its state and completion
-mask.
+A fill packet that starts in a slot that is FILLING, READY or VERIFYING is
+written into the slot. The partition pulses ``evt_fill_error`` once for that
+packet and sets the slot's fill-error flag, and the slot keeps its state and
+completion mask.
 
 Record layout
 -------------
@@ -519,9 +519,9 @@ Requests that meet
      - Lanes come first and take turns; fill waits. No request is lost.
    * - a read and a fill on one slot
      - A codeword of a slot that is FILLING gets slot not ready. A fill into a
-       FILLING, READY or VERIFYING slot is written at once; a codeword in flight on that
-       slot may see old or new words (free), and every later record of that use
-       carries fill error.
+       FILLING, READY or VERIFYING slot is written at once; a codeword in
+       flight on that slot may see old or new words (free), and every later
+       record of that use carries fill error.
    * - a codeword's first beat in the 16 cycles after its slot's last fill
        beat, or at or before the edge at which the last beat of that fill is
        written into its macro, or after its slot's completion and before its

@@ -559,6 +559,18 @@ buffer, which see the same clock 595 ps after its root.
      - 587.3 ps
      - 47.9 ps
 
+The hierarchy's mean arrival at SS is held to 595 ps within 8 ps either way,
+and ``check-clock-tree`` fails outside that. Both levels' sign-off counts
+every port budget from the block's own mean arrival, so an offset from the
+neighbours is not seen there. At the chip, an early hierarchy takes the offset
+from the setup of each input and the hold of each output, and a late one from
+the hold of each input and the setup of each output. Every interface has
+minimum delays of 0 and 8 ps of hold uncertainty on both sides, so each side's
+outputs change at least 8 ps after its own mean arrival while the other side
+assumes 0. An offset of up to 8 ps therefore keeps every hold check at the
+chip within its budget, and takes at most 8 ps from the setup margin of each
+port path (``make port-budgets``).
+
 The trunk takes what the partitions leave of 595 ps, so a partition built
 below 350 ps lengthens the trunk. The SRAM clock pins are connected to the
 root-gated clock after the register tree is built. The macros need about
@@ -592,6 +604,11 @@ figure of an earlier layout:
 * When the balanced tree is short of 595 ps, buffers are added at the
   ``clk`` port, each of them kept only while it closes more of the shortfall
   than it overshoots the target (pvc_top-clock-5).
+* The routed tree ends about 15 ps shorter than the placement's estimate, so
+  the ECO stage pads the ``clk`` port again on the extraction, each pad of the
+  size that brings the mean nearest 595 ps. A pad moves the mean by 15 ps or
+  more, so the root buffer after the pads is then sized to the nearest match
+  (pvc_top-clock-6).
 
 The partition's leaves are built to 65 ps of slew at SS, which is about 43 ps
 at TT against sign-off's limit of 60 ps there, with BUFx4, BUFx8 and BUFx12f in
