@@ -398,13 +398,9 @@ module pvc_lane (
     end
   end
 
+  // each stage is read only in the cycle after its load, so a restart needs
+  // clearing only on the way in
   always_ff @(posedge gclk) begin
-    if (restarted(stage1_tag.slot)) begin
-      stage1_tag.slot_ready <= 1'b0;
-    end
-    if (restarted(stage2_tag.slot)) begin
-      stage2_tag.slot_ready <= 1'b0;
-    end
     if (issue) begin
       stage1_last <= head.last;
       stage1_length_error <= head.length_error;
