@@ -133,6 +133,46 @@ for {set step 0} {$step < 8} {incr step} {
     [lindex [clock_balance SS] 1]]
   incr pad_index
 }
+
+# A pad moves the mean by 15 ps or more, so the last pad and the root buffer
+# after the pads are then sized together to bring the mean nearest the target.
+set net [[$block findBTerm clk] getNet]
+while 1 {
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; $iterm getInst }]
+  if {[llength $loads] != 1} {
+    error "eco: a net of the clock root after the pads has [llength $loads] loads"
+  }
+  if {![string match clock_pad_* [[lindex $loads 0] getName]]} {
+    break
+  }
+  set last_pad [get_cells [[lindex $loads 0] getName]]
+  set net [[[lindex $loads 0] findITerm Y] getNet]
+}
+set root [get_cells [[lindex $loads 0] getName]]
+set sized [list $root]
+set choices [lmap size $clock_root_sizes { list $size }]
+if {[llength $pads]} {
+  lappend sized $last_pad
+  set choices [concat {*}[lmap root_size $clock_root_sizes { lmap pad_size $clock_pad_sizes { list $root_size $pad_size } }]]
+}
+set originals [lmap cell $sized { get_property $cell ref_name }]
+set best $originals
+set best_gap [expr {abs([lindex [clock_balance SS] 1] - $clock_target)}]
+foreach choice $choices {
+  foreach cell $sized size $choice {
+    replace_cell $cell $size
+  }
+  set gap [expr {abs([lindex [clock_balance SS] 1] - $clock_target)}]
+  if {$gap < $best_gap} {
+    set best $choice
+    set best_gap $gap
+  }
+}
+foreach cell $sized size $best {
+  replace_cell $cell $size
+}
+puts [format "eco: %s sized to %s, was %s, hierarchy %.1f ps" [lmap cell $sized { get_full_name $cell }] $best $originals \
+  [lindex [clock_balance SS] 1]]
 foreach buffer $pads {
   set_dont_touch $buffer
 }

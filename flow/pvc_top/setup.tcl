@@ -51,6 +51,7 @@ set clock_balance_headroom 5
 set clock_pad_buffer BUFx4_ASAP7_75t_L
 set clock_pad_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L
   BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_root_sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # repair, at both corners
 # sign-off found port paths up to 19 ps short that the flow had passed at a
