@@ -264,6 +264,7 @@ prove-verifying-state-bad:
 	  grep -E 'failed assertion|DONE' $(VERIFYING)_$$task.log; \
 	  grep -q 'DONE (FAIL' $(VERIFYING)_$$task.log && grep -q 'failed assertion .*ports_equal' $(VERIFYING)_$$task.log || \
 	    { echo "no counterexample for $$task"; status=1; }; \
+	done; exit $$status
 
 # macro 1 fill-sink queue of the partition at one entry at most, for every
 # input: the lane's fetch rules on the lane alone, then the queue on the
