@@ -300,10 +300,33 @@ foreach {parity iterms} $output_gates {
 if {![llength $branches]} {
   error "place: no output gate reads the core reset"
 }
+
+# The top's chain leaves the synchronizer on that held net, where hold repair
+# cannot reach the next flop's scan input. One candidate missed hold there by
+# 9.0 ps at FF, into a flop clocked 57 ps later behind the core gate
+# (release-1.5-trial-1), so the scan load gets a buffer and a net of its own.
+set scan_loads [lmap iterm [$sync_net getITerms] {
+  if {[[$iterm getMTerm] getName] ne "SI"} continue
+  set iterm
+}]
+if {[llength $scan_loads] != 1} {
+  error "place: the core reset synchronizer drives [llength $scan_loads] scan inputs"
+}
+set scan_branch [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] reset_scan_buffer]
+set scan_branch_net [odb::dbNet_create $block reset_scan_net]
+[$scan_branch findITerm A] connect $sync_net
+[$scan_branch findITerm Y] connect $scan_branch_net
+[lindex $scan_loads 0] disconnect
+[lindex $scan_loads 0] connect $scan_branch_net
+$scan_branch setLocation [$sync_box xMax] [$sync_box yMax]
+lappend branches reset_scan_buffer
+
 detailed_placement
 clear_port_rows
 foreach name $branches {
   set_dont_touch [get_cells $name]
+}
+foreach name [lrange $branches 0 end-1] {
   set_dont_touch [get_nets ${name}_out]
 }
 set_dont_touch [get_nets [$sync_net getName]]
