@@ -8,7 +8,8 @@ test or flow run that covers it. The review of release 1.3's change, in which
 a saturated count relocates whatever the check mask, found rows 18 to 22, and
 the review of release 1.4, which carries that rule in the RTL and lays both
 levels out again, found rows 23 to 27. A review of the release 1.4 trials
-found rows 28 to 30.
+found rows 28 to 30. Rows 31 and 32 are faults of release 1.4 found after its
+release, fixed in release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -315,6 +316,32 @@ found rows 28 to 30.
      - The Specification takes the proved bound and its derivation.
      - ``make prove-fill-depth`` and ``check-fill-depth`` on the release
        build
+   * - 31
+     - A codeword of slot 5 starts in use 1 with 17 idle cycles between its
+       beats, and the slot is released, filled, released and filled again
+       before its last beat. Its one-bit use flag, taken at the first beat,
+       equals the slot's flag again, so the record is valid, sets a pair of
+       use 3 with counts against use 1's data, and use 3's own read of that
+       pair gets repeated read. A wider flag only moves the alias to a longer
+       codeword.
+     - serious
+     - The slot table registers each accepted fill start, and at the next
+       edge both lanes clear the ready bit of every codeword tag of that slot,
+       wherever the tag waits. The use flags are removed.
+     - bench hazards (codeword across three uses of p6 slot 5, and restarts
+       while the tag waits in the buffer, head and held result), model test
+       ``test_codeword_across_two_refills``
+   * - 32
+     - The hierarchy's registers sit 24.7 ps before the neighbours' 595 ps,
+       and ``check-clock-tree`` passes because it holds only a ceiling. Each
+       port budget loses the offset at the chip, which sign-off cannot see
+       because it counts from the block's own mean arrival.
+     - moderate
+     - ``check-clock-tree`` holds the mean to 595 ps within 8 ps both ways
+       (Specification, section "Clock tree"), and the top's ECO stage pads
+       the ``clk`` port on the extraction and sizes the last pad and the root
+       buffer to the nearest match.
+     - ``check-clock-tree``, ``check-clock-tree-bad``, pvc_top-clock-6
 
 Both levels are judged by one ``make signoff`` from a clean checkout (runs
 pvc_part-signoff-6 and pvc_top-signoff-5), which closes the shares of rows 9
