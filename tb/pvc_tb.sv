@@ -797,6 +797,241 @@ module pvc_tb;
                          env.seen_actions - actions, env.seen_releases - releases));
   endtask
 
+  // stale reads: lane 0 of RESTART_PART reads pair 5 of RESTART_SLOT again late in a
+  // use, and the last beat of that read comes only after the release, so that its
+  // record is formed after the release whatever the record path does and slot not
+  // ready is its only outcome. with rec_tready held low the slot is filled again
+  // while the read's tag waits in the lane, and its record is formed in the new use
+  localparam int RESTART_PART = 3;
+  localparam int RESTART_SLOT = 2;
+  localparam int FILLER_SLOT = 7;
+
+  // a beat with this gap waits until the test lowers it
+  localparam int HELD_GAP = 65535;
+
+  // records that can be formed while rec_tready is low and no other partition sends:
+  // four in the partition's record buffer and two in each merge node on the way to
+  // rec_*. it only places the stimulus, and no expected outcome depends on it
+  localparam int RECORD_PATH = 10;
+
+  function automatic codeword_t filler(int length = 1);
+    return codeword(FILLER_SLOT, 0, 0, FLIP_DENSITY, 2, length);
+  endfunction
+
+  task automatic wait_records(int c, int count, int limit = 4000);
+    longint start = env.cycle;
+    while (env.records_received[c] < count) begin
+      tick();
+      if (env.cycle - start > longint'(limit)) begin
+        env.fail($sformatf("channel %0d: %0d records after %0d cycles, expected %0d:%s", c, env.records_received[c],
+                           limit, count, env.outstanding()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_slot_done(int p, int s, int limit = 4000);
+    longint start = env.cycle;
+    while (env.slot_state[p][s] != DONE) begin
+      tick();
+      if (env.cycle - start > longint'(limit)) begin
+        env.fail($sformatf("p%0d slot %0d not complete after %0d cycles:%s", p, s, limit, env.outstanding()));
+        return;
+      end
+    end
+  endtask
+
+  // the use's own read of pair 5 is its first record on lane 0
+  task automatic check_own_read(int received, string what);
+    int c = 2 * RESTART_PART;
+    wait_records(c, received + 1);
+    if (env.last_record[c][14:12] !== 3'b000)
+      env.fail($sformatf("%s: own read of pair 5 %s, expected valid", what, env.record_text(env.last_record[c])));
+  endtask
+
+  task automatic check_stale(logic [2:0] flags, int releases, int actions, string what);
+    int c = 2 * RESTART_PART;
+    if (env.last_record[c][14:12] !== flags)
+      env.fail($sformatf("%s: stale read %s, expected flags %b", what, env.record_text(env.last_record[c]), flags));
+    if (env.seen_releases != releases + 1 || env.seen_actions != actions)
+      env.fail($sformatf("%s: %0d releases and %0d actions, expected one pass release", what,
+                         env.seen_releases - releases, env.seen_actions - actions));
+  endtask
+
+  // the stale read ends with a burst of its last word, its last beat offset cycles
+  // after the first beat of the refill at fill_*, so that the restart meets that beat
+  // at a different place in the lane. without hold the record path stays free, and
+  // the record is formed around the restart
+  task automatic stale_sweep_use(int offset, bit hold);
+    int p = RESTART_PART;
+    int s = RESTART_SLOT;
+    int stale = 2 * p;
+    int reader = 2 * p + 1;
+    int received = env.records_received[stale];
+    int releases = env.seen_releases;
+    int actions = env.seen_actions;
+    int lead = offset - 3;
+    string what = $sformatf("stale read %0d cycles after the refill", offset);
+
+    if (!hold)
+      what = {what, ", records free"};
+    env.queue_codeword(stale, codeword(s, 2, 1, FLIP_NONE));
+    env.queue_codeword(stale, codeword(s, 0, 0, FLIP_NONE));
+    env.queue_codeword(stale, codeword(s, 0, 1, FLIP_NONE));
+    env.queue_codeword(stale, codeword(s, 2, 1, FLIP_ALL));
+    // the last word comes as four beats in a row
+    env.set_read_gap(stale, env.rd_queue[stale].size() - 4, HELD_GAP);
+    env.queue_codeword(reader, codeword(s, 1, 0, FLIP_NONE));
+    env.queue_codeword(reader, codeword(s, 1, 1, FLIP_NONE));
+    env.queue_codeword(reader, codeword(s, 2, 0, FLIP_NONE, 0, CODEWORD_BEATS, 16));
+    check_own_read(received, what);
+
+    // from the completing read on, records are held and lane 1's fillers fill the path behind it
+    if (hold) begin
+      for (int i = 0; i < RECORD_PATH + 2; i++)
+        env.queue_codeword(reader, filler());
+      env.queue_codeword(reader, filler(40));
+    end
+    wait_slot_done(p, s);
+    if (hold)
+      env.rec_credits = 0;
+    wait_slot_free(p, s);
+    while (env.rd_queue[stale].size() > 4)
+      tick();
+    tick(8);
+
+    env.fill_accept_log.delete();
+    env.log_fill = 1'b1;
+    if (lead < 0) begin
+      env.set_read_gap(stale, 0, 0);
+      tick(-lead);
+      env.queue_fill(p, s);
+    end else begin
+      env.queue_fill(p, s);
+      tick(lead);
+      env.set_read_gap(stale, 0, 0);
+    end
+    while (env.rd_queue[stale].size() != 0 || env.fill_accept_log.size() == 0)
+      tick();
+    if (hold && env.rd_queue[reader].size() == 0)
+      env.fail($sformatf("stimulus, %s: lane 1 took every filler beat, so the record path was not full", what));
+    if (env.codeword_last_cycle[stale] - env.fill_accept_log[0] != longint'(offset))
+      env.fail($sformatf("stimulus, %s: last beat %0d cycles after the first fill beat", what,
+                         env.codeword_last_cycle[stale] - env.fill_accept_log[0]));
+
+    // with hold, the new use is READY before any record leaves
+    fill_sent(40);
+    env.log_fill = 1'b0;
+    env.rec_credits = -1;
+    settle();
+    check_stale(3'b010, releases, actions, what);
+  endtask
+
+  // the stale read's last beat waits in the head behind the end of a codeword whose
+  // result is held (in_buffer 0), or in the buffer behind one more such end
+  // (in_buffer 1, a read of two beats). lane 0's fillers fill the record path, and the
+  // result of the next filler waits, older than the completing read on lane 1. one
+  // record out takes that result, so the following filler's result waits behind the
+  // completing read, and the next record out takes the completing read
+  task automatic stale_behind_end(bit in_buffer);
+    int p = RESTART_PART;
+    int s = RESTART_SLOT;
+    int stale = 2 * p;
+    int reader = 2 * p + 1;
+    int received = env.records_received[stale];
+    int releases = env.seen_releases;
+    int actions = env.seen_actions;
+    string what = in_buffer ? "stale read in the buffer" : "stale read in the head";
+    longint start;
+    int let_out = 0;
+
+    env.queue_codeword(stale, codeword(s, 2, 1, FLIP_NONE));
+    env.queue_codeword(stale, codeword(s, 0, 0, FLIP_NONE));
+    env.queue_codeword(stale, codeword(s, 0, 1, FLIP_NONE));
+    env.queue_codeword(reader, codeword(s, 1, 0, FLIP_NONE));
+    env.queue_codeword(reader, codeword(s, 1, 1, FLIP_NONE));
+    check_own_read(received, what);
+    settle();
+
+    env.rec_credits = 0;
+    for (int i = 0; i < RECORD_PATH + 2 + int'(in_buffer); i++)
+      env.queue_codeword(stale, filler());
+    env.queue_codeword(stale, codeword(s, 2, 1, FLIP_ALL, 0, in_buffer ? 2 : CODEWORD_BEATS));
+    env.set_read_gap(stale, env.rd_queue[stale].size() - 1, HELD_GAP);
+    env.queue_codeword(reader, codeword(s, 2, 0, FLIP_NONE, 0, CODEWORD_BEATS, 40));
+    wait_slot_done(p, s);
+    if (!in_buffer && env.rd_queue[stale].size() <= 1)
+      env.fail($sformatf("stimulus, %s: lane 0 took the whole read while no record could leave", what));
+
+    start = env.cycle;
+    while (env.slot_state[p][s] != FREE) begin
+      env.rec_credits = 1;
+      let_out++;
+      while (env.rec_credits != 0)
+        tick();
+      tick(30);
+      if (env.cycle - start > 1000) begin
+        env.fail($sformatf("%s: p%0d slot %0d not released:%s", what, p, s, env.outstanding()));
+        break;
+      end
+    end
+    if (let_out != 2)
+      env.fail($sformatf("stimulus, %s: release after %0d records out, expected 2", what, let_out));
+
+    while (env.rd_queue[stale].size() > 1)
+      tick();
+    tick(8);
+    env.set_read_gap(stale, 0, 0);
+    while (env.rd_queue[stale].size() != 0)
+      tick();
+    tick(20);
+    env.queue_fill(p, s);
+    fill_sent(40);
+    env.rec_credits = -1;
+    settle();
+    check_stale(in_buffer ? 3'b011 : 3'b010, releases, actions, what);
+  endtask
+
+  task automatic stale_reads();
+    int p = RESTART_PART;
+    int s = RESTART_SLOT;
+    int received;
+    int releases;
+    int actions;
+
+    // from a core reset, every slot FREE
+    core_reset(40);
+    tick(48);
+    env.queue_fill(p, s);
+    filled();
+
+    // the restart clears the lanes' tags at the sixth edge after the first fill beat
+    // at fill_*. the last beat is then in the held result up to offset -1, in the
+    // compare stages at 0 and 1, in the head at 2, in the buffer at 3 and 4 and in
+    // the input register at 5, and from 6 on still to come. without hold, offsets -4
+    // to 1 form the record from one cycle before the partition's fill start to four
+    // cycles after it
+    for (int offset = -8; offset <= 8; offset++)
+      stale_sweep_use(offset, 1'b1);
+    for (int offset = -4; offset <= 1; offset++)
+      stale_sweep_use(offset, 1'b0);
+    stale_behind_end(1'b0);
+    stale_behind_end(1'b1);
+
+    // the last use, read alone
+    received = env.records_received[2 * p];
+    releases = env.seen_releases;
+    actions = env.seen_actions;
+    env.queue_codeword(2 * p, codeword(s, 2, 1, FLIP_NONE));
+    for (int pair = 0; pair < 5; pair++)
+      env.queue_codeword(2 * p + pair % 2, codeword(s, pair / 2, pair % 2, FLIP_NONE));
+    check_own_read(received, "last use");
+    settle();
+    if (env.seen_releases != releases + 1 || env.seen_actions != actions)
+      env.fail($sformatf("last use of p%0d slot %0d: %0d releases and %0d actions, expected one pass release", p, s,
+                         env.seen_releases - releases, env.seen_actions - actions));
+  endtask
+
   task automatic expect_verdict(int c, int verdict, string what);
     if (env.last_record[c][11:10] !== 2'(verdict))
       env.fail($sformatf("%s: channel %0d verdict %0d, expected %0d", what, c, env.last_record[c][11:10], verdict));
@@ -882,7 +1117,7 @@ module pvc_tb;
   endtask
 
   task automatic test_hazards();
-    env.watchdog_cycles = 150000;
+    env.watchdog_cycles = 200000;
     env.scramble_tags = 1'b1;
 
     for (int p = 0; p < PARTITIONS; p++)
@@ -1084,6 +1319,7 @@ module pvc_tb;
     settle();
 
     codeword_across_uses();
+    stale_reads();
 
     check_registers();
     for (int f = 0; f < 5; f++)

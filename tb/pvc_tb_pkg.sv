@@ -183,6 +183,7 @@ package pvc_tb_pkg;
     fill_beat_t fill_queue [$];
     int         fill_idle;
     int         rec_ready_percent = 100;
+    int         rec_credits = -1;
     int         act_ready_percent = 100;
     int         rel_ready_percent = 100;
     bit         scramble_tags;
@@ -904,6 +905,8 @@ package pvc_tb_pkg;
           if (rec_tready) begin
             record_transfer(rec_tdata);
             rec_waiting = 1'b0;
+            if (rec_credits > 0)
+              rec_credits--;
           end else begin
             rec_waiting = 1'b1;
           end
@@ -992,7 +995,8 @@ package pvc_tb_pkg;
       end
 
       // sinks
-      drive_rec_tready = draw(rec_ready_percent);
+      // with rec_credits at 0 or more, rec_tready stays low once that many records have left
+      drive_rec_tready = rec_credits != 0 && draw(rec_ready_percent);
       drive_act_ready = draw(act_ready_percent);
       drive_rel_ready = draw(rel_ready_percent);
 
