@@ -1518,7 +1518,10 @@ after the ``pclk`` edge. The partition's sign-off uses the same testbench with
      - fill packets of 191 and 193 beats, fill into a busy slot, read of a slot
        that is not ready, repeated reads, codewords of 255 and 257 beats and
        page 3, saturated counts, thresholds at 0, 1023 and the count plus or
-       minus one, check mask
+       minus one, check mask, a codeword whose beats span two refills of its
+       slot, and stale codewords whose slot is started anew while their tag
+       waits in the read-return buffer, the buffer head, each compare stage
+       or the held result
      -
    * - ``vectors``
      - the model's cases ``basic``, ``limits`` and ``hazards``
