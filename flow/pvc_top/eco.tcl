@@ -182,6 +182,7 @@ set clock_changes [llength [lmap {name cell} [cell_snapshot] {
   set name
 }]]
 puts "eco: $clock_changes clock buffers added or sized"
+set hold_last_margin 5
 if {$clock_changes || [llength $ready_holds] || [worst_slack_of max] < 0 || [worst_slack_of min] < 0 || [electrical_violations] > 0} {
   if {[llength $ready_holds]} {
     remove_buffers {*}$ready_holds
@@ -201,6 +202,12 @@ if {$clock_changes || [llength $ready_holds] || [worst_slack_of max] < 0 || [wor
   # setup gets a second round.
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+
+  # An endpoint that cannot reach the hold margin within the setup margin is
+  # passed over whole (RSZ-0064): one candidate kept -6.5 ps at FF on
+  # rec_tready into the record root's head_data[59], which had 51 ps of setup
+  # at SS (release-1.5-trial-2). A last round aims at a small margin.
+  repair_timing -hold -hold_margin $hold_last_margin -setup_margin $hold_setup_margin
   detailed_placement
   clear_port_rows
   unroute_changed $before
@@ -221,5 +228,30 @@ save_stage $results eco
 
 extract_layout $results/eco.def $results/eco.spef $::env(PART_LEF)
 read_spef $results/eco.spef
+
+# The repair times its own changes on estimated wires, and once they were
+# routed and extracted the same head_data[59] missed hold again by 6.1 ps at
+# FF where the repair had left it met (release-1.5-trial-2). Hold misses on
+# the extracted layout get one more round of their own.
+set hold_worst [worst_slack_of min]
+if {$hold_worst < $hold_last_margin} {
+  puts [format "eco: hold %.1f ps on the extraction, one more round" $hold_worst]
+  set before [cell_snapshot]
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_last_margin -setup_margin $hold_setup_margin
+  detailed_placement
+  clear_port_rows
+  unroute_changed $before
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $results/reports/eco_drc.rpt -top_routing_layer $route_top_layer
+  check_antennas -report_file $results/reports/eco_antenna.rpt
+  save_stage $results eco
+  extract_layout $results/eco.def $results/eco.spef $::env(PART_LEF)
+  read_spef $results/eco.spef
+}
 report_stage $results/reports eco
 report_clock_arrivals "after the repair"
