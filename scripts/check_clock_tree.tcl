@@ -65,7 +65,8 @@ foreach partition $partitions {
 # every register of the hierarchy from the clk port
 set values [concat {*}[dict values $arrivals]]
 lassign [spread $values] mean low high skew
-set passed [expr {abs($mean - $hierarchy_target) <= $hierarchy_tolerance && $skew <= $hierarchy_skew_limit}]
+# the target is an SS figure, so the fast corner's mean is only reported
+set passed [expr {(!$judged || abs($mean - $hierarchy_target) <= $hierarchy_tolerance) && $skew <= $hierarchy_skew_limit}]
 incr failures [expr {!$passed}]
 set line [format "%s %s hierarchy: %d registers, insertion mean %.1f ps (%.1f to %.1f), %+.1f ps from %.0f ps, skew %.1f ps" \
   [verdict $passed] $corner [llength $values] $mean $low $high [expr {$mean - $hierarchy_target}] $hierarchy_target $skew]
