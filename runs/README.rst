@@ -746,3 +746,35 @@ clock tree is built they are taken with ideal clocks.
      - 0
      - 0
      - die 25,965 and 290,000
+   * - slot-restart-1
+     - bench and model on release 1.4's RTL with a codeword across three uses of its slot (hazards and the model fail), then the restart clear in the RTL: every bench run and all 44 model tests pass
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read
+   * - bench-restart-1
+     - hazards with stale reads whose slot is started anew while the tag waits in each place of the lane; each removed clear but the compare stages' in-place ones fails hazards
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read
+   * - release-1.5-trial-1
+     - clean make signoff of a4e9798: partition passes but the spare map; top fails the spare map and hold (-9.0 ps, the synchronizer's scan load on a net held from repair); check-clock-tree without a verdict (FF run); then candidates of 1ea016f, 353fb56 and 95b98c6 by timing-only sign-off
+     - +39.7, +27.9
+     - 0
+     - +11.7, -9.0 (FF)
+     - 0
+     - 0
+     - die 25,965 and 290,000
+   * - pvc_top-clock-6
+     - pads at the clk port on the extraction, then the last pad and the root sized together: hierarchy 570.3 ps (release 1.4) to 596.8 ps in the flow
+     - see release-1.5-trial-1
+     - 0
+     - see release-1.5-trial-1
+     - not read
+     - not read
+     - die 290,000
