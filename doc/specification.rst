@@ -1624,13 +1624,17 @@ still open stands in signoff/pending with its figure.
 Mutants that no port shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's mutant check on release 1.4's RTL leaves nine mutants that no
-testbench run catches, six in the partition's draw and three in the top's.
-None of them changes a port under traffic that Interface allows. Two are the
-same change in two slots of the slot table, and ``make prove-verifying-state``
-proves it equal to the design at the slot table's ports. A third changes a
-place of the macro 1 fill queue that ``make prove-fill-depth`` proves is
-never used. The others stay listed with the reason below.
+Sign-off's mutant check on release 1.5's RTL leaves ten mutants that no
+testbench run of that release catches, six in the partition's draw and four
+in the top's. Two of them, partition 109 and top 25, remove a restart clear
+in one lane and do change a record's slot-not-ready flag under legal
+traffic. They are test gaps, and the hazards run's restarts with the lane's
+whole buffer waiting close them (bench-restart-2). The other eight change no
+port under traffic that Interface allows. Two are the same change in two
+slots of the slot table, and ``make prove-verifying-state`` proves it equal to
+the design at the slot table's ports, and a third changes a place of the
+macro 1 fill queue that ``make prove-fill-depth`` proves is never used. The
+others stay listed with the reason below.
 
 .. list-table::
    :header-rows: 1
@@ -1640,7 +1644,7 @@ never used. The others stay listed with the reason below.
      - change
      - why no port shows it
      - status
-   * - partition 100, top 98
+   * - partition 101, top 98
      - slot 7 (top: slot 1 of ``u_part2``) never moves from READY to
        VERIFYING
      - The slot table treats READY and VERIFYING alike. The two differ only in
@@ -1649,12 +1653,23 @@ never used. The others stay listed with the reason below.
        A record with page tag 3, which sets no pair bit, would complete the
        slot again, but it always carries the length error.
      - proved equal (verifying-state-1)
+   * - partition 109
+     - lane 0's restart clear of read-return buffer entry 12 stuck off
+     - A stale codeword whose tag waits in entry 12 when its slot is started
+       anew keeps its ready bit and counts for the new use. The release's
+       tests never left a stale tag in that entry.
+     - caught since bench-restart-2
+   * - top 25
+     - lane 1 of ``u_part2`` loads its buffer head without the restart clear
+     - The same for a tag that moves from the buffer to the head at the edge
+       of the restart. The release's restart tests ran on other lanes.
+     - caught since bench-restart-2
    * - partition 9
      - lane 0's clock gate enable at 1
      - The gate opens in more cycles, and the lane's registers hold their
        value in the added edges.
      - survivor, not proved
-   * - partition 94
+   * - partition 98
      - the fill-error pulse inverted in the slot table's busy term
      - The root gate opens in almost every cycle. The one cycle in which the
        term is lost follows a fill beat that left an entry in the fill sink,
@@ -1666,30 +1681,26 @@ never used. The others stay listed with the reason below.
        record that completed its slot, or behind older records of its
        partition, and the record tree's busy term opens the same gate.
      - survivor, not proved
-   * - top 26
+   * - top 27
      - the APB bridge's armed flag toggles while the request is seen
      - The flag guards against a request still seen when a core reset ends.
        A reset of the minimum length ends only after the bridge has dropped
        every request (section "Resets"), and otherwise only the core gate's
        activity changes.
      - survivor
-   * - partition 99
+   * - partition 100
      - bank 2's macro 1 write request taken as valid whenever it names bank 2
      - The macro writes the last word of that request again, which changes
        nothing, unless a core reset dropped the request. The reset leaves that
        slot FREE, and Interface gives no contents for it.
      - survivor
-   * - partition 110
-     - place 5 of the macro 1 fill queue never loads
-     - The place is used only when the queue holds six entries, and the
-       queue never holds more than one (section "Throughput"), so the mutant
-       behaves as the design.
-     - proved unused (fill-depth-1)
    * - partition 111
-     - the record unit no longer sends an older lane 1 result first
-     - Only the order between the records of the two lanes changes, which
-       Interface leaves free (section "Records").
-     - survivor
+     - place 5 of the macro 1 fill queue loads when it should hold and holds
+       when it should load
+     - The queue never holds more than one entry (section "Throughput"), so
+       place 5 and every place that its contents shift into are never valid,
+       and an invalid place never reaches a port.
+     - proved unused (fill-depth-1)
 
 The proof runs in two parts. The ``record_page`` task of
 ``formal/verifying_state.sby`` shows on the whole partition that every
@@ -1704,5 +1715,5 @@ in common. ``make prove-verifying-state-bad`` must give three
 counterexamples: a lane that drops the page term (with codewords of four
 beats taken as whole, so that it fits the proof's depth), a slot 7 that sets
 no pair, and the changed slot 7 without the page rule on its inputs. The
-partition's mutants 9 and 94 and the top's 11 open or close a gate over a
+partition's mutants 9 and 98 and the top's 11 open or close a gate over a
 whole lane or level, and no proof at that size was made.
