@@ -841,9 +841,8 @@ module pvc_tb;
     end
   endtask
 
-  // the use's own read of pair 5 is its first record on lane 0
-  task automatic check_own_read(int received, string what);
-    int c = 2 * RESTART_PART;
+  // the use's own read of pair 5 is its first record on the stale read's channel
+  task automatic check_own_read(int c, int received, string what);
     wait_records(c, received + 1);
     if (env.last_record[c][14:12] !== 3'b000)
       env.fail($sformatf("%s: own read of pair 5 %s, expected valid", what, env.record_text(env.last_record[c])));
@@ -884,7 +883,7 @@ module pvc_tb;
     env.queue_codeword(reader, codeword(s, 1, 0, FLIP_NONE));
     env.queue_codeword(reader, codeword(s, 1, 1, FLIP_NONE));
     env.queue_codeword(reader, codeword(s, 2, 0, FLIP_NONE, 0, CODEWORD_BEATS, 16));
-    check_own_read(received, what);
+    check_own_read(stale, received, what);
 
     // from the completing read on, records are held and lane 1's fillers fill the path behind it
     if (hold) begin
@@ -950,7 +949,7 @@ module pvc_tb;
     env.queue_codeword(stale, codeword(s, 0, 1, FLIP_NONE));
     env.queue_codeword(reader, codeword(s, 1, 0, FLIP_NONE));
     env.queue_codeword(reader, codeword(s, 1, 1, FLIP_NONE));
-    check_own_read(received, what);
+    check_own_read(stale, received, what);
     settle();
 
     env.rec_credits = 0;
@@ -1025,11 +1024,157 @@ module pvc_tb;
     env.queue_codeword(2 * p, codeword(s, 2, 1, FLIP_NONE));
     for (int pair = 0; pair < 5; pair++)
       env.queue_codeword(2 * p + pair % 2, codeword(s, pair / 2, pair % 2, FLIP_NONE));
-    check_own_read(received, "last use");
+    check_own_read(2 * p, received, "last use");
     settle();
     if (env.seen_releases != releases + 1 || env.seen_actions != actions)
       env.fail($sformatf("last use of p%0d slot %0d: %0d releases and %0d actions, expected one pass release", p, s,
                          env.seen_releases - releases, env.seen_actions - actions));
+  endtask
+
+  // stale reads on both lanes of every partition. in each use every partition
+  // reads pair 5 of one of LANE_SLOTS again late on one lane while its other lane
+  // completes the slot and then fills the record path with short reads of the
+  // other slot, and the partitions are filled again one after another. in
+  // LANE_CASES uses each lane meets the restart once at each offset, and once with
+  // a last word of one beat, which waits in the head for its bank read. at offset
+  // 12 the lane is idle when the restart comes, so only the gate's restart enable
+  // lets it clear the codeword tag
+  localparam int LANE_OFFSETS [8] = '{-1, 0, 1, 2, 3, 4, 5, 12};
+  localparam int HEAD_WAIT_OFFSET = 3;
+  localparam int LANE_CASES = 2 * ($size(LANE_OFFSETS) + 1);
+
+  // the two slots differ in every bit, and the fillers of the slot that is not
+  // started anew must keep their ready bit
+  localparam int LANE_SLOTS [2] = '{2, 5};
+
+  task automatic stale_lane_use(int use_index);
+    int s = LANE_SLOTS[use_index % 2];
+    int other = LANE_SLOTS[1 - use_index % 2];
+    int stale [PARTITIONS];
+    int reader [PARTITIONS];
+    int offset [PARTITIONS];
+    int tail [PARTITIONS];
+    bit one_beat [PARTITIONS];
+    int received [PARTITIONS];
+    string what [PARTITIONS];
+    int releases = env.seen_releases;
+    int actions = env.seen_actions;
+    longint start;
+
+    for (int p = 0; p < PARTITIONS; p++) begin
+      int choice = (use_index + p) % LANE_CASES;
+      int lane = choice % 2;
+      one_beat[p] = choice / 2 == $size(LANE_OFFSETS);
+      stale[p] = 2 * p + lane;
+      reader[p] = 2 * p + 1 - lane;
+      offset[p] = one_beat[p] ? HEAD_WAIT_OFFSET : LANE_OFFSETS[choice / 2];
+      tail[p] = one_beat[p] ? 1 : 4;
+      received[p] = env.records_received[stale[p]];
+      what[p] = $sformatf("p%0d lane %0d slot %0d, stale read %0d cycles after the refill", p, lane, s, offset[p]);
+      if (one_beat[p])
+        what[p] = {what[p], ", last word of one beat"};
+      env.queue_codeword(stale[p], codeword(s, 2, 1, FLIP_NONE));
+      env.queue_codeword(stale[p], codeword(s, 0, 0, FLIP_NONE));
+      env.queue_codeword(stale[p], codeword(s, 0, 1, FLIP_NONE));
+      env.queue_codeword(stale[p], codeword(s, 2, 1, FLIP_ALL, 0, one_beat[p] ? CODEWORD_BEATS - 3 : CODEWORD_BEATS));
+      env.set_read_gap(stale[p], env.rd_queue[stale[p]].size() - tail[p], HELD_GAP);
+      env.queue_codeword(reader[p], codeword(s, 1, 0, FLIP_NONE));
+      env.queue_codeword(reader[p], codeword(s, 1, 1, FLIP_NONE));
+      env.queue_codeword(reader[p], codeword(s, 2, 0, FLIP_NONE, 0, CODEWORD_BEATS, 16));
+    end
+    for (int p = 0; p < PARTITIONS; p++)
+      check_own_read(stale[p], received[p], what[p]);
+
+    // records are held once every slot is complete, then each reader fills its partition's path
+    start = env.cycle;
+    for (int p = 0; p < PARTITIONS; p++)
+      while (env.slot_state[p][s] != DONE && env.slot_state[p][s] != FREE) begin
+        tick();
+        if (env.cycle - start > 4000) begin
+          env.fail($sformatf("p%0d slot %0d not complete:%s", p, s, env.outstanding()));
+          return;
+        end
+      end
+    env.rec_credits = 0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int i = 0; i < RECORD_PATH + 2; i++)
+        env.queue_codeword(reader[p], codeword(other, 0, 0, FLIP_DENSITY, 2, 1));
+      env.queue_codeword(reader[p], codeword(other, 0, 0, FLIP_DENSITY, 2, 40));
+    end
+    for (int p = 0; p < PARTITIONS; p++)
+      wait_slot_free(p, s);
+    for (int p = 0; p < PARTITIONS; p++)
+      while (env.rd_queue[stale[p]].size() > tail[p])
+        tick();
+    tick(8);
+
+    // refills, one partition after another
+    env.log_fill = 1'b1;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      int lead = offset[p] - tail[p] + 1;
+      env.fill_accept_log.delete();
+      if (lead < 0) begin
+        env.set_read_gap(stale[p], 0, 0);
+        tick(-lead);
+        env.queue_fill(p, s);
+      end else begin
+        env.queue_fill(p, s);
+        tick(lead);
+        env.set_read_gap(stale[p], 0, 0);
+      end
+      while (env.rd_queue[stale[p]].size() != 0 || env.fill_accept_log.size() == 0)
+        tick();
+      if (env.rd_queue[reader[p]].size() == 0)
+        env.fail($sformatf("stimulus, %s: the reader took every filler beat, so the record path was not full",
+                           what[p]));
+      if (env.codeword_last_cycle[stale[p]] - env.fill_accept_log[0] != longint'(offset[p]))
+        env.fail($sformatf("stimulus, %s: last beat %0d cycles after the first fill beat", what[p],
+                           env.codeword_last_cycle[stale[p]] - env.fill_accept_log[0]));
+      fill_sent(4);
+    end
+    env.log_fill = 1'b0;
+
+    // every new use is READY before any record leaves
+    tick(36);
+    env.rec_credits = -1;
+    settle();
+    for (int p = 0; p < PARTITIONS; p++)
+      if (env.last_record[stale[p]][14:12] !== {1'b0, 1'b1, one_beat[p]})
+        env.fail($sformatf("%s: stale read %s, expected flags %b", what[p], env.record_text(env.last_record[stale[p]]),
+                           {1'b0, 1'b1, one_beat[p]}));
+    if (env.seen_releases != releases + PARTITIONS || env.seen_actions != actions)
+      env.fail($sformatf("stale reads of use %0d: %0d releases and %0d actions, expected %0d pass releases", use_index,
+                         env.seen_releases - releases, env.seen_actions - actions, PARTITIONS));
+  endtask
+
+  task automatic stale_every_lane();
+    int received [CHANNELS];
+    int releases;
+    int actions;
+
+    for (int k = 0; k < 2; k++)
+      for (int p = 0; p < PARTITIONS; p++)
+        env.queue_fill(p, LANE_SLOTS[k]);
+    filled();
+    for (int use_index = 0; use_index < LANE_CASES; use_index++)
+      stale_lane_use(use_index);
+
+    // the last uses, read alone, each slot's own read of pair 5 first on a lane of its own
+    releases = env.seen_releases;
+    actions = env.seen_actions;
+    for (int c = 0; c < CHANNELS; c++) begin
+      received[c] = env.records_received[c];
+      env.queue_codeword(c, codeword(LANE_SLOTS[c % 2], 2, 1, FLIP_NONE));
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      for (int pair = 0; pair < 5; pair++)
+        env.queue_codeword(c, codeword(LANE_SLOTS[(c + pair) % 2], pair / 2, pair % 2, FLIP_NONE));
+    for (int c = 0; c < CHANNELS; c++)
+      check_own_read(c, received[c], $sformatf("last use of p%0d slot %0d", c / 2, LANE_SLOTS[c % 2]));
+    settle();
+    if (env.seen_releases != releases + 2 * PARTITIONS || env.seen_actions != actions)
+      env.fail($sformatf("last uses: %0d releases and %0d actions, expected %0d pass releases",
+                         env.seen_releases - releases, env.seen_actions - actions, 2 * PARTITIONS));
   endtask
 
   task automatic expect_verdict(int c, int verdict, string what);
@@ -1117,7 +1262,7 @@ module pvc_tb;
   endtask
 
   task automatic test_hazards();
-    env.watchdog_cycles = 200000;
+    env.watchdog_cycles = 260000;
     env.scramble_tags = 1'b1;
 
     for (int p = 0; p < PARTITIONS; p++)
@@ -1320,6 +1465,7 @@ module pvc_tb;
 
     codeword_across_uses();
     stale_reads();
+    stale_every_lane();
 
     check_registers();
     for (int f = 0; f < 5; f++)
