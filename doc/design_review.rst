@@ -329,7 +329,8 @@ release, fixed in release 1.5.
        edge both lanes clear the ready bit of every codeword tag of that slot,
        wherever the tag waits. The use flags are removed.
      - bench hazards (codeword across three uses of p6 slot 5, and restarts
-       while the tag waits in the buffer, head and held result), model test
+       while the tag waits in the buffer, head and held result of each lane
+       of every partition), model test
        ``test_codeword_across_two_refills``
    * - 32
      - The hierarchy's registers sit 24.7 ps before the neighbours' 595 ps,

@@ -1521,7 +1521,8 @@ after the ``pclk`` edge. The partition's sign-off uses the same testbench with
        minus one, check mask, a codeword whose beats span two refills of its
        slot, and stale codewords whose slot is started anew while their tag
        waits in the read-return buffer, the buffer head, each compare stage
-       or the held result
+       or the held result, or before their last beats arrive, on both lanes
+       of every partition
      -
    * - ``vectors``
      - the model's cases ``basic``, ``limits`` and ``hazards``
