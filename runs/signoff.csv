@@ -8,19 +8,19 @@ pvc_part,bench_record_latency,13
 pvc_part,bench_slot_cycles,1536
 pvc_part,bench_workload_end_ns,7799
 pvc_part,bench_workload_start_ns,5242
-pvc_part,cell_area_um2,5785.52
+pvc_part,cell_area_um2,5922.44
 pvc_part,core_area_um2,25457
 pvc_part,die_area_um2,25964.5
 pvc_part,excepted_endpoints,2
 pvc_part,exceptions,6
-pvc_part,hold_slack_ns,0.015176
+pvc_part,hold_slack_ns,0.019914
 pvc_part,max_delays_ns,0.833
 pvc_part,period_ns,0.8333
-pvc_part,power_mw,22.9026
-pvc_part,setup_slack_ns,0.032187
-pvc_part,synth_cells,23454
-pvc_part,timed_endpoints,39110
-pvc_part,wire_length_um,318413
+pvc_part,power_mw,23.0509
+pvc_part,setup_slack_ns,0.026432
+pvc_part,synth_cells,23857
+pvc_part,timed_endpoints,38846
+pvc_part,wire_length_um,325349
 pvc_part-saturated-relocate,bench_cycles,9509
 pvc_part-saturated-relocate,bench_idle_end_ns,3844
 pvc_part-saturated-relocate,bench_idle_start_ns,433
@@ -52,19 +52,19 @@ pvc_top,bench_record_latency,13
 pvc_top,bench_slot_cycles,1536
 pvc_top,bench_workload_end_ns,7799
 pvc_top,bench_workload_start_ns,5242
-pvc_top,cell_area_um2,4091.72
+pvc_top,cell_area_um2,4294.5
 pvc_top,core_area_um2,286142
 pvc_top,die_area_um2,290000
 pvc_top,excepted_endpoints,332
 pvc_top,exceptions,16
-pvc_top,hold_slack_ns,0.017194
+pvc_top,hold_slack_ns,0.017832
 pvc_top,max_delays_ns,0.833
 pvc_top,period_ns,0.8333
-pvc_top,power_mw,192.313
-pvc_top,setup_slack_ns,0.024308
+pvc_top,power_mw,195.094
+pvc_top,setup_slack_ns,0.024647
 pvc_top,synth_cells,12886
 pvc_top,timed_endpoints,23020
-pvc_top,wire_length_um,956085
+pvc_top,wire_length_um,990082
 pvc_top-saturated-relocate,bench_cycles,9509
 pvc_top-saturated-relocate,bench_idle_end_ns,3844
 pvc_top-saturated-relocate,bench_idle_start_ns,433
