@@ -546,18 +546,18 @@ buffer, which see the same clock 595 ps after its root.
    * - level
      - insertion
      - skew
-   * - partition, from its ``clk`` pin, each copy in the top (own-checks-5)
-     - 270.0 to 282.4 ps
-     - 29.6 ps
-   * - partition ``clk`` pins in the top (own-checks-5)
-     - 300.0 to 322.6 ps
+   * - partition, from its ``clk`` pin, each copy in the top (own-checks-11)
+     - 256.0 to 265.5 ps
+     - 25.3 ps
+   * - partition ``clk`` pins in the top (own-checks-11)
+     - 330.3 to 341.0 ps
      -
-   * - top registers, from the ``clk`` port (own-checks-5)
-     - 585.5 ps
-     - 33.4 ps
-   * - hierarchy, every register from the ``clk`` port (own-checks-5)
-     - 587.3 ps
-     - 47.9 ps
+   * - top registers, from the ``clk`` port (own-checks-11)
+     - 599.8 ps
+     - 47.0 ps
+   * - hierarchy, every register from the ``clk`` port (own-checks-11)
+     - 596.5 ps
+     - 46.9 ps
 
 The hierarchy's mean arrival at SS is held to 595 ps within 8 ps either way,
 and ``check-clock-tree`` fails outside that. Both levels' sign-off counts
