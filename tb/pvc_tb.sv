@@ -1177,6 +1177,152 @@ module pvc_tb;
                          env.seen_releases - releases, env.seen_actions - actions, 2 * PARTITIONS));
   endtask
 
+  // stale one-beat reads in every buffer entry of both lanes of each partition. the lane
+  // completes the slot with a record path that is already full, so the sixth result
+  // waits in the lane while a stream of one-beat reads of the slot fills its head and
+  // buffer with tags that are ready. one record out lets the sixth record form, and
+  // the release leaves while the stream waits behind the held end. the slot is
+  // filled again before any stream record forms
+  localparam int ENTRY_SLOT = 2;
+  localparam int BUFFER_ENTRIES = pvc_pkg::RB_DEPTH - 1;
+  localparam int STREAM = pvc_pkg::RB_DEPTH;
+
+  // the first two stream reads wait in the held result and the head at the restart
+  localparam int STREAM_IN_BUFFER = STREAM - 2;
+
+  // a longer read in front moves the write pointer
+  localparam int ENTRY_SHIFTS [2] = '{0, 5};
+
+  // the pointer only checks that the stimulus reached every entry
+  function automatic int entry_write_pointer(int c);
+    case (c)
+      0: return int'(dut.u_part0.g_lane[0].u_lane.write_ptr);
+      1: return int'(dut.u_part0.g_lane[1].u_lane.write_ptr);
+      2: return int'(dut.u_part1.g_lane[0].u_lane.write_ptr);
+      3: return int'(dut.u_part1.g_lane[1].u_lane.write_ptr);
+      4: return int'(dut.u_part2.g_lane[0].u_lane.write_ptr);
+      5: return int'(dut.u_part2.g_lane[1].u_lane.write_ptr);
+      6: return int'(dut.u_part3.g_lane[0].u_lane.write_ptr);
+      7: return int'(dut.u_part3.g_lane[1].u_lane.write_ptr);
+      8: return int'(dut.u_part4.g_lane[0].u_lane.write_ptr);
+      9: return int'(dut.u_part4.g_lane[1].u_lane.write_ptr);
+      10: return int'(dut.u_part5.g_lane[0].u_lane.write_ptr);
+      11: return int'(dut.u_part5.g_lane[1].u_lane.write_ptr);
+      12: return int'(dut.u_part6.g_lane[0].u_lane.write_ptr);
+      13: return int'(dut.u_part6.g_lane[1].u_lane.write_ptr);
+      14: return int'(dut.u_part7.g_lane[0].u_lane.write_ptr);
+      15: return int'(dut.u_part7.g_lane[1].u_lane.write_ptr);
+      default: return -1;
+    endcase
+  endfunction
+
+  task automatic stale_entries_use(int p, int lane, int shift, inout bit [BUFFER_ENTRIES-1:0] covered);
+    int s = ENTRY_SLOT;
+    int stale = 2 * p + lane;
+    int reader = 2 * p + 1 - lane;
+    int received;
+    int releases;
+    int actions;
+    int pointer;
+    string what = $sformatf("p%0d lane %0d slot %0d, stale stream after a read of %0d beats", p, lane, s, shift);
+    longint start;
+
+    // five pairs with the records free
+    if (shift > 0)
+      env.queue_codeword(stale, codeword(FILLER_SLOT, 0, 0, FLIP_DENSITY, 2, shift));
+    for (int pair = 0; pair < 5; pair++)
+      env.queue_codeword(reader, codeword(s, pair / 2, pair % 2, FLIP_NONE));
+    wait_records(reader, env.records_received[reader] + 5);
+    settle();
+    if (env.last_record[reader][14:12] !== 3'b000)
+      env.fail($sformatf("%s: own read %s, expected valid", what, env.record_text(env.last_record[reader])));
+    received = env.records_received[stale];
+    releases = env.seen_releases;
+    actions = env.seen_actions;
+
+    // fillers fill the path, then the sixth pair and the stream behind it
+    env.rec_credits = 0;
+    for (int i = 0; i < RECORD_PATH; i++)
+      env.queue_codeword(stale, filler());
+    env.queue_codeword(stale, codeword(s, 2, 1, FLIP_NONE));
+    env.late_reads[stale] = 1'b1;
+    for (int i = 0; i < STREAM; i++)
+      env.queue_codeword(stale, codeword(s, 0, 0, FLIP_DENSITY, 2, 1));
+    start = env.cycle;
+    while (env.rd_queue[stale].size() != 0) begin
+      tick();
+      if (env.cycle - start > 4000) begin
+        env.fail($sformatf("stimulus, %s: the lane did not take the stream:%s", what, env.outstanding()));
+        break;
+      end
+    end
+    tick(40);
+    if (env.seen_releases != releases)
+      env.fail($sformatf("stimulus, %s: the sixth record formed before the stream was in", what));
+
+    env.rec_credits = 1;
+    wait_slot_free(p, s);
+    tick(8);
+    if (env.rec_credits != 0 || env.records_received[stale] != received + 1)
+      env.fail($sformatf("stimulus, %s: %0d records out before the release, expected 1", what,
+                         env.records_received[stale] - received));
+    pointer = entry_write_pointer(stale);
+    for (int k = 1; k <= STREAM_IN_BUFFER; k++)
+      covered[(pointer - k + BUFFER_ENTRIES) % BUFFER_ENTRIES] = 1'b1;
+
+    // the new use is READY before any stream record forms. both uses hold the same
+    // data, since a stream read may fetch its words before or after the refill
+    env.queue_fill(p, s, DATA_ONES);
+    fill_sent(40);
+    if (env.slot_state[p][s] != READY)
+      env.fail($sformatf("stimulus, %s: p%0d slot %0d not READY before the records leave", what, p, s));
+    env.rec_credits = -1;
+    settle();
+    env.late_reads[stale] = 1'b0;
+    if (env.records_received[stale] != received + RECORD_PATH + 1 + STREAM)
+      env.fail($sformatf("%s: %0d records, expected %0d", what, env.records_received[stale] - received,
+                         RECORD_PATH + 1 + STREAM));
+    if (env.last_record[stale][14:12] !== 3'b011)
+      env.fail($sformatf("%s: stale read %s, expected flags 011", what, env.record_text(env.last_record[stale])));
+    if (env.seen_releases != releases + 1 || env.seen_actions != actions)
+      env.fail($sformatf("%s: %0d releases and %0d actions, expected one pass release", what,
+                         env.seen_releases - releases, env.seen_actions - actions));
+  endtask
+
+  task automatic stale_every_entry();
+    int s = ENTRY_SLOT;
+    int releases;
+    int actions;
+    bit [BUFFER_ENTRIES-1:0] covered;
+
+    for (int p = 0; p < PARTITIONS; p++) begin
+      env.queue_fill(p, s, DATA_ONES);
+      filled();
+      for (int lane = 0; lane < 2; lane++) begin
+        covered = '0;
+        foreach (ENTRY_SHIFTS[k])
+          stale_entries_use(p, lane, ENTRY_SHIFTS[k], covered);
+        if (covered != '1)
+          env.fail($sformatf("stimulus: stale reads in p%0d lane %0d buffer entries %b, expected all", p, lane,
+                             covered));
+      end
+
+      // the last use, read alone
+      releases = env.seen_releases;
+      actions = env.seen_actions;
+      for (int pair = 0; pair < 6; pair++)
+        env.queue_codeword(2 * p + pair % 2, codeword(s, pair / 2, pair % 2, FLIP_NONE));
+      settle();
+      for (int lane = 0; lane < 2; lane++)
+        if (env.last_record[2 * p + lane][14:12] !== 3'b000)
+          env.fail($sformatf("last use of p%0d slot %0d: %s, expected valid", p, s,
+                             env.record_text(env.last_record[2 * p + lane])));
+      if (env.seen_releases != releases + 1 || env.seen_actions != actions)
+        env.fail($sformatf("last use of p%0d slot %0d: %0d releases and %0d actions, expected one pass release", p,
+                           s, env.seen_releases - releases, env.seen_actions - actions));
+    end
+  endtask
+
   task automatic expect_verdict(int c, int verdict, string what);
     if (env.last_record[c][11:10] !== 2'(verdict))
       env.fail($sformatf("%s: channel %0d verdict %0d, expected %0d", what, c, env.last_record[c][11:10], verdict));
@@ -1262,7 +1408,7 @@ module pvc_tb;
   endtask
 
   task automatic test_hazards();
-    env.watchdog_cycles = 260000;
+    env.watchdog_cycles = 320000;
     env.scramble_tags = 1'b1;
 
     for (int p = 0; p < PARTITIONS; p++)
@@ -1466,6 +1612,7 @@ module pvc_tb;
     codeword_across_uses();
     stale_reads();
     stale_every_lane();
+    stale_every_entry();
 
     check_registers();
     for (int f = 0; f < 5; f++)

@@ -246,6 +246,11 @@ package pvc_tb_pkg;
     longint codeword_last_log [CHANNELS][$];
     bit     log_codewords;
 
+    // reads of a completed slot that the test holds until the slot is filled again.
+    // the model takes the slot as complete from the sixth pair's last beat, and slot
+    // not ready is their only outcome once the new use has started
+    bit     late_reads [CHANNELS];
+
     // the next codeword of a channel may see its slot in either state
     bit     either_state_next [CHANNELS];
     bit     codeword_either_state [CHANNELS];
@@ -522,7 +527,7 @@ package pvc_tb_pkg;
         if (slot_state[p][slot] == READY && cycle - slot_fill_end[p][slot] <= longint'(SLOT_GUARD))
           fail($sformatf("stimulus: channel %0d starts a codeword %0d cycles after the fill of p%0d slot %0d",
                          c, cycle - slot_fill_end[p][slot], p, slot));
-        if (slot_state[p][slot] == DONE)
+        if (slot_state[p][slot] == DONE && !late_reads[c])
           fail($sformatf("stimulus: channel %0d reads p%0d slot %0d before its release", c, p, slot));
         if (log_codewords)
           codeword_first_log[c].push_back(cycle);
@@ -567,7 +572,7 @@ package pvc_tb_pkg;
       int group = -1;
       expected_record_t e;
 
-      if (slot_state[p][s] == DONE)
+      if (slot_state[p][s] == DONE && !late_reads[c])
         fail($sformatf("stimulus: channel %0d ends a codeword on p%0d slot %0d after its completion", c, p, s));
       not_ready = !(codeword_first_ok[c] && slot_usable(p, s) && slot_use[p][s] == codeword_use[c]);
       pair_done = page != 3 && slot_pairs[p][s][pair];
