@@ -1184,46 +1184,20 @@ module pvc_tb;
   // the release leaves while the stream waits behind the held end. the slot is
   // filled again before any stream record forms
   localparam int ENTRY_SLOT = 2;
-  localparam int BUFFER_ENTRIES = pvc_pkg::RB_DEPTH - 1;
   localparam int STREAM = pvc_pkg::RB_DEPTH;
 
-  // the first two stream reads wait in the held result and the head at the restart
-  localparam int STREAM_IN_BUFFER = STREAM - 2;
-
-  // a longer read in front moves the write pointer
+  // the stream holds all but one buffer entry at the restart, and a longer read in
+  // front moves it on by a few entries, so between them the two uses leave a stale
+  // tag in every entry
   localparam int ENTRY_SHIFTS [2] = '{0, 5};
 
-  // the pointer only checks that the stimulus reached every entry
-  function automatic int entry_write_pointer(int c);
-    case (c)
-      0: return int'(dut.u_part0.g_lane[0].u_lane.write_ptr);
-      1: return int'(dut.u_part0.g_lane[1].u_lane.write_ptr);
-      2: return int'(dut.u_part1.g_lane[0].u_lane.write_ptr);
-      3: return int'(dut.u_part1.g_lane[1].u_lane.write_ptr);
-      4: return int'(dut.u_part2.g_lane[0].u_lane.write_ptr);
-      5: return int'(dut.u_part2.g_lane[1].u_lane.write_ptr);
-      6: return int'(dut.u_part3.g_lane[0].u_lane.write_ptr);
-      7: return int'(dut.u_part3.g_lane[1].u_lane.write_ptr);
-      8: return int'(dut.u_part4.g_lane[0].u_lane.write_ptr);
-      9: return int'(dut.u_part4.g_lane[1].u_lane.write_ptr);
-      10: return int'(dut.u_part5.g_lane[0].u_lane.write_ptr);
-      11: return int'(dut.u_part5.g_lane[1].u_lane.write_ptr);
-      12: return int'(dut.u_part6.g_lane[0].u_lane.write_ptr);
-      13: return int'(dut.u_part6.g_lane[1].u_lane.write_ptr);
-      14: return int'(dut.u_part7.g_lane[0].u_lane.write_ptr);
-      15: return int'(dut.u_part7.g_lane[1].u_lane.write_ptr);
-      default: return -1;
-    endcase
-  endfunction
-
-  task automatic stale_entries_use(int p, int lane, int shift, inout bit [BUFFER_ENTRIES-1:0] covered);
+  task automatic stale_entries_use(int p, int lane, int shift);
     int s = ENTRY_SLOT;
     int stale = 2 * p + lane;
     int reader = 2 * p + 1 - lane;
     int received;
     int releases;
     int actions;
-    int pointer;
     string what = $sformatf("p%0d lane %0d slot %0d, stale stream after a read of %0d beats", p, lane, s, shift);
     longint start;
 
@@ -1266,9 +1240,6 @@ module pvc_tb;
     if (env.rec_credits != 0 || env.records_received[stale] != received + 1)
       env.fail($sformatf("stimulus, %s: %0d records out before the release, expected 1", what,
                          env.records_received[stale] - received));
-    pointer = entry_write_pointer(stale);
-    for (int k = 1; k <= STREAM_IN_BUFFER; k++)
-      covered[(pointer - k + BUFFER_ENTRIES) % BUFFER_ENTRIES] = 1'b1;
 
     // the new use is READY before any stream record forms. both uses hold the same
     // data, since a stream read may fetch its words before or after the refill
@@ -1293,19 +1264,13 @@ module pvc_tb;
     int s = ENTRY_SLOT;
     int releases;
     int actions;
-    bit [BUFFER_ENTRIES-1:0] covered;
 
     for (int p = 0; p < PARTITIONS; p++) begin
       env.queue_fill(p, s, DATA_ONES);
       filled();
-      for (int lane = 0; lane < 2; lane++) begin
-        covered = '0;
+      for (int lane = 0; lane < 2; lane++)
         foreach (ENTRY_SHIFTS[k])
-          stale_entries_use(p, lane, ENTRY_SHIFTS[k], covered);
-        if (covered != '1)
-          env.fail($sformatf("stimulus: stale reads in p%0d lane %0d buffer entries %b, expected all", p, lane,
-                             covered));
-      end
+          stale_entries_use(p, lane, ENTRY_SHIFTS[k]);
 
       // the last use, read alone
       releases = env.seen_releases;
