@@ -200,3 +200,21 @@ about 6 s. Every bench run passes, hazards also with seeds 3, 11 and 12345 and
 a random start, and on the final netlist from a random start and from all
 ones. That netlist is the top's from the last sign-off build, and the
 partition netlists were not simulated on their own.
+
+Sign-off's mutant check
+-----------------------
+
+``signoff run`` with ``--only bench,coverage,mutants,gatesim`` at both levels,
+each in its own folder, on the candidate build whose layouts are byte-equal to
+release 1.5's, with the bench of 52aea8b:
+
+::
+
+  pvc_top:  PASS bench, coverage, gatesim (796 s), mutants (1,760 s)
+            survivor 11 (all), survivor 27 (all), survivor 98 (control)
+  pvc_part: PASS bench, coverage, gatesim (1,440 s), mutants (1,853 s)
+            survivors 9 (all); 98, 100, 101, 109, 111 (control)
+
+Top 25 is caught. Partition 109, the clear of one buffer entry (entry 12 of
+lane 0), still survives, since these uses leave a stale tag in a few entries
+only; bench-restart-3 takes it up.
