@@ -9,12 +9,30 @@ consumer (``rec_*``). The APB and test ports enter on the west edge. Ports and
 registers are defined in Interface, and the budgets and floorplan in the
 Specification.
 
-Release 1.4 is signed off at both levels by one ``make signoff`` from a clean
-checkout (pvc_part-signoff-11 and pvc_top-signoff-9, own-checks-10), and the
+Release 1.5 is signed off at both levels by one ``make signoff`` from a clean
+checkout (pvc_part-signoff-12 and pvc_top-signoff-10, own-checks-11), and the
 known limits at the end of this manual apply. Every figure below names the run
-that measured it. Most name the runs of release 1.2, commit c59a51d
+that measured it. Many name the runs of release 1.2, commit c59a51d
 (pvc_part-signoff-9, pvc_top-signoff-7, own-checks-8, power-reports-7); the
-next sections give the figures that releases 1.3 and 1.4 change.
+next sections give the figures that releases 1.3 to 1.5 change, and the
+section "Clocks" gives release 1.5's arrivals.
+
+Release 1.5
+-----------
+
+Release 1.5 changes the function in one rule: a codeword counts for its slot
+only if no fill packet started the slot anew between its first beat and its
+record (Interface, section "Slot states and completion"). Both levels are laid
+out again, so for the chip:
+
+* The top's netlist, GDS, SPEF, Liberty views and spare map change, and so do
+  the partition's inside it.
+* The partition's and the top's LEF, every pin shape and the bump map are
+  release 1.4's, which are release 1.3's: both abstracts are byte-equal (LEF
+  6d318133a61f62e6 and 2d105bb1dfe1702c, first 16 digits of SHA-256).
+* The hierarchy's registers sit 596.5 ps after the ``clk`` pin at SS, in the
+  mean, where release 1.4's sat at 570.3 ps (section "Clocks"). Neighbours
+  clocked at 595 ps see the block 1.5 ps late.
 
 Release 1.4
 -----------
@@ -149,47 +167,41 @@ Clocks
 
 ``clk`` must come from the same root as the clocks of the channel controllers
 and the write buffer. The block's tree is built to bring ``clk`` to every
-register 595 ps after the ``clk`` pin at SS, within 100 ps, and the neighbours
-must clock their registers on the ``rd_*``, ``fill_*``, ``rec_*``, ``act_*``
-and ``rel_*`` interfaces at the same arrival. The port budgets hold only if
-they do.
+register 595 ps after the ``clk`` pin at SS, in the mean within 8 ps and
+every register within 100 ps (Specification, section "Clock tree"), and the
+neighbours must clock their registers on the ``rd_*``, ``fill_*``, ``rec_*``,
+``act_*`` and ``rel_*`` interfaces at the same arrival. The port budgets hold
+only if they do. Release 1.5's arrivals:
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 16 16 16
+   :widths: 52 24 24
 
    * - ``clk`` arrival after the ``clk`` pin (ps)
      - SS
-     - TT
      - FF
-   * - every register of the hierarchy, mean (own-checks-8)
-     - 576.6
-     - not measured
-     - 369.4
-   * - every register of the hierarchy, range (own-checks-8)
-     - 551.5 to 611.9
-     - not measured
-     - 341.1 to 392.6
-   * - the top's own registers, mean (pvc_top-signoff-7)
-     - 581.3
-     - 439.9
-     - 359.5
-   * - partition ``clk`` pins (own-checks-8)
-     - 307.7 to 319.4
-     - not measured
-     - 193.2 to 210.9
+   * - every register of the hierarchy, mean (own-checks-11)
+     - 596.5
+     - 377.3
+   * - every register of the hierarchy, range (own-checks-11)
+     - 575.1 to 622.1
+     - 346.1 to 396.4
+   * - the top's own registers, mean (own-checks-11)
+     - 599.8
+     - 366.6
+   * - partition ``clk`` pins (own-checks-11)
+     - 330.3 to 341.0
+     - 207.5 to 219.4
 
-The skew over the hierarchy is 60.3 ps against the limit of 100 ps
-(own-checks-8). Inside each partition the registers sit 261.5 to 268.5 ps
-after its ``clk`` pin with 31.4 ps of skew (own-checks-8). The sign-off of the
-top counts the port budgets from the mean arrival at the top's own registers,
-581.3 ps at SS, 4.9 ps after the hierarchy's mean and 13.7 ps before the
-595 ps target, and its port registers lie within 14.8 ps of that mean at every
-corner (pvc_top-signoff-7). At FF the top's registers sit 9.8 ps before the
-hierarchy's mean (own-checks-8), so against neighbours clocked at the
-hierarchy's mean the block's outputs change up to 9.8 ps earlier at FF than
+TT was not measured. The skew over the hierarchy is 46.9 ps against the limit
+of 100 ps. Inside each partition the registers sit 256.0 to 265.5 ps after
+its ``clk`` pin with 25.3 ps of skew. The sign-off of the top counts the port
+budgets from the mean arrival at the top's own registers, 3.3 ps after the
+hierarchy's mean at SS (own-checks-11). At FF the top's registers sit 10.7 ps
+before the hierarchy's mean, so against neighbours clocked at the
+hierarchy's mean the block's outputs change up to 10.7 ps earlier at FF than
 its own sign-off assumes. The flat timing check counts the budgets from the
-hierarchy's mean and holds them (own-checks-8).
+hierarchy's mean and holds them (own-checks-11).
 
 ``pclk`` (100 MHz) has no phase relation to ``clk``. Its registers sit 131.1 ps
 after the ``pclk`` pin at SS (pvc_top-signoff-7), and the APB budget of 4 ns
@@ -576,20 +588,20 @@ Known limits
   find the slot in either state (Interface, section "Requests that meet").
   While the partition's fill sink is backed up, a slot was seen FILLING 26
   cycles after its last fill beat.
-* The partition's own static drop over the full-load window is 0.28% on
-  ``VDD`` and 0.27% on ``VSS`` (power-reports-7), within its 0.5% share, with
+* The partition's own static drop over the full-load window is 0.29% on
+  ``VDD`` and 0.30% on ``VSS`` (power-reports-10), within its 0.5% share, with
   strap pairs at the row ends beside the macros (pvc_part-grid-2).
 * The top's drop in the power reports takes each partition as one load at its
   centre line and is an upper bound.
 * Each level's Liberty view agrees with its flat netlists within 5 ps on every
-  arc at SS and FF: the partition's within 0.6 ps and the top's within 0.3 ps
-  (own-checks-8). The timing model leaves out a full adder's arc from its
+  arc at SS and FF: the partition's within 0.0 ps and the top's within 0.6 ps
+  (own-checks-11). The timing model leaves out a full adder's arc from its
   carry output to its sum, so the top's views give each adder's sum arcs their
   delay through the carry before the model is written. Without that the top's
   FF view gave ``rel_ready`` 5.9 ps more setup time than its flat netlists
   in the candidate of release 1.2 (own-checks-6). Inside the top, the
-  partition's views agree with the flat hierarchy within 1.9 ps (SS) and
-  1.7 ps (FF), since the clock pin drives the root buffer under it and the
+  partition's views agree with the flat hierarchy within 2.6 ps (SS) and
+  1.6 ps (FF, own-checks-11), since the clock pin drives the root buffer under it and the
   port buffers are held at their pins (views-3).
   The top's port delays count from the register nearest the mean clock
   arrival, which is a top register when the top is timed with these views and

@@ -1,6 +1,89 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 is commit 4340779, built from the build files of 5b7cf1c. It
+mends a fault of slot tracking and holds the hierarchy's clock arrival to the
+neighbours' from both sides. Both levels are laid out again at release 1.4's
+outlines, floorplan and pins.
+
+One ``make signoff`` from a clean checkout gave SIGNOFF PASS at both levels,
+with all eleven own checks passing (runs pvc_part-signoff-12,
+pvc_top-signoff-10, own-checks-11), and ``signoff run --release`` passed at
+both levels on the same build (pvc_part-release-1.5, pvc_top-release-1.5).
+The release record is ``runs/release-1.5.rst``.
+
+* A codeword counts for its slot only if no fill packet started the slot anew
+  between its first beat and its record (Interface, section "Slot states and
+  completion"). Release 1.4 compared a one-bit use flag, so a codeword whose
+  beats spanned two refills of its slot counted for the third use with counts
+  against earlier data (design review row 31, slot-restart-1). The slot table
+  now signals each accepted fill start, and both lanes clear the ready bit of
+  every codeword tag of that slot; the use flags are gone. The hazards run
+  reads such a codeword, and stale reads meet the restart in every place of
+  the lane (bench-restart-1).
+* ``check-clock-tree`` holds the hierarchy's mean arrival at SS to 595 ps
+  within 8 ps both ways (Specification, section "Clock tree"), and the top's
+  ECO stage pads the ``clk`` port again on the extraction and sizes the last
+  pad and the root buffer together (pvc_top-clock-6). Release 1.4's
+  hierarchy came 24.7 ps early (design review row 32).
+* The reset synchronizer's scan load hangs on a buffer of its own, which hold
+  repair can reach, and the top's ECO stage repairs hold once more on the
+  extraction where it still misses (release-1.5-trial-1).
+* Interface and Specification state twelve rules that they left open and
+  correct the lane order when both lanes end in one cycle.
+
+.. list-table:: Release 1.5 against release 1.4
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - release 1.4
+     - release 1.5
+     - runs
+   * - partition setup and hold
+     - +32.2 ps, +15.2 ps
+     - +26.4 ps, +19.9 ps
+     - pvc_part-signoff-11, pvc_part-signoff-12
+   * - top setup and hold
+     - +24.3 ps, +17.2 ps
+     - +24.6 ps, +17.8 ps
+     - pvc_top-signoff-9, pvc_top-signoff-10
+   * - flat setup and hold
+     - +1.4 ps, +15.2 ps
+     - +28.7 ps, +10.8 ps
+     - own-checks-10, own-checks-11
+   * - hierarchy insertion and skew
+     - 570.3 ps, 62.7 ps
+     - 596.5 ps, 46.9 ps
+     - own-checks-10, own-checks-11
+   * - top registers against the hierarchy's mean, SS and FF
+     - +9.2 ps, -10.2 ps
+     - +3.3 ps, -10.7 ps
+     - own-checks-10, own-checks-11
+   * - full-load power, idle and partial share
+     - 69.9 mW, 6.4%, 33.9%
+     - 74.3 mW, 6.4%, 34.2%
+     - power-reports-9, power-reports-10
+   * - drop at 1.25 times full load, VDD and VSS (limit 3%)
+     - 1.27%, 1.19%
+     - 1.20%, 1.18%
+     - power-reports-9, power-reports-10
+   * - SLVT share, partition and top
+     - 3.8%, 13.2%
+     - 3.9%, 20.3%
+     - own-checks-10, own-checks-11
+   * - partition and top abstracts, pins and bump map
+     - (base)
+     - equal
+     - release-1.5
+
+Open items: see the README. Surviving mutants top 25 and partition 109 are
+test gaps of the release's bench, closed on the main line after it
+(bench-restart-2, bench-restart-3).
+
 Release 1.4
 -----------
 

@@ -1629,13 +1629,14 @@ Sign-off's mutant check on release 1.5's RTL leaves ten mutants that no
 testbench run of that release catches, six in the partition's draw and four
 in the top's. Two of them, partition 109 and top 25, remove a restart clear
 in one lane and do change a record's slot-not-ready flag under legal
-traffic. They are test gaps, and the hazards run's restarts with the lane's
-whole buffer waiting close them (bench-restart-2). The other eight change no
-port under traffic that Interface allows. Two are the same change in two
-slots of the slot table, and ``make prove-verifying-state`` proves it equal to
-the design at the slot table's ports, and a third changes a place of the
-macro 1 fill queue that ``make prove-fill-depth`` proves is never used. The
-others stay listed with the reason below.
+traffic. They are test gaps of the release's bench: the hazards run's
+restarts on every lane catch top 25 (bench-restart-2), and its restarts with
+a stale tag in every buffer entry catch partition 109 (bench-restart-3). The
+other eight change no port under traffic that Interface allows. Two are the
+same change in two slots of the slot table, and ``make prove-verifying-state``
+proves it equal to the design at the slot table's ports, and a third changes
+a place of the macro 1 fill queue that ``make prove-fill-depth`` proves is
+never used. The others stay listed with the reason below.
 
 .. list-table::
    :header-rows: 1
@@ -1659,7 +1660,7 @@ others stay listed with the reason below.
      - A stale codeword whose tag waits in entry 12 when its slot is started
        anew keeps its ready bit and counts for the new use. The release's
        tests never left a stale tag in that entry.
-     - caught since bench-restart-2
+     - caught since bench-restart-3
    * - top 25
      - lane 1 of ``u_part2`` loads its buffer head without the restart clear
      - The same for a tag that moves from the buffer to the head at the edge
