@@ -778,3 +778,43 @@ clock tree is built they are taken with ideal clocks.
      - not read
      - not read
      - die 290,000
+   * - release-1.5 (pvc_part-signoff-12, pvc_top-signoff-10, own-checks-11)
+     - clean make signoff SIGNOFF_FLAGS=--record of release 1.5's build files: SIGNOFF PASS at both levels, all eleven own checks pass (flat +28.7 ps, hierarchy 596.5 ps)
+     - +26.4, +24.6
+     - 0
+     - +19.9, +17.8 (FF)
+     - 0
+     - 0
+     - die 25,965 and 290,000, cells 5,922 and 4,294
+   * - power-reports-10, port-budgets-7, power-breakdown-5
+     - power and drop reports of the three bench windows, the port budgets and the power breakdown on the release 1.5 build: 74.3 mW, idle 6.4%, partial 34.2%, drop at 1.25x 1.20% VDD and 1.18% VSS
+     - see port-budgets-7
+     - 0
+     - see port-budgets-7
+     - not read
+     - not read
+     - unchanged
+   * - pvc_part-release-1.5, pvc_top-release-1.5
+     - signoff run --release at both levels on the release 1.5 build: SIGNOFF PASS pvc_part (31 passed) and pvc_top (32 passed)
+     - +26.4, +24.6
+     - 0
+     - +19.9, +17.8 (FF)
+     - 0
+     - 0
+     - die 25,965 and 290,000
+   * - bench-restart-2
+     - hazards with stale-read restarts on both lanes of every partition; sign-off's mutant check on the release layouts catches top 25, not partition 109
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read
+   * - bench-restart-3
+     - hazards with a stale tag in every buffer entry of both lanes at a restart; single-entry mutants of lane 0 and lane 1 fail hazards
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read
