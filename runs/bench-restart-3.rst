@@ -89,5 +89,22 @@ The stale read keeps its ready bit but counts for nothing because of its
 length error, so the new use stays clean and only the record shows it.
 
 hazards grows from 220,849 to 295,399 cycles, about 0.5 s of wall time, and
-every bench run passes. Sign-off's own mutant check with these tests is in
-the section below.
+every bench run passes.
+
+Sign-off's mutant check
+-----------------------
+
+``signoff run`` with ``--only bench,mutants,gatesim`` at both levels, each in
+its own folder, on the candidate build whose layouts are byte-equal to release
+1.5's, with the bench of ee9a308 (this test without the pointer check):
+
+::
+
+  pvc_part: PASS bench, gatesim (1,179 s), mutants (1,404 s)
+            survivors 9 (all); 98, 100, 101, 111 (control)
+  pvc_top:  PASS bench, gatesim (497 s), mutants (1,137 s)
+            survivors 11, 27 (all); 98 (control)
+
+Partition 109 and top 25 are caught. The survivors left are those of the
+Specification, section "Mutants that no port shows", that no legal traffic
+shows. Coverage was not run again here.
