@@ -1,5 +1,5 @@
 bench restart 3: a stale tag in every read-return buffer entry
-=============================================================
+==============================================================
 
 The restart tests of bench-restart-1 and bench-restart-2 leave a stale tag in
 a few buffer entries only, so sign-off's partition mutant 109, lane 0's

@@ -1,5 +1,5 @@
 slot restart 1: a codeword counted for the third use of its slot
-===============================================================
+================================================================
 
 A codeword carried the slot's one-bit use flag from its first beat, and the
 slot table compared it with the slot's flag when the record was formed. The
