@@ -191,4 +191,6 @@ CI
 ``.ci/run`` on a clean clone with an empty environment (``env -i PATH=$PATH
 HOME=``): a2e189a (release 1.5's build files and documents) 11 passed,
 0 failed in 1,887 s beside the release build; ee9a308 (with the restart tests
-of bench-restart-2 and -3) 11 passed, 0 failed in 743 s.
+of bench-restart-2 and -3) 11 passed, 0 failed in 743 s; b265f1a (the main
+line after the release records; later commits change ``runs/`` and the README
+only) 11 passed, 0 failed in 548 s.
