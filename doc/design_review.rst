@@ -120,7 +120,7 @@ release, fixed in release 1.5.
        and its compare trails the input by that much, so the record comes two
        or three cycles later than the stages of the plan allow.
      - minor
-     - The specification itemizes the partition's 10 cycles with the wait
+     - The specification itemizes the partition's cycles with the wait
        included.
      - ``latency`` (``record_latency``)
    * - 11

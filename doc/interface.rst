@@ -536,7 +536,7 @@ Requests that meet
    * - results of both lanes ready in one cycle
      - Lane 0's record is formed first and leaves first.
    * - codewords of both lanes ending in one cycle
-     - Either record may be first, as the bank's turn falls.
+     - Either record may be first, as the macros' turns fall.
    * - entries of several partitions
      - Round robin at the top; order free.
    * - configuration write and a codeword in flight

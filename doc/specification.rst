@@ -158,7 +158,7 @@ the partition's ``rec_*`` pins, so neither adds a cycle.
      - 8
    * - partition, both lanes ending in one cycle on one bank pair
      -
-     - 10 at most
+     - 11 at most
    * - top, register of each partition's record valid (section "Strip gates")
      - ``pvc_top``
      - 1
@@ -170,19 +170,25 @@ the partition's ``rec_*`` pins, so neither adds a cycle.
      - 1
    * - spare
      -
-     - 1
+     - 0
    * - total
      -
      - 16 at most
 
-When both lanes of a partition end in the same cycle, the bank serves first
-the lane whose turn it is (section "Memories"). The other lane's record follows
-by up to two cycles, one for the bank and one because a partition hands over at
-most one record every two cycles, so the partition takes up to 10 cycles. An
-uncontended codeword therefore takes 13 cycles. The latency run of the
-testbench measures the whole path and requires exactly 13 cycles for each of
-its 17 uncontended codewords, so a grant, chip enable or address issued a cycle
-after the request fails it.
+Every macro takes turns between the lanes on its own (section "Memories"), so
+when both lanes of a partition end in the same cycle either lane, or both, can
+wait a cycle. A codeword of five beats or more uses both macros of each bank,
+and where the two macros' turns point at different lanes, each lane waits for
+one of them. A request that waits is granted in the next cycle, since the turn
+then passes to it, and a lane that has waited trails its input by a cycle more,
+so a later wait finds its word needed a cycle later and adds nothing: each
+lane's result is at most one cycle late. The later record follows the earlier
+by up to two cycles, since a partition hands over at most one record every two
+cycles, so the partition takes up to 11 cycles, and the records of gapless
+codewords come 13 to 16 cycles after their last beats. An uncontended codeword
+takes 13 cycles. The latency run of the testbench measures the whole path and
+requires exactly 13 cycles for each of its 17 uncontended codewords, so a
+grant, chip enable or address issued a cycle after the request fails it.
 
 Throughput
 ----------
