@@ -614,9 +614,9 @@ the ``clk`` domain has served it. The slave samples the setup phase at the
 and its acknowledge each pass a two-stage synchronizer, and the ``clk`` side
 acknowledges a request within five ``clk`` cycles (4.2 ns), inside one ``pclk``
 period, so ``apb_pready`` is 1 in the sixth ``pclk`` cycle of the access,
-counting the setup phase as the first. This holds for an access to an address
-not in the register table as well. ``apb_prdata`` is valid in the cycle with
-``apb_pready`` for a read.
+counting the setup phase as the first, except right after a ``presetn`` release
+(below). This holds for an access to an address not in the register table as
+well. ``apb_prdata`` is valid in the cycle with ``apb_pready`` for a read.
 
 When the slave sees the core in reset at the edge at which it takes an access,
 the access ends with ``apb_pslverr`` at 1 and read data 0, and ``apb_pready``
@@ -626,12 +626,13 @@ meets a core reset is never performed after it, so after the reset every
 register holds its reset value until the next access. An access is never
 served twice.
 
-When both resets overlap and ``presetn`` rises first, an access presented right
-after ``presetn`` rises is taken only once the slave leaves its own reset.
 Counting the first ``pclk`` edge at which ``presetn`` is high as edge 1, the
-slave leaves its reset at edge 2, samples the access at edge 3 and takes it at
-edge 4, and the access ends with an error only if the slave still sees the
-core in reset at edge 4.
+slave leaves its own reset at edge 2 after every ``presetn`` release. An access
+presented at edge 1 is sampled at edge 3 and taken at edge 4, a cycle later
+than otherwise, so it ends a cycle later: ``apb_pready`` is 1 in its seventh
+cycle, or in its fourth when it ends with an error. When both resets overlap
+and ``presetn`` rises first, such an access ends with an error only if the
+slave still sees the core in reset at edge 4.
 
 Resets
 ------
