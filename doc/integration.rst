@@ -583,11 +583,10 @@ Known limits
   resistances for M8 and M9. The layout has no metal fill, and the ASAP7 kit
   has no DRC deck beyond that of its flow.
 * The record latency of 16 cycles holds without contention only. A codeword
-  whose first beat arrives within 16 cycles of its slot's last fill beat or
-  release, or before the last beat of that fill is written into its macro, may
-  find the slot in either state (Interface, section "Requests that meet").
-  While the partition's fill sink is backed up, a slot was seen FILLING 26
-  cycles after its last fill beat.
+  whose first beat comes near its slot's fill or completion may find the slot
+  in either state, in the windows that Interface, section "Requests that
+  meet", gives. While the partition's fill sink is backed up, a slot was seen
+  FILLING 26 cycles after its last fill beat.
 * The partition's own static drop over the full-load window is 0.29% on
   ``VDD`` and 0.30% on ``VSS`` (power-reports-10), within its 0.5% share, with
   strap pairs at the row ends beside the macros (pvc_part-grid-2).
