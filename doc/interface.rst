@@ -399,7 +399,8 @@ Slot states and completion
        before it, which wait while the lanes hold their macros, so the slot
        is READY within 16 cycles of the last beat at ``fill_*`` only while the
        sink holds no earlier beats, and within 49 cycles of it otherwise
-       (Specification, section "Throughput").
+       (Specification, section "Throughput"). A packet that starts while the
+       slot is FILLING keeps it FILLING until that packet is written too.
    * - READY
      - All six (page, reference) pairs still to be read. The first valid
        codeword moves the slot to VERIFYING.
