@@ -36,3 +36,7 @@ check_layout_log = tools/check_log.sh $(1)
 # simulation of routed netlists with the kit's cell models, timing blocks off
 # $(call simulate_gates,FILE_LIST,TOPS,SEED,PLUSARGS)
 simulate_gates = $(SIM) sim -f $(1) $(addprefix --top ,$(2)) --seed $(3) -nospecify --threads $(THREADS) $(4)
+
+# elaboration alone of netlists with the kit's cell models, no run
+# $(call elaborate_gates,FILE_LIST,TOPS)
+elaborate_gates = $(SIM) sim -f $(1) $(addprefix --top ,$(2)) -nospecify --lint-only
