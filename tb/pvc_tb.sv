@@ -1184,7 +1184,7 @@ module pvc_tb;
   // the release leaves while the stream waits behind the held end. the slot is
   // filled again before any stream record forms
   localparam int ENTRY_SLOT = 2;
-  localparam int STREAM = pvc_pkg::RB_DEPTH;
+  localparam int STREAM = RB_DEPTH;
 
   // the stream holds all but one buffer entry at the restart, and a longer read in
   // front moves it on by a few entries, so between them the two uses leave a stale

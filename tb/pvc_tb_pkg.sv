@@ -16,6 +16,9 @@ package pvc_tb_pkg;
   localparam int FILL_CREDITS = 16;
   localparam longint UNCONTENDED_LATENCY = 13;
 
+  // read-return buffer of each lane, in beats
+  localparam int RB_DEPTH = 24;
+
   // a codeword that starts this close to its slot's fill end may see either state
   localparam int SLOT_GUARD = 16;
 
