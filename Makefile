@@ -390,7 +390,8 @@ early-top: $(BUILD)/pvc_top/synth/pvc_top.v
 # the sign-off function checks build nothing, so they run beside the layout
 # chain, whose steps share build folders and so run one after another
 CI_BESIDE := ci-part-design ci-top-design ci-model
-CI_CHAIN := ci-place ci-equiv ci-early-part ci-early-top ci-check-floorplan ci-check-floorplan-bad ci-check-pin-plan-bad ci-stats
+CI_CHAIN := ci-place ci-equiv ci-early-part ci-early-top ci-gate-bench ci-check-floorplan ci-check-floorplan-bad \
+  ci-check-pin-plan-bad ci-stats
 CI_CHECKS := $(CI_BESIDE) $(CI_CHAIN)
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
@@ -404,6 +405,7 @@ ci-place: place
 ci-equiv: equiv
 ci-early-part: early-part
 ci-early-top: early-top
+ci-gate-bench: check-gate-bench
 ci-check-floorplan: check-floorplan
 ci-check-floorplan-bad: check-floorplan-bad
 ci-check-pin-plan-bad: check-pin-plan-bad
@@ -554,6 +556,28 @@ $(OWN_MODELS): $(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v)
 # the kit's SRAM model merges writes into old data, so the testbench's model stands in
 gate_files = ls $(OWN)/models/*.v; echo tb/models/fakeram_256x128.v
 
+# the testbench on the netlists of both levels, as the power runs take it, with
+# no RTL file in the list
+# $(call power_files,DIR,PART_NETLIST,TOP_NETLIST)
+POWER_TOPS := pvc_tb power_window sram_enable_watch
+power_files = { python3 scripts/sram_enable_watch.py $(2) $(1)/sram_enable_watch.sv && \
+  { $(gate_files); echo $(2) $(3) $(BENCH_FILES) scripts/power_window.sv $(1)/sram_enable_watch.sv | tr ' ' '\n'; } \
+  > $(1)/files.f; }
+
+# the power runs' file list must build, which the function checks do not try,
+# since they build the testbench with the RTL
+GATE_BENCH := $(BUILD)/gate_bench
+.PHONY: check-gate-bench
+check-gate-bench: $(OWN_MODELS) $(PART)/synth/pvc_part.v $(TOP)/synth/pvc_top.v
+	@rm -rf $(GATE_BENCH) && mkdir -p $(GATE_BENCH)
+	@$(call power_files,$(GATE_BENCH),$(PART)/synth/pvc_part.v,$(TOP)/synth/pvc_top.v) > /dev/null
+	@if $(call elaborate_gates,$(GATE_BENCH)/files.f,$(POWER_TOPS)) > $(GATE_BENCH)/build.log 2>&1; then \
+	  echo "PASS check-gate-bench: the testbench builds on the synthesized netlists of both levels"; \
+	else \
+	  grep -i -m 3 error $(GATE_BENCH)/build.log; \
+	  echo "FAIL check-gate-bench: the testbench does not build on the synthesized netlists"; exit 1; \
+	fi
+
 # scan shift through every chain of one level
 # $(call scan_shift,DIR,NETLIST,CHAINS,PARTITION_NETLIST)
 scan_shift = rm -rf $(1) && mkdir -p $(1); traced=0; simulated=0; \
@@ -655,17 +679,15 @@ POWER_BUSY := 0 5
 
 check-power: $(OWN_MODELS)
 	@rm -rf $(OWN)/power && mkdir -p $(OWN)/power
-	@python3 scripts/sram_enable_watch.py $(OWN_PART_NETLIST) $(OWN)/power/sram_enable_watch.sv
-	@{ $(gate_files); echo $(OWN_PART_NETLIST) $(OWN_TOP_NETLIST) $(BENCH_FILES) scripts/power_window.sv \
-	  $(OWN)/power/sram_enable_watch.sv | tr ' ' '\n'; } > $(OWN)/power/files.f
+	@$(call power_files,$(OWN)/power,$(OWN_PART_NETLIST),$(OWN_TOP_NETLIST))
 	@for run in $(POWER_RUNS); do \
-	  $(call simulate_gates,$(OWN)/power/files.f,pvc_tb power_window sram_enable_watch,1,+test=$$run +period_ns=$(BENCH_PERIOD_NS)) \
+	  $(call simulate_gates,$(OWN)/power/files.f,$(POWER_TOPS),1,+test=$$run +period_ns=$(BENCH_PERIOD_NS)) \
 	    > $(OWN)/power/$$run.log 2>&1 || true; \
 	  start=$$(awk '$$1 == "FIGURE" && $$2 ~ /_start_ns$$/ { print $$3 }' $(OWN)/power/$$run.log); \
 	  end=$$(awk '$$1 == "FIGURE" && $$2 ~ /_end_ns$$/ { print $$3 }' $(OWN)/power/$$run.log); \
 	  echo "$$run: $$(grep -h '^BENCH' $(OWN)/power/$$run.log), window $$start to $$end ns"; \
 	  if grep -q '^BENCH PASS' $(OWN)/power/$$run.log && [ -n "$$start" ] && [ -n "$$end" ]; then \
-	    $(call simulate_gates,$(OWN)/power/files.f,pvc_tb power_window sram_enable_watch,1,+test=$$run +period_ns=$(BENCH_PERIOD_NS) \
+	    $(call simulate_gates,$(OWN)/power/files.f,$(POWER_TOPS),1,+test=$$run +period_ns=$(BENCH_PERIOD_NS) \
 	      +power_vcd=$(OWN)/power/$$run.vcd +window_start_ns=$$start +window_end_ns=$$end) > $(OWN)/power/$${run}_dump.log 2>&1 || true; \
 	    $(call flat_inputs,SS) POWER_RUN=$$run POWER_VCD=$(OWN)/power/$$run.vcd POWER_RESULT=$(OWN)/power/$$run.result \
 	      $(call layout,scripts/report_power.tcl,$(OWN)/power/$${run}_power.log) | grep -E '^(power|FAIL)' || true; \

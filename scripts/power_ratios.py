@@ -2,6 +2,7 @@
 """Idle and partial-load standard-cell power against full load, and SRAM enables in idle partitions."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -15,6 +16,24 @@ def read_result(path):
             "coverage": float(fields[4]), "complete": fields[5] == "complete"}
 
 
+def missing_figure(path):
+    """The cause of a missing result, from the logs of its run."""
+    stem = path[:-len(".result")] if path.endswith(".result") else path
+    try:
+        lines = open(stem + ".log").read().splitlines()
+    except OSError:
+        return f"no log {stem}.log"
+    errors = [line for line in lines if re.search(r"\berror\b", line, re.I)]
+    verdicts = [line for line in lines if line.startswith("BENCH")]
+    if errors:
+        return errors[0]
+    if verdicts and verdicts[-1].startswith("BENCH PASS"):
+        return f"the testbench passed, so the power session failed, see {stem}_power.log"
+    if verdicts:
+        return verdicts[-1]
+    return f"no testbench verdict in {stem}.log"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--idle", required=True)
@@ -25,9 +44,19 @@ def main():
     parser.add_argument("--min-coverage", type=float, default=95.0)
     args = parser.parse_args()
 
+    paths = {"idle": args.idle, "partial": args.partial, "workload": args.workload}
+    absent = {name: missing_figure(path) for name, path in paths.items() if not os.path.exists(path)}
+    if absent:
+        for name, cause in absent.items():
+            print(f"FAIL {name} run: no {paths[name]}: {cause}")
+        names = list(absent)
+        runs_text = names[0] if len(names) == 1 else ", ".join(names[:-1]) + " and " + names[-1]
+        first = names[0]
+        print(f"FAIL check-power: no figure from the {runs_text} run{'s' if len(names) > 1 else ''} "
+              f"({first}: {absent[first]})")
+        return 1
     try:
-        runs = {name: read_result(path) for name, path in
-                (("idle", args.idle), ("partial", args.partial), ("workload", args.workload))}
+        runs = {name: read_result(path) for name, path in paths.items()}
         log = open(args.partial_log).read()
     except (OSError, IndexError, ValueError) as error:
         print(f"FAIL check-power: {error}")

@@ -11,11 +11,9 @@ IR_MARGIN := 1.25
 # activity: a first run finds the window, a second dumps it
 $(REPORTS)/activity/files.f: $(OWN_MODELS) $(OWN_PART_NETLIST) $(OWN_TOP_NETLIST) scripts/power_window.sv
 	@mkdir -p $(@D)
-	@python3 scripts/sram_enable_watch.py $(OWN_PART_NETLIST) $(@D)/sram_enable_watch.sv > /dev/null
-	@{ $(gate_files); echo $(OWN_PART_NETLIST) $(OWN_TOP_NETLIST) $(BENCH_FILES) scripts/power_window.sv \
-	  $(@D)/sram_enable_watch.sv | tr ' ' '\n'; } > $@
+	@$(call power_files,$(@D),$(OWN_PART_NETLIST),$(OWN_TOP_NETLIST)) > /dev/null
 
-report_simulate = $(call simulate_gates,$(REPORTS)/activity/files.f,pvc_tb power_window sram_enable_watch,1,\
+report_simulate = $(call simulate_gates,$(REPORTS)/activity/files.f,$(POWER_TOPS),1,\
   +test=$(1) +period_ns=$(BENCH_PERIOD_NS) $(2))
 
 $(REPORTS)/activity/%.log: $(REPORTS)/activity/files.f $(BENCH_FILES)
