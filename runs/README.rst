@@ -818,3 +818,11 @@ clock tree is built they are taken with ideal clocks.
      - not read
      - not read
      - not read
+   * - pvc_part-signoff-13, pvc_top-signoff-11, own-checks-12
+     - plain make signoff of 7dc213e from a clean checkout: SIGNOFF PASS at both levels and all eleven own checks pass with release 1.5's figures, the power runs' testbench built on the routed netlists without RTL
+     - +26.4, +24.6
+     - 0
+     - +19.9, +17.8 (FF)
+     - 0
+     - 0
+     - die 25,965 and 290,000
