@@ -826,3 +826,11 @@ clock tree is built they are taken with ideal clocks.
      - 0
      - 0
      - die 25,965 and 290,000
+   * - power-reports-11
+     - power and drop reports on the build of own-checks-12: the same figures as power-reports-10 (74.3 mW, idle 6.4%, partial 34.2%, drop at 1.25x 1.20% VDD and 1.18% VSS)
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - unchanged
